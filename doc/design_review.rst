@@ -1,0 +1,118 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the architecture review and their coverage
+.. ----------------------------------------------------------------------------
+
+==============================================
+Store-Atomicity Witness Checker: Design Review
+==============================================
+
+1. Review
+=========
+
+The specification was reviewed before design work, with the requirements as
+the only other input. Concrete cases were worked through it in ordinary
+operation, at limits, errors and mode changes, and against its area, pin,
+timing, clock and power budgets. Only faults shown by a failing case were
+kept. Every finding has been fixed in the specification and, where it
+concerns the pins, in the interface.
+
+A later change to the architecture is reviewed in the same way, and its
+findings are added to the table below.
+
+2. Findings
+===========
+
+The findings are listed below with the test or run that covers each. At this
+revision none of these tests or runs exists yet, so each is marked planned.
+
+====  ========  ====================================  ==================================  ============================
+No.   Severity  Failing case                          Fix                                 Test or run
+====  ========  ====================================  ==================================  ============================
+S1    Serious   A clear arrives in mid-traffic.       The top lowers ready and waits      Testbench runs clear and
+                Ready is registered, so transfers at  five cycles, until every accepted   review (planned). Pipeline
+                the clear edge and the next are       observation has passed the write    model with the clear
+                still taken, and the four             stage, before it sends the clear.   sequence (planned).
+                observations in the pipeline write    The clear empties the forward
+                the matrix and the last-store table   register and the last-store table
+                during the sweep. A store of 1,000    and starts the sweep
+                taken at the clear lands after the    (Specification, section 2.3).
+                table was cleared, and the agent's
+                next load of 3 is flagged falsely.
+
+S2    Serious   A transfer arrives at the edge where  The ready pin is the ready          Testbench runs reset and
+                reset acts. The ready register was    register ANDed with the inverse of  review, with valid held high
+                loaded in the cycle before, so a      the reset register.                 through each reset alone and
+                valid observation is taken into a                                         both together (planned).
+                port register that the same edge
+                clears, and it is lost.
+
+S3    Serious   A slot is remapped during traffic.    A map write zeroes the slot's       Testbench runs map and
+                Agent 3's slot 0 moves from a field   last-store entry in the same        review (planned). Pipeline
+                whose last store was 1,000 to a       cycle, and P0 in that cycle uses    model with map writes
+                field now at 5, and the next load is  the new map.                        (planned).
+                flagged as an own regression. An
+                observation in P0 in the cycle of
+                the map write has no defined map.
+
+S4    Serious   An APB read meets a check reset. The  The ``clk``-side read-data          APB handshake model with
+                ``clk`` side has acknowledged the     register has no reset, and a        both resets (planned).
+                read when reset clears the            transfer acknowledged before the    Testbench run reset with
+                acknowledge and the read-data         reset completes with the value      ``rst_n`` at its minimum
+                register. The ``pclk`` side may       read then. ``rst_n`` lasts at       length in each cycle of an
+                catch the short acknowledge and       least four ``pclk`` periods.        APB transfer (planned).
+                return 0, or miss it and repeat the
+                read while the word is rewritten.
+
+S5    Serious   A slice runs at 3 to 4 W/mm², its     The 3% is split as 1.0% in the      Sign-off IR check at both
+                macros alone at 1.6 W/mm². Estimates  slice and 2.0% at the top. Bumps    levels in the first full
+                for ASAP7 grids at 1.6 W/mm² put the  are fed over their pad area and     sign-off run, with the bump
+                top's drop at 1.6% to 3.3% with a 50  start at a 40 um pitch for each     feed points in the top's
+                um bump pitch, above an even split    rail, and the pitch is set from     configuration (planned).
+                of 1.5% for each level, while the     the first power figure
+                slice's own drop is small.            (Specification, section 9.3).
+
+S6    Serious   With both slice rows facing the       Slice pins are spread over the      Record in runs/ of the top's
+                middle channel, about 2,600 slice     whole port edge at four M5 tracks   first global route on the
+                nets cross the near pair on M7,       or more, which gives three M7       trial netlist, with M7 usage
+                where power straps take further       tracks to each pin column. M8       over the near pair and
+                tracks. A near and a far pin at one   reaches the slices' M6 through      overflow (planned).
+                x would each need a track in the      short M7 pads, not full straps.
+                same column.                          The top is global-routed on its
+                                                      first floorplan before the slice
+                                                      pin order is frozen.
+
+M1    Minor     The log has one port, so an APB log   The log keeps the first 256         Testbench run flood
+                read and the writer cannot share a    records that reach the writer, the  (planned).
+                cycle. With four slices flagging for  writer has the port first, and
+                three cycles, some records are        every drop is counted (Interface,
+                dropped while the log still has       section 5).
+                room.
+
+M2    Minor     A 90-bit record with its port number  The entry holds a 38-bit stamp of   Testbench run flood, which
+                and a 48-bit time do not fit a        the cycle in which the load was     checks every stamp
+                128-bit entry.                        taken.                              (planned).
+
+M3    Minor     The top counts stores to unmapped     The slice has a registered one-bit  Testbench runs map and
+                fields, but only the slice holds the  ``unmapped`` output.                review (planned).
+                map.
+
+M4    Minor     The first boundary budget has no      The slice constraint set bounds     Flat timing script at the FF
+                term for clock skew or derate. A      the top's clock to within 50 ps of  corner per port group, in
+                slice clocked up to 100 ps after the  the slice's mean, and its minimum   the record in runs/ of the
+                top's registers fails hold on its     input delay subtracts that and the  budget revision (planned).
+                inputs while both levels pass alone.  5% derate (Specification, section
+                                                      8.2).
+
+M5    Minor     The 12 um middle channel cannot       The untangling is done in the       Record in runs/ of the top's
+                carry the untangling of the pin       south strip on M2, M4 and M6, with  first global route, with the
+                order, since about 1,300 nets cross   the flag queues and the log writer  strip's congestion
+                the centre line.                      on the centre line.                 (planned).
+
+M6    Minor     A data register clock-gated by valid  Only control flops are reset. The   Four-state simulation in
+                never sees reset, so a rule that      registers without reset are listed  which no control output is
+                every flop resets cannot hold, and    in Interface, section 7.3.          unknown after reset
+                resetting data registers wastes                                           (planned).
+                cells.
+====  ========  ====================================  ==================================  ============================
+
