@@ -287,7 +287,9 @@ Offset   Name             Access  Content
 
 Counters are 32 bits wide and wrap. CYCLE is 48 bits wide, zero while the
 check reset acts, and increments at every ``clk`` edge after it. A counter
-value that is read while traffic flows may lag the pins by up to eight cycles.
+value that is read while traffic flows may lag the pins by up to 16 cycles,
+because a record discarded at a full log is counted when the writer removes
+it from its queue. Read counters after the traffic has drained.
 
 6.2 Side effects
 ----------------
@@ -295,7 +297,14 @@ value that is read while traffic flows may lag the pins by up to eight cycles.
 Every register access can be repeated with the same result. A MAP write sets
 the slot and zeroes its last store. A TRIGGER write of 1 clears the trigger,
 but a flag that reaches the trigger register at the same edge sets it again.
-COUNT_CLEAR zeroes all five counters of every port.
+COUNT_CLEAR zeroes all five counters of every port. An event that meets
+COUNT_CLEAR at the same edge is not counted. A record that the writer takes at
+the edge where LOG_RESTART acts is written at the old entry index, and the
+count then restarts at zero, so that entry is overwritten later. A write to a
+read-only register changes nothing and gives no error, and a LOG_WORD write
+still waits for a free log cycle like a read. An address that is not word
+aligned, or that falls in a gap of the map (0x114, for example), gives
+``apb_pslverr``.
 
 7. Resets
 =========
@@ -341,7 +350,11 @@ Port data and field registers      The port's valid register
 Slice pipeline data (P0, P1)       The stage's valid bit
 Slice forward register             The forward match bit, cleared by reset
 Slice record fields                The record valid bit
+Slice output capture registers     The captured record valid bit
 Queue entries                      The queue count
+Slice map command registers        The map write enable
+Log macro address and write data   The log write enable
+APB request fields, both sides     The request of the handshake
 ``clk``-side APB read data         The acknowledge of the handshake
 Log macros                         LOG_COUNT
 =================================  ================================================
