@@ -1,0 +1,569 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Design, floorplan, budgets and verification plan
+.. ----------------------------------------------------------------------------
+
+==============================================
+Store-Atomicity Witness Checker: Specification
+==============================================
+
+1. Design
+=========
+
+The checker sits on the validation test chip of a 64-agent server processor
+and flags every load that shows a counter running backwards. The agents, in
+four clusters of 16, increment 32-bit counters held in LINES common 64-byte
+lines of 16 fields each. LINES is 8, and any value from 4 to 8 is accepted
+after the first synthesis (section 10.1). Each agent owns two fields, assigned
+through APB. The trace fabric of each cluster delivers one retired load or
+committed store per cycle on a valid/ready port. The checking rules, the
+ordering rules and the register map are defined in Interface, sections 3 to 6.
+
+The design has two levels. The slice ``sac_slice`` holds the checking state of
+one cluster, and slice k serves port k. It is hardened once, and one netlist
+and one abstract serve its four instances. The top ``sac_top`` registers the
+four observation ports, merges the slices' flag records into a violation log,
+keeps the cycle counter and the per-port counters, and serves APB.
+
+Every port takes one observation per cycle and no slice ever stalls, so the
+sustained rate is 4 x 512 bits x 1.125 GHz = 2,304 Gb/s (2.304 Tb/s).
+
+2. Slice
+========
+
+2.1 State
+---------
+
+The slice keeps the state listed below for the 16 agents of its cluster.
+
+=======================  ==========================  ================  ==========================================
+Store                    Entry                       Size              Implementation
+=======================  ==========================  ================  ==========================================
+Observed-maximum matrix  One 512-bit row per agent   16 x LINES rows   Eight ``fakeregfile_128x64`` with write
+                         and line, address                             mask. Macro m holds fields 2m and 2m+1
+                         {agent, line}
+Last-store table         Last value stored by each   1,024 bits        Flops
+                         agent to each owned field
+Map table                Valid, line and field for   256 bits          Flops
+                         each agent and slot
+Forward register         Merged row of the last      512 bits          Flops
+                         load
+=======================  ==========================  ================  ==========================================
+
+2.2 Pipeline
+------------
+
+The slice accepts one observation per cycle and never stalls. Edges are
+counted from the top's port register, which takes the transfer at edge 0.
+
+====  ========================  ==================================================================
+Edge  Register                  Work in the following cycle
+====  ========================  ==================================================================
+1     P0                        Row address to all eight macro read ports. Last-store read for
+                                the agent's two slots. Own-field select from the load data.
+                                A store writes the last-store table at edge 2
+2     P1, macro read            Macro data out. Forward select, 16 field compares, maximum
+                                merge and own-field compares
+3     Flag, macro write         Merged row written under a mask of the fields that rose.
+                                ``flag_hit`` to the top
+4     Record                    Flag record to the top
+====  ========================  ==================================================================
+
+A macro read at edge E returns the row as written before E. The only hazard on
+a row is therefore an observation on the same row in the next cycle, whose
+read meets the write of the load before it. The merged row of each load is
+kept in the forward register, and a row-address match, compared one stage
+early in P0, selects it in place of the macro data. This is the only bypass.
+A store only writes the last-store table, which is flops, so a load in the next
+cycle reads the new value without one. The order that results at the pins is
+given in Interface, section 4.1.
+
+2.3 Clear and sweep
+-------------------
+
+After reset, and on ``cfg_clear``, the slice empties the forward register and
+the last-store table and writes zero to every row, one row per cycle for 128
+cycles, with ``in_ready`` low. A clear must not overlap traffic, because the
+observations still in the pipeline would write the matrix and the last-store
+table during the sweep. The top therefore lowers the port's ready and waits
+five cycles, until every accepted observation has passed the write at edge 3,
+before it sends ``cfg_clear``. Observations accepted before ready fell are
+checked against the old state. The sequence seen at the pins is in Interface,
+section 4.5.
+
+2.4 Map writes and unmapped stores
+----------------------------------
+
+A map write sets the slot and zeroes that slot's last-store entry in the same
+cycle, and an observation in P0 in that cycle is checked with the new map.
+Otherwise a remapped slot would carry the last store of its old field into
+the new one. The map is cleared only by reset. A store that matches neither of
+the agent's slots changes nothing and raises ``unmapped`` for one cycle, which
+the top counts.
+
+3. Top
+======
+
+The top contains the units listed below.
+
+====================  ==========================================================================
+Unit                  Function
+====================  ==========================================================================
+Port registers        One register stage per observation port at the south edge. The 512-bit
+                      data register is clock-gated by valid. The ready pin is the ready
+                      register ANDed with the inverse of the reset register, so no transfer is
+                      taken at the edge where reset acts
+Flag merge            A two-entry record queue per slice and one round-robin writer into the
+                      log, placed on the die's centre line
+Violation log         256 entries of 128 bits in two ``fakeram_256x64``. The writer has the
+                      macro port first, and an APB log read waits for a free cycle
+Trigger               Sticky register, set by the OR of the four ``flag_hit`` bits at edge 4
+                      and cleared through APB
+Counters              48-bit cycle counter, and per-port counts of loads, stores, violations,
+                      dropped records and unmapped stores
+APB bridge            APB4 slave in the ``pclk`` domain. Each access crosses into the ``clk``
+                      domain through a four-phase request and acknowledge handshake, with both
+                      handshake signals passing a two-flop synchroniser
+Register file         Control, status, map access, log window and counters, in the ``clk``
+                      domain
+====================  ==========================================================================
+
+A log entry is the 88-bit record, the 2-bit port number and a 38-bit stamp,
+128 bits in all. The stamp wraps after 2^38 x 888.8 ps = 244 s.
+
+The trigger latency follows from the pipeline of section 2.2. The port
+register takes the load at edge 0, P0 and P1 follow at edges 1 and 2, the
+flag register at edge 3 drives ``flag_hit``, and the trigger register is set
+at edge 4. The specification's limit is eight edges, so four edges are spare.
+They are not free for timing closure, however, because the interface fixes
+the latency at exactly four edges (Interface, section 2.2).
+
+4. Memories
+===========
+
+The design uses the macros listed below. Each keeps its full mission size.
+
+======================  ======================  ===============  =========  =====  ==========
+Use                     Macro                   Size             Per slice  Total  Power each
+======================  ======================  ===============  =========  =====  ==========
+Observed maxima         ``fakeregfile_128x64``  8.36 x 33.6 um   8          32     1.8 mW
+Violation log           ``fakeram_256x64``      16.72 x 42.0 um             2      0.9 mW
+======================  ======================  ===============  =========  =====  ==========
+
+Both macros have typical timing views only, so sign-off derates them by 10%.
+The read of ``fakeregfile_128x64`` takes 218 ps in its view and 240 ps
+derated, and its write setup and hold of 50 ps become 55 ps. Every timing
+figure that rests on these views is an estimate. All macro pins lie on the
+left edge on M4. The shipped ``fakeregfile_128x64`` model has the wrong ports,
+so the project has its own behavioural model written from the LEF and Liberty
+pins. A read and a write of one address at one edge return the old row.
+
+5. Clocks, Resets and Modes
+===========================
+
+5.1 Clocks and modes
+--------------------
+
+The design has two clocks and two modes, listed below. Setup is timed at the
+SS corner and hold at the SS and FF corners, with 5% on-chip variation on
+cells and nets.
+
+======  ===============  ===============  =====================================================
+Mode    ``clk``          ``pclk``         Conditions
+======  ===============  ===============  =====================================================
+func    888.8 ps         10 ns            ``scan_en`` at 0. Clocks asynchronous to each other
+shift   10 ns            10 ns            ``scan_en`` at 1
+======  ===============  ===============  =====================================================
+
+Both clocks carry an uncertainty of 27 ps for setup and 8 ps for hold in both
+modes.
+
+5.2 Resets
+----------
+
+Both resets are synchronous, because no ASAP7 scan flop has an asynchronous
+reset. ``rst_n`` passes a two-flop synchroniser and a reset register in the
+``clk`` domain, and that register also drives the slices' ``rst``.
+``presetn`` passes a two-flop synchroniser in the ``pclk`` domain. Only
+control flops are reset. Registers that a valid bit qualifies, the forward
+register and the ``clk``-side APB read-data register have no reset, and are
+listed in Interface, section 7.3.
+
+Inside the ``clk`` domain a check reset takes effect three edges (2.7 ns)
+after the pin changes. The minimum length of ``rst_n`` is set instead by the
+``pclk`` side of the handshake, which must have finished with a transfer that the ``clk`` side
+acknowledged before the ``clk`` side leaves reset. The lengths and the
+behaviour of each reset alone are given in Interface, section 7.
+
+5.3 Scan
+--------
+
+Every flop is a scan flop. Clock gates are ``ICGx1_ASAP7_75t_R`` behind a
+wrapper, with their test enable tied to ``scan_en``. A chain holds at most 500
+flops and never mixes clocks. Each slice chain is brought out on its own pins,
+so the top has 4 x 8 + 10 = 42 scan inputs and 42 scan outputs. The chains are
+planned as follows.
+
+=============  ===========================  ======  ========================  ==========
+Level          Flops (planning estimate)    Chains  Capacity at 500 each      Mean chain
+=============  ===========================  ======  ========================  ==========
+``sac_slice``  3,100                        8       4,000                     388
+``sac_top``    4,300 ``clk``, few ``pclk``  9 + 1   4,500 ``clk``             about 470
+=============  ===========================  ======  ========================  ==========
+
+The slice has room to spare, since seven chains would do. The top does not.
+If its ``clk`` flops exceed 4,500, a tenth ``clk`` chain is needed and the
+scan port count of the interface changes.
+
+6. Interfaces
+=============
+
+The top's ports are summarised below. Their widths and functions are given in
+Interface, section 2, and their pin order and port timing in Integration
+Notes, sections 3 and 4.
+
+======================  ===========================================================  ======
+Interface               Ports                                                        Edge
+======================  ===========================================================  ======
+Observation k (0 to 3)  ``obs{k}_valid``, ``_ready``, ``_kind``, ``_agent[3:0]``,    South
+                        ``_line[2:0]``, ``_field[3:0]``, ``_data[511:0]``
+Trigger                 ``trigger``                                                  South
+Check clock and reset   ``clk``, ``rst_n``                                           West
+APB                     ``pclk``, ``presetn``, ``apb_*``                             West
+Scan                    ``scan_en``, ``scan_in[41:0]``, ``scan_out[41:0]``           East
+======================  ===========================================================  ======
+
+The slice's ports all lie on its south edge in R0, in the top's west-to-east
+order, and are listed in Interface, section 8.
+
+7. Floorplan and Clocking
+=========================
+
+7.1 Slice outline
+-----------------
+
+The slice width is set by its port edge. Its 659 pins at four M5 tracks
+(4 x 0.048 = 0.192 um) take 126.5 um, and five tracks would take 158.2 um. The
+width is 132 um, which leaves 2.7 um at each end of the edge.
+
+The height follows from the area at a starting utilization of 53%, counted
+over cells and macros. The planning estimate is 3,100 scan flops of
+0.3645 um² (``SDFHx1``) and 18,900 other cells at an assumed mean of
+0.073 um², about 2,510 um² in all. The eight macros add
+8 x 8.36 x 33.6 = 2,247 um². The core is therefore
+(2,510 + 2,247) / 0.53 = 8,976 um², which is 132 x 68 um. This outline is a
+planning estimate, to be replaced by the figure of the first slice placement
+in its run record in runs/.
+
+The macros stand in one row along the edge opposite the ports, as four
+mirrored pairs (MY, R0) whose pin edges face a common channel. The row is
+8 x 8.36 = 66.9 um wide and 33.6 um tall, and the standard cells fill the
+lower half and the spaces between the pairs. The macro inputs need hold
+buffers (section 4), so room is left beside each pin channel for a few on
+every input.
+
+7.2 Top outline and channels
+----------------------------
+
+The slices sit in two rows of two, with 12 um channels, the specification's
+maximum. Two slices and the vertical channel take 2 x 132 + 12 = 276 um, so
+the top is 280 um wide with 2 um at the west and east edges. The ratio of
+1.4:1 makes it 200 um tall. The two rows and the middle channel take
+2 x 68 + 12 = 148 um, which leaves a 50 um strip along the south edge and
+2 um at the north edge. This outline is a planning estimate, to be replaced
+after the first synthesis and confirmed by the top's first global route in
+its run record in runs/.
+
+The far row is placed in R0 and the near row in MX, so all four port edges
+face the middle channel and keep the west-to-east order. A near pin and a far
+pin therefore share each x position. Each net drops from its M7 track to its
+M5 pin in place, and the middle channel carries no untangling. Its 12 um hold
+the pin access on both sides and the clock trunk.
+
+The strip contains the port registers, the flag queues and log writer on the
+centre line, the two log macros and APB at its west end, and the trigger
+register beside its pin. Its height is what the ratio leaves, and its
+routing is the larger demand on it. The byte-interleaved edge order is
+untangled there, and about 1,300
+nets cross the die's centre line. In 50 um the horizontal layers hold 1,388
+tracks on M2, 1,041 on M4 and 781 on M6, 3,210 in all, so the crossing takes
+about 40% of them. The top's own cells (planning estimate 4,300 flops and
+9,700 other cells, about 2,280 um²) and the log macros (1,404 um²) fill 26% of
+the strip.
+
+7.3 Pin pitch
+-------------
+
+The south edge carries 2,105 pins, which are four observation ports of 526
+pins and ``trigger``. At two M5 tracks (0.096 um) they span 202.1 um of the
+280 um edge. One track leaves no free track for pin access, and three tracks
+would need 303.1 um, so two tracks is the only pitch that fits.
+
+The slice pitch of four M5 tracks (0.192 um) equals three M7 tracks
+(0.064 um). The nets of a near pin and a far pin at one x both cross the near
+pair on M7 in that column, and take two of its three tracks. The third is
+left for the short M7 pads that join M8 to the slices' M6. The 2,636 slice
+nets (4 x 659) take 64% of the 4,125 M7 tracks over the 264 um of the near
+pair. M7 usage over the near pair and the strip's congestion are read from the
+top's first global route before the slice pin order is frozen.
+
+7.4 Routing layers
+------------------
+
+The layers are assigned as follows.
+
+==========  =============  =========================================  ==================
+Level       Signals        Supply                                     Port pins
+==========  =============  =========================================  ==================
+sac_slice   M1 to M6       Rails and straps up to M6                  M5, south edge
+sac_top     M1 to M7       M8 and M9 mesh, short M7 pads over slices  M5, south edge
+==========  =============  =========================================  ==================
+
+7.5 Clock distribution
+----------------------
+
+``clk`` enters on the west edge at the height of the middle channel. A trunk
+along that channel feeds a root on the die's centre line. The root drives the
+four slice clock pins and, down the vertical channel, the registers of the
+strip. The top's tree is balanced against each slice's internal insertion
+delay, so that the top's registers on slice port paths are clocked within
+50 ps of the mean arrival at the slice's port registers (section 8.2). The
+far and near slices see nearly the same trunk length, because both face the
+middle channel. ``pclk`` enters at the west end of the strip and clocks only
+the APB side of the handshake.
+
+8. Timing Budgets
+=================
+
+8.1 Budgets
+-----------
+
+The period of ``clk`` is 888.8 ps, and 861.8 ps remain after the setup
+uncertainty. The main paths are budgeted as follows.
+
+==================================  ===================================  =========================
+Path                                Arithmetic                           Budget
+==================================  ===================================  =========================
+Top input to port register          888.8 - 360 - 27                     501.8 ps
+Port register to slice pin          500 + 361.8 = 861.8                  500 ps outside the slice,
+                                                                         361.8 ps inside
+Slice flag or record to top         500 + 361.8 = 861.8                  500 ps outside the slice,
+register                                                                 361.8 ps inside
+Slice merge, macro read to macro    861.8 - 240 (read) - 55 (setup)      566.8 ps
+write
+Trigger register to pin             888.8 - 400 - 27                     461.8 ps
+APB input to register               10,000 - 5,000 - 27                  4,973 ps
+==================================  ===================================  =========================
+
+The 566.8 ps of the merge cover the forward select, one 32-bit compare (the 16
+fields compare in parallel), the maximum select and the wire across the macro
+row. This is the tightest path of the slice.
+
+8.2 Slice constraint set
+------------------------
+
+One constraint set serves the slice at all four positions. Its port delays
+count from the mean clock arrival at the slice's port registers, and every
+port starts with the first budget of section 8.1. The set also bounds the
+top's clock at its registers on slice port paths to within 50 ps of that mean.
+
+For setup, the 500 ps outside the slice include up to 50 ps of clock offset,
+so in the worst case the top has 450 ps from its own clock edge to the slice
+pin.
+
+For hold, the minimum input delay is the shortest outside path over the four
+positions, less the 50 ps offset and the 5% early derate:
+
+    d_min = 0.95 x t_out - 50 ps
+
+where t_out is the fastest path at the FF corner from the clock pin of the
+top's port register to the slice pin. Because the near and far slices see
+nearly the same wire, t_out differs little between positions. It is measured
+on the top's first global route and recorded in its run record. Until then
+t_out = 0 is the safe value, which gives d_min = -50 ps. Hold at the slice
+inputs is repaired inside the slice, so the repair is the same in every
+instance. Drivers on the slice inputs and loads on its outputs are those of
+the worst position.
+
+The 50 ps offset also leaves 50 ps of the 100 ps skew target for the spread of
+the slice's own port registers about their mean.
+
+8.3 Revision
+------------
+
+The first budget is revised once, from flat timing of the assembly with
+extracted parasitics at both levels, and the slice is then closed again. The
+run record of the revision gives the flat setup and hold slack of each port
+group before and after. The groups are listed below.
+
+===================  ===============================================================  ====================
+Group                Slice ports                                                      Top register
+===================  ===============================================================  ====================
+Observation data     ``in_data``                                                      Port data register
+Observation control  ``in_valid``, ``in_kind``, ``in_agent``, ``in_line``,            Port control
+                     ``in_field``                                                     register
+Ready                ``in_ready``                                                     Ready register
+Flag                 ``flag_hit``                                                     Trigger register
+Record               ``flag_valid``, ``flag_agent``, ``flag_line``, ``flag_kind``,    Record queue
+                     ``flag_mask``, ``flag_value``, ``flag_bound``
+Unmapped             ``unmapped``                                                     UNMAPPED counter
+Configuration        ``cfg_*``                                                        Register file
+===================  ===============================================================  ====================
+
+9. Power and IR Drop
+====================
+
+9.1 Power
+---------
+
+The static IR-drop analysis counts 1.8 mW for each ``fakeregfile_128x64`` and
+0.9 mW for each ``fakeram_256x64``, which is 57.6 mW for the 32 matrix macros
+and 1.8 mW for the log. In one slice the eight macros give 14.4 mW over
+8,976 um², or 1.6 W/mm². With its logic the slice is expected to run at 3 to
+4 W/mm², 27 to 36 mW. This is a planning estimate, to be replaced by the
+power figure of the first sign-off run, which takes its activity from the
+testbench's workload run.
+
+9.2 IR-drop split
+-----------------
+
+The static drop on each rail is limited to 3%. The drops of the two levels
+add, so the limit is split as 1.0% inside the slice and 2.0% at the top,
+7 mV and 14 mV of the 0.7 V typical supply at which the drop is analysed. The
+slice takes the smaller share because its grid is fed over its M6 pins across
+its whole area. The top's mesh carries the current of the whole die from the
+bumps.
+
+9.3 Bump pitch
+--------------
+
+Power enters the top on M9 at bumps, each fed over its pad area. At a given
+power density, the drop of a mesh fed from a square array of bumps grows with
+the square of the pitch. The estimate for an ASAP7 grid at 1.6 W/mm² is 1.6%
+to 3.3% at a 50 um pitch (Design Review, finding S5). At 40 um it scales by
+(40/50)² = 0.64 to 1.0% to 2.1%. The pitch therefore starts at 40 um for each
+rail, which places 7 x 5 bumps of each rail on the die.
+
+Note that this estimate was made at the density of the macros alone. At 3 to
+4 W/mm² the same scaling gives 1.9% to 5.3% at 40 um. The pitch is set from
+the first power figure as p = 40 um x sqrt(2.0% / drop at 40 um), so that the
+top stays within its share.
+
+10. Sizes and Targets
+=====================
+
+10.1 Sizes
+----------
+
+The sizes below are planning estimates. Cells are counted at the first
+synthesis with LINES = 8, and LINES is then set, within 4 to 8, to come
+nearest the estimate. The measured figures replace these from the run records
+of the first slice placement and of the top's first global route.
+
+=====================  ========  =======  ======  ===============
+Level                  Cells     Flops    Macros  Outline
+=====================  ========  =======  ======  ===============
+``sac_slice``          22,000    3,100    8       132 x 68 um
+``sac_top`` own cells  14,000    4,300    2       280 x 200 um
+Total                  102,000   16,700   34
+=====================  ========  =======  ======  ===============
+
+10.2 Targets
+------------
+
+The targets and the checks that measure them are listed below. The sign-off
+command measures timing at each level, IR drop and the testbench figures. The
+project's own scripts measure the rest.
+
+=======================================  ===================  ===================================
+Target                                   Limit                Measured by
+=======================================  ===================  ===================================
+Setup and hold slack, each level         0 ps or more         Sign-off command
+Setup and hold slack, flat               0 ps or more         Flat timing script
+SLVT share of cells, each level          28% or less          SLVT script
+Skew at slice port registers, flat       100 ps or less       Flat timing script
+Static IR drop, each rail                1.0% slice, 2.0%     Sign-off command
+                                         top
+Scan chain length                        500 flops or less    Scan shift simulation
+Channels between slices                  12 um or less        Floorplan rules check
+Sustained throughput                     2,300 Gb/s or more   Testbench run workload
+=======================================  ===================  ===================================
+
+Every target is met with one slice database in all four contexts. LVT cells
+are not restricted.
+
+11. Verification
+================
+
+11.1 Models
+-----------
+
+Two small Murphi models come before the RTL: the APB handshake across both
+resets, and the slice pipeline cycle by cycle with its macro timing, forward
+register, last-store table, map writes and clear sweep. Their scope, what they
+leave out and what they found are given in Models. Each
+counterexample becomes a testbench case.
+
+11.2 Testbench
+--------------
+
+A Python reference model in model/ follows the interface and writes the
+stimulus and expected results of each run into tests/cases/. The
+self-checking top-level testbench is written from the specification by an
+engineer other than the RTL's author. Its runs are listed below.
+
+=========  ================================================================================
+Run        Cases
+=========  ================================================================================
+workload   Sustained traffic on all four ports. Prints the throughput and gives the
+           activity for power
+order      Loads on one row zero to three cycles apart, and a store then a load of its
+           field in the next cycle
+flood      All four ports flagging for many cycles, queue drops, a full log, log reads
+           during writes and the stamps
+map        Map access, unmapped stores and remapping during traffic
+clear      Clears in mid-traffic on every port
+reset      Each reset alone and both together in mid-traffic from a random start state,
+           valid held high through each reset, an access in the first cycle after each
+           reset, and ``rst_n`` at its minimum length in each cycle of an APB transfer
+trigger    Trigger latency, hold and clear, with a flag at the clearing edge
+registers  Register values, strobes and error responses
+review     The failing case of each design review finding
+=========  ================================================================================
+
+The workload run prints ``FIGURE throughput_gbps N``, which sign-off reads as
+``bench_throughput_gbps``. N is the number of transfers taken on the four
+ports in the measured stretch, times 512 bits, divided by the length of the
+stretch in ``clk`` cycles times the period. The stretch is the run's sustained
+traffic from its first transfer to its last, and contains no clear, reset or
+map write. At 888.8 ps the figure can reach 2,304.2 Gb/s, so the specification's goal of 2,300 Gb/s
+allows at most 0.18% of port cycles to go idle.
+
+11.3 Project scripts
+--------------------
+
+The project's own scripts cover what the sign-off command does not:
+
+- a scan shift simulation through every chain of both levels, which also
+  counts the flops of each chain,
+- a four-state simulation (Icarus) in which no control output is unknown
+  after reset,
+- flat timing of the assembly in ``sta`` with each level's final netlist and
+  extracted parasitics, at every corner, per port group, with the skew at the
+  slice port registers,
+- the SLVT share of each level,
+- a floorplan rules check in CI on the placed design and the flow settings
+  (utilization, keep-outs, pin sides, macro orientation, chains and routing
+  layers).
+
+11.4 Sign-off
+-------------
+
+The sign-off command runs once for each level (``sac_slice`` and
+``sac_top``), in the modes ``func`` and ``shift``, with the clocks ``clk`` and
+``pclk``. CI runs the design and bench checks, the slice flow through global
+placement, the floorplan rules check and the early sign-off run of each
+level. The full build to GDS and the complete sign-off run outside CI.
+
+At this revision no testbench, flow or sign-off run has been made, and every
+size, power and timing figure in this document is an estimate.
