@@ -185,9 +185,8 @@ Both resets are synchronous, because no ASAP7 scan flop has an asynchronous
 reset. ``rst_n`` passes a two-flop synchroniser and a reset register in the
 ``clk`` domain, and that register also drives the slices' ``rst``.
 ``presetn`` passes a two-flop synchroniser in the ``pclk`` domain. Only
-control flops are reset. Registers that a valid bit qualifies, the forward
-register and the ``clk``-side APB read-data register have no reset, and are
-listed in Interface, section 7.3.
+control flops are reset. Data registers that a valid bit or a handshake
+qualifies have no reset, and are listed in Interface, section 7.3.
 
 Inside the ``clk`` domain a check reset takes effect three edges (2.7 ns)
 after the pin changes. The minimum length of ``rst_n`` is set instead by the
