@@ -14,7 +14,7 @@ The checker (``sac_top``) receives four observation streams, one from each
 cluster trace fabric, and flags every load that shows a shared counter running
 backwards. Port k serves cluster k, whose agents are numbered 0 to 15 on the
 port (global agent 16k + a). All observable behaviour is defined at the pins of
-``sac_top``. The hardened slice (``sac_slice``) is described in section 7 for
+``sac_top``. The hardened slice (``sac_slice``) is described in section 8 for
 integration.
 
 Every number that verification needs is given in this document once. Unsigned
@@ -399,7 +399,9 @@ Port                     Dir    Width  Function
 ``scan_out``             out    8
 =======================  =====  =====  ==============================================
 
-An observation that the top's port register holds at edge 0 is in the slice's
+The pins are placed in this order, least significant bit first, except
+``clk``, which is placed at the centre of the edge. An observation that the
+top's port register holds at edge 0 is in the slice's
 P0 register at edge 1, in P1 at edge 2, and gives ``flag_hit`` at edge 3 and
 the record at edge 4. The top registers the OR of the four ``flag_hit`` bits
 into ``trigger`` at edge 4. The top drives ``in_valid`` only while

@@ -531,12 +531,14 @@ review     The failing case of each design review finding
 =========  ================================================================================
 
 The workload run prints ``FIGURE throughput_gbps N``, which sign-off reads as
-``bench_throughput_gbps``. N is the number of transfers taken on the four
-ports in the measured stretch, times 512 bits, divided by the length of the
-stretch in ``clk`` cycles times the period. The stretch is the run's sustained
-traffic from its first transfer to its last, and contains no clear, reset or
-map write. At 888.8 ps the figure can reach 2,304.2 Gb/s, so the specification's goal of 2,300 Gb/s
-allows at most 0.18% of port cycles to go idle.
+``bench_throughput_gbps``. N is the number of loads taken on the four ports
+in the measured stretch, times 512 bits, divided by the length of the stretch
+in nanoseconds. Stores carry one 32-bit value, so they are not counted as
+load data. The measured stretch is sustained load traffic on all four ports,
+with no clear, reset or map write, and the stores of the run lie outside it.
+At 888.8 ps the figure can reach 2,304.2 Gb/s, so the specification's goal of
+2,300 Gb/s allows at most 0.18% of port cycles in the stretch to go without a
+load.
 
 11.3 Project scripts
 --------------------
