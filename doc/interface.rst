@@ -42,6 +42,12 @@ Port                   Dir    Width  Function
                                      Store: value in bits 31 to 0, the rest ignored
 =====================  =====  =====  =================================================
 
+The observation ports and ``trigger`` lie on the south edge in the frozen
+fabric order. From west to east, it runs through data byte b of ports 0, 1, 2
+and 3 for b = 0 to 63, then the control group of each port in port order
+(valid, kind, agent, line, field, ready), then ``trigger``. Within a byte or a
+bus, the least significant bit is furthest west.
+
 A transfer is taken at a rising edge of ``clk`` at which ``obs{k}_valid`` and
 ``obs{k}_ready`` are both high. The port takes one transfer per cycle and never
 holds ready low because of traffic. Ready is low only in the cases of section
