@@ -1,0 +1,247 @@
+# ----------------------------------------------------------------------------
+# 2_pdn.tcl
+# Top power grid from the rails to M9 bumps
+# ----------------------------------------------------------------------------
+source flow/common/session.tcl
+
+set build build/sac_top
+read_db $build/2_floorplan.odb
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {um} {
+  return [ord::microns_to_dbu $um]
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# M6 and M8 straps share one pitch and centre line, VSS half a pitch above
+# VDD, so that M8 meets the strip's M6 in the via stacks of the pads below.
+# No M7 strap is drawn anywhere, because every slice net climbs over the
+# near pair on M7.
+set strap_pitch 10.8
+set m6_width    0.288
+set m8_width    1.6
+set m6_offset   1.5
+set m8_offset   [expr {$m6_offset + $m6_width / 2 - $m8_width / 2}]
+set m9_width    1.6
+set m9_pitch    20.0
+set m9_offset   4.2
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $strap_pitch -offset $m6_offset \
+  -spacing [expr {$strap_pitch / 2 - $m6_width}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $strap_pitch -offset $m8_offset \
+  -spacing [expr {$strap_pitch / 2 - $m8_width}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset \
+  -spacing [expr {$m9_pitch / 2 - $m9_width}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Denser V8 arrays break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Log macros
+# ----------------------------------------------------------------------------
+# Their supply pins are M4 bars, reached from the core grid's M5 straps.
+define_pdn_grid -name log_macros -macro -cells fakeram_256x64 -halo {1.08 1.08 1.08 1.08} \
+  -voltage_domains CORE
+add_pdn_connect -grid log_macros -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# M7 pads
+# ----------------------------------------------------------------------------
+# M8 reaches each M6 strap of its own net (the slices' supply pins and the
+# strip's straps) through a short M7 pad in columns every strap pitch, VSS
+# columns half a pitch from VDD. A pad spans from the M6 strap to the nearest
+# point of the M8 strap, with V6 and V7 arrays of two by four cuts at a
+# 0.078 um pitch, the deck's spacing for V6.
+set pad_width  0.16
+set cut_pitch  0.078
+set reach      3.0
+set m7_pitch   0.064
+set m7_offset  0.016
+
+set via67 [$tech findVia VIA67]
+set via78 [$tech findVia VIA78]
+set m7    [$tech findLayer M7]
+
+# M6 boxes of one net: core straps, and slice pins placed in R0 or MX
+proc m6_boxes {net} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sac_slice"} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set orientation [$inst getOrient]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getName] ne $net} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "M6"} {
+            continue
+          }
+          set x0 [expr {[$bbox xMin] + [$box xMin]}]
+          set x1 [expr {[$bbox xMin] + [$box xMax]}]
+          switch $orientation {
+            R0 {
+              set y0 [expr {[$bbox yMin] + [$box yMin]}]
+              set y1 [expr {[$bbox yMin] + [$box yMax]}]
+            }
+            MX {
+              set y0 [expr {[$bbox yMax] - [$box yMax]}]
+              set y1 [expr {[$bbox yMax] - [$box yMin]}]
+            }
+            default {
+              error "slice [$inst getName] in $orientation, expected R0 or MX"
+            }
+          }
+          lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc m8_boxes {net} {
+  set boxes {}
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# A column of cuts, centred on x, filling the height from y0 to y1
+proc add_cuts {wire via x y0 y1} {
+  global cut_pitch
+  set pitch [dbu $cut_pitch]
+  set rows [expr {max(1, ($y1 - $y0 - [dbu 0.032]) / $pitch + 1)}]
+  set first [expr {($y0 + $y1) / 2 - ($rows - 1) * $pitch / 2}]
+  for {set row 0} {$row < $rows} {incr row} {
+    foreach dx [list [expr {-$pitch / 2}] [expr {$pitch / 2}]] {
+      odb::dbSBox_create $wire $via [expr {$x + $dx}] [expr {$first + $row * $pitch}] STRIPE
+    }
+  }
+}
+
+set die [$block getDieArea]
+set pad_count [dict create VDD 0 VSS 0]
+foreach net {VDD VSS} column_offset [list 0.0 [expr {$strap_pitch / 2}]] {
+  set targets [m6_boxes $net]
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set half [dbu [expr {$pad_width / 2}]]
+  set via_half [dbu [expr {1.5 * $cut_pitch + 0.016}]]
+
+  foreach strap [m8_boxes $net] {
+    lassign $strap sx0 sy0 sx1 sy1
+    set column [expr {[um $sx0] + $column_offset + $strap_pitch / 4}]
+    while {$column < [um $sx1]} {
+      set x [dbu [expr {round(($column - $m7_offset) / $m7_pitch) * $m7_pitch + $m7_offset}]]
+      set column [expr {$column + $strap_pitch}]
+
+      # nearest M6 box of this net under the column
+      set best {}
+      set best_gap [dbu $reach]
+      foreach target $targets {
+        lassign $target tx0 ty0 tx1 ty1
+        if {$x - $half < $tx0 || $x + $half > $tx1} {
+          continue
+        }
+        set y8 [expr {max($sy0 + $via_half, min($sy1 - $via_half, ($ty0 + $ty1) / 2))}]
+        set gap [expr {abs($y8 - ($ty0 + $ty1) / 2)}]
+        if {$gap <= $best_gap} {
+          set best [list $ty0 $ty1 $y8]
+          set best_gap $gap
+        }
+      }
+      if {$best eq {}} {
+        continue
+      }
+
+      lassign $best ty0 ty1 y8
+      set y6 [expr {($ty0 + $ty1) / 2}]
+      odb::dbSBox_create $wire $m7 [expr {$x - $half}] [expr {min($y6, $y8) - $via_half - [dbu 0.011]}] \
+        [expr {$x + $half}] [expr {max($y6, $y8) + $via_half + [dbu 0.011]}] STRIPE
+      add_cuts $wire $via67 $x $ty0 $ty1
+      add_cuts $wire $via78 $x [expr {$y8 - $via_half}] [expr {$y8 + $via_half}]
+      dict incr pad_count $net
+    }
+  }
+}
+puts "pads: [dict get $pad_count VDD] on VDD, [dict get $pad_count VSS] on VSS"
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+# Each rail enters at bumps on every other one of its M9 straps, 40 um apart
+# in both directions, the two rails offset by half that in y. The list feeds
+# the IR-drop analysis.
+set bump_pitch 40.0
+set report [open $build/reports/bumps.txt w]
+foreach net {VDD VSS} shift [list 0.0 [expr {$bump_pitch / 2}]] {
+  set straps {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [$box yMin]] [um [$box yMax]]]
+      }
+    }
+  }
+  set index 0
+  foreach strap [lsort -real -index 0 $straps] {
+    lassign $strap x y0 y1
+    if {[incr index] % 2 == 0} {
+      continue
+    }
+    for {set y [expr {$y0 + $bump_pitch / 4 + $shift}]} {$y < $y1} {set y [expr {$y + $bump_pitch}]} {
+      puts $report [format "%s M9 %.3f %.3f" $net $x $y]
+    }
+  }
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Checks and database
+# ----------------------------------------------------------------------------
+# The supplies have no pins. Power enters at the bumps listed above.
+check_power_grid -net VDD -dont_require_terminals
+check_power_grid -net VSS -dont_require_terminals
+
+save_stage $build/2_pdn.odb

@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# top.mk
+# Make targets of the top level's physical flow
+# ----------------------------------------------------------------------------
+# Included by the Makefile, and run from the repository root.
+
+TOP_BUILD   := build/sac_top
+TOP_FLOW    := flow/sac_top
+TOP_LOGS    := $(TOP_BUILD)/logs
+TOP_CPUS    ?= 7-14
+
+# Hardened slice views, from the slice flow
+SLICE_LEF   ?= build/sac_slice/sac_slice.lef
+SLICE_LIB_SS ?= build/sac_slice/sac_slice_SS.lib
+SLICE_LIB_FF ?= build/sac_slice/sac_slice_FF.lib
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the hashes of its files change, so a stage
+# reruns for new content and never for a new date alone.
+.PHONY: top-force
+top-force:
+
+define top_stamp
+$(TOP_BUILD)/stamps/$(1).sha256: $(2) top-force
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+TOP_COMMON  := flow/common/platform.tcl flow/common/session.tcl
+TOP_SDC     := constraints/sac_top.sdc constraints/sac_top_func.sdc
+
+# Each stage runs on its own eight cores, with time and peak memory logged.
+TOP_OPENROAD = mkdir -p $(TOP_LOGS) && \
+  SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_LIB_SS) SLICE_LIB_FF=$(SLICE_LIB_FF) \
+  /usr/bin/time -v -o $(TOP_LOGS)/$(1).time \
+  taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit $(TOP_FLOW)/$(1).tcl \
+  > $(TOP_LOGS)/$(1).log 2>&1 || (tail -n 30 $(TOP_LOGS)/$(1).log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The slice is a black box here. Slang still resolves the modules below its
+# header, so the whole RTL is read, with the slice's macro as a black box too.
+TOP_RTL := rtl/sac_pkg.sv $(filter-out rtl/sac_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+$(eval $(call top_stamp,1_synth,$(TOP_RTL) flow/yosys/synth.tcl flow/common/platform.tcl))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth.sha256
+	mkdir -p $(TOP_LOGS)
+	SYNTH_TOP=sac_top \
+	SYNTH_FILES="$(TOP_RTL)" \
+	SYNTH_MACROS="fakeram_256x64 fakeregfile_128x64" \
+	SYNTH_BLACKBOXES=sac_slice \
+	SYNTH_PERIOD_PS=862 \
+	SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(TOP_BUILD)/reports \
+	/usr/bin/time -v -o $(TOP_LOGS)/1_synth.time \
+	taskset -c $(TOP_CPUS) yosys -q -l $(TOP_LOGS)/1_synth.log -c flow/yosys/synth.tcl
+
+.PHONY: synth-top
+synth-top: $(TOP_BUILD)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan and power grid
+# ----------------------------------------------------------------------------
+$(eval $(call top_stamp,2_floorplan,$(TOP_BUILD)/1_synth.v $(TOP_FLOW)/2_floorplan.tcl $(TOP_COMMON) flow/common/scan.tcl $(TOP_SDC) $(SLICE_LEF)))
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/2_floorplan.sha256
+	$(call TOP_OPENROAD,2_floorplan)
+
+$(eval $(call top_stamp,2_pdn,$(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/2_pdn.tcl $(TOP_COMMON)))
+
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/stamps/2_pdn.sha256
+	$(call TOP_OPENROAD,2_pdn)
+
+.PHONY: floorplan-top
+floorplan-top: $(TOP_BUILD)/2_pdn.odb
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+TOP_TIMING := $(TOP_COMMON) $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+
+$(eval $(call top_stamp,3_gplace,$(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/3_gplace.tcl flow/common/scan.tcl $(TOP_TIMING)))
+
+$(TOP_BUILD)/3_gplace.odb: $(TOP_BUILD)/stamps/3_gplace.sha256
+	$(call TOP_OPENROAD,3_gplace)
+
+$(eval $(call top_stamp,3_repair,$(TOP_BUILD)/3_gplace.odb $(TOP_FLOW)/3_repair.tcl $(TOP_TIMING)))
+
+$(TOP_BUILD)/3_repair.odb: $(TOP_BUILD)/stamps/3_repair.sha256
+	$(call TOP_OPENROAD,3_repair)
+
+$(eval $(call top_stamp,3_place,$(TOP_BUILD)/3_repair.odb $(TOP_FLOW)/3_place.tcl $(TOP_TIMING)))
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/3_place.sha256
+	$(call TOP_OPENROAD,3_place)
+
+.PHONY: place-top
+place-top: $(TOP_BUILD)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+$(eval $(call top_stamp,5_groute,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/5_groute.tcl $(TOP_TIMING)))
+
+$(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/stamps/5_groute.sha256
+	$(call TOP_OPENROAD,5_groute)
+
+.PHONY: groute-top
+groute-top: $(TOP_BUILD)/5_groute.odb
