@@ -1,0 +1,61 @@
+{
+  "top": "sac_top",
+  "files": [
+    "rtl/sac_pkg.sv",
+    "rtl/sac_sync.sv",
+    "rtl/sac_clock_gate.sv",
+    "rtl/sac_reset.sv",
+    "rtl/sac_port.sv",
+    "rtl/sac_capture.sv",
+    "rtl/sac_rf_128x64.sv",
+    "rtl/sac_slice_input.sv",
+    "rtl/sac_slice_matrix.sv",
+    "rtl/sac_slice_merge.sv",
+    "rtl/sac_slice_own_table.sv",
+    "rtl/sac_slice_record.sv",
+    "rtl/sac_slice_sweep.sv",
+    "rtl/sac_slice.sv",
+    "rtl/sac_flag_queue.sv",
+    "rtl/sac_log_writer.sv",
+    "rtl/sac_ram_256x64.sv",
+    "rtl/sac_log.sv",
+    "rtl/sac_trigger.sv",
+    "rtl/sac_counters.sv",
+    "rtl/sac_regfile.sv",
+    "rtl/sac_apb_slave.sv",
+    "rtl/sac_apb_target.sv",
+    "rtl/sac_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "sac_tb",
+    "files": ["tb/sac_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/*.hex"],
+    "timescale": "1ns/100fs",
+    "plusargs": [
+      "+test=workload",
+      "+test=order",
+      "+test=flood",
+      "+test=map",
+      "+test=clear",
+      "+test=reset",
+      "+test=trigger",
+      "+test=registers",
+      "+test=review"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sac_model.py",
+  "macros": ["fakeregfile_128x64", "fakeram_256x64", "sac_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/sac_top/top.mk", "sdc": ["constraints/sac_top.sdc", "constraints/sac_top_func.sdc"]},
+  "goal": {"figure": "bench_throughput_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# sac_slice.toml
+# Sign-off configuration of the hardened slice
+# ----------------------------------------------------------------------------
+include = ["signoff/sac_slice.limits.toml", "signoff/sac_slice.flow.toml"]
+design = "designs/sac_slice.json"
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Power workload
+# ============================================================================
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

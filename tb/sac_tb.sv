@@ -1,0 +1,1540 @@
+// ----------------------------------------------------------------------------
+// sac_tb.sv
+// Self-checking testbench of the checker top
+// ----------------------------------------------------------------------------
+module sac_tb;
+
+  // ==========================================================================
+  // Sizes, case file layout and limits
+  // ==========================================================================
+  localparam int PORTS        = 4;
+  localparam int MAX_LINES    = 8192;
+  localparam int SEGMENTS     = 16;
+  localparam int LOG_DEPTH    = 256;
+  localparam int PENDING      = 64;
+  localparam int HISTORY      = 4096;
+
+  localparam int TYPE_OBSERVATION = 0;
+  localparam int TYPE_MAP         = 1;
+  localparam int TYPE_LOG         = 2;
+  localparam int TYPE_COUNTERS    = 3;
+  localparam int TYPE_END         = 15;
+
+  // Ready timing in clk edges, counted from the first edge that samples a
+  // reset pin change. Ready may rise any time after the minimum sweep and
+  // must have risen RISE_SLACK edges later.
+  localparam int RESET_LATENCY  = 2;
+  localparam int SWEEP_EDGES    = 128;
+  localparam int CLEAR_LOW      = 128;
+  localparam int RISE_SLACK     = 64;
+  localparam int TRIGGER_DELAY  = 4;
+
+  localparam logic [31:0] ID_VALUE = 32'h5AC0_0008;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  localparam logic [11:0] ADDR_ID        = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL   = 12'h004;
+  localparam logic [11:0] ADDR_STATUS    = 12'h008;
+  localparam logic [11:0] ADDR_TRIGGER   = 12'h00C;
+  localparam logic [11:0] ADDR_LOG_INDEX = 12'h020;
+  localparam logic [11:0] ADDR_LOG_WORD  = 12'h030;
+  localparam logic [11:0] ADDR_CYCLE_LO  = 12'h040;
+  localparam logic [11:0] ADDR_CYCLE_HI  = 12'h044;
+  localparam logic [11:0] ADDR_COUNTERS  = 12'h100;
+  localparam logic [11:0] ADDR_MAP       = 12'h400;
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+
+  logic [PORTS-1:0] obs_valid;
+  logic [PORTS-1:0] obs_ready;
+  logic [PORTS-1:0] obs_kind;
+  logic [3:0]       obs_agent [PORTS];
+  logic [2:0]       obs_line  [PORTS];
+  logic [3:0]       obs_field [PORTS];
+  logic [511:0]     obs_data  [PORTS];
+  logic             trigger;
+
+  logic [11:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+  logic [3:0]   apb_pstrb;
+  logic [2:0]   apb_pprot;
+  logic         apb_pready;
+  logic [31:0]  apb_prdata;
+  logic         apb_pslverr;
+
+  logic         scan_en;
+  logic [41:0]  scan_in;
+  logic [41:0]  scan_out;
+
+  sac_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .obs0_valid   (obs_valid[0]),
+    .obs0_ready   (obs_ready[0]),
+    .obs0_kind    (obs_kind[0]),
+    .obs0_agent   (obs_agent[0]),
+    .obs0_line    (obs_line[0]),
+    .obs0_field   (obs_field[0]),
+    .obs0_data    (obs_data[0]),
+    .obs1_valid   (obs_valid[1]),
+    .obs1_ready   (obs_ready[1]),
+    .obs1_kind    (obs_kind[1]),
+    .obs1_agent   (obs_agent[1]),
+    .obs1_line    (obs_line[1]),
+    .obs1_field   (obs_field[1]),
+    .obs1_data    (obs_data[1]),
+    .obs2_valid   (obs_valid[2]),
+    .obs2_ready   (obs_ready[2]),
+    .obs2_kind    (obs_kind[2]),
+    .obs2_agent   (obs_agent[2]),
+    .obs2_line    (obs_line[2]),
+    .obs2_field   (obs_field[2]),
+    .obs2_data    (obs_data[2]),
+    .obs3_valid   (obs_valid[3]),
+    .obs3_ready   (obs_ready[3]),
+    .obs3_kind    (obs_kind[3]),
+    .obs3_agent   (obs_agent[3]),
+    .obs3_line    (obs_line[3]),
+    .obs3_field   (obs_field[3]),
+    .obs3_data    (obs_data[3]),
+    .trigger      (trigger),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .apb_paddr    (apb_paddr),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_pwdata   (apb_pwdata),
+    .apb_pstrb    (apb_pstrb),
+    .apb_pprot    (apb_pprot),
+    .apb_pready   (apb_pready),
+    .apb_prdata   (apb_prdata),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real    clk_period;
+  real    pclk_period;
+  longint edge_count;
+  longint pclk_edges;
+
+  initial begin
+    clk = 0;
+    clk_period = 0.8888;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // pclk starts at an offset that no multiple of the clk period meets
+  initial begin
+    pclk = 0;
+    pclk_period = 10.0;
+    #2.7183;
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  always @(posedge clk) edge_count <= edge_count + 1;
+  always @(posedge pclk) pclk_edges <= pclk_edges + 1;
+
+  function automatic real edge_time(longint number);
+    return number * clk_period;
+  endfunction
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+  int    errors;
+  int    max_errors;
+  bit    trace;
+  string test_name;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at %0.3f ns (clk edge %0d): %s", $realtime, edge_count, message);
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_test();
+    if (errors == 0) begin
+      $display("test %s done at %0.1f ns", test_name, $realtime);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Case file
+  // ==========================================================================
+  logic [639:0] case_lines [MAX_LINES];
+  int           line_count;
+  int           seg_first [SEGMENTS][PORTS];
+  int           seg_count [SEGMENTS][PORTS];
+  int           log_first [SEGMENTS];
+  int           log_lines [SEGMENTS];
+  int           counter_line [SEGMENTS][PORTS];
+
+  function automatic int line_type(int index);
+    return int'(case_lines[index][639:636]);
+  endfunction
+
+  function automatic int line_segment(int index);
+    return int'(case_lines[index][623:616]);
+  endfunction
+
+  function automatic int line_port(int index);
+    return int'(case_lines[index][615:614]);
+  endfunction
+
+  task automatic load_case(string name);
+    string path;
+    for (int i = 0; i < MAX_LINES; i++) case_lines[i] = '1;
+    path = $sformatf("tests/cases/sac_%s.hex", name);
+    $readmemh(path, case_lines);
+    line_count = 0;
+    while (line_count < MAX_LINES && line_type(line_count) != TYPE_END) line_count++;
+    if (line_count == 0 || line_count == MAX_LINES) fail($sformatf("case file %s is missing or has no end line", path));
+    for (int s = 0; s < SEGMENTS; s++) begin
+      log_first[s] = -1;
+      log_lines[s] = 0;
+      for (int k = 0; k < PORTS; k++) begin
+        seg_first[s][k] = -1;
+        seg_count[s][k] = 0;
+        counter_line[s][k] = -1;
+      end
+    end
+    for (int i = 0; i < line_count; i++) begin
+      int s;
+      int k;
+      s = line_segment(i);
+      k = line_port(i);
+      case (line_type(i))
+        TYPE_OBSERVATION: begin
+          if (seg_first[s][k] < 0) seg_first[s][k] = i;
+          seg_count[s][k]++;
+        end
+        TYPE_LOG: begin
+          if (log_first[s] < 0) log_first[s] = i;
+          log_lines[s]++;
+        end
+        TYPE_COUNTERS: counter_line[s][k] = i;
+        default: ;
+      endcase
+    end
+    $display("case %s: %0d lines", path, line_count);
+  endtask
+
+  // ==========================================================================
+  // Reference bookkeeping: counters, record queues, log, trigger
+  // ==========================================================================
+  logic [31:0]  model_loads      [PORTS];
+  logic [31:0]  model_stores     [PORTS];
+  logic [31:0]  model_violations [PORTS];
+  logic [31:0]  model_dropped    [PORTS];
+  logic [31:0]  model_unmapped   [PORTS];
+
+  bit           pending_valid  [PENDING];
+  longint       pending_edge   [PENDING];
+  int           pending_port   [PENDING];
+  logic [87:0]  pending_record [PENDING];
+  longint       pending_take   [PENDING];
+
+  logic [87:0]  queue_record [PORTS][2];
+  longint       queue_take   [PORTS][2];
+  int           queue_count  [PORTS];
+  int           writer_pointer;
+
+  logic [87:0]  log_record  [LOG_DEPTH];
+  int           log_port    [LOG_DEPTH];
+  longint       log_take    [LOG_DEPTH];
+  longint       log_written [LOG_DEPTH];
+  int           log_count;
+  int           log_count_at [HISTORY];
+
+  bit           trigger_due [16];
+  longint       last_activity_edge;
+
+  function automatic void model_reset();
+    for (int k = 0; k < PORTS; k++) begin
+      model_loads[k] = 0;
+      model_stores[k] = 0;
+      model_violations[k] = 0;
+      model_dropped[k] = 0;
+      model_unmapped[k] = 0;
+      queue_count[k] = 0;
+    end
+    for (int i = 0; i < PENDING; i++) pending_valid[i] = 0;
+    for (int i = 0; i < 16; i++) trigger_due[i] = 0;
+    writer_pointer = 0;
+    log_count = 0;
+  endfunction
+
+  function automatic void model_count_clear();
+    for (int k = 0; k < PORTS; k++) begin
+      model_loads[k] = 0;
+      model_stores[k] = 0;
+      model_violations[k] = 0;
+      model_dropped[k] = 0;
+      model_unmapped[k] = 0;
+    end
+  endfunction
+
+  function automatic void schedule_record(int port, logic [87:0] record, longint take);
+    for (int i = 0; i < PENDING; i++) begin
+      if (!pending_valid[i]) begin
+        pending_valid[i] = 1;
+        pending_edge[i] = take + TRIGGER_DELAY;
+        pending_port[i] = port;
+        pending_record[i] = record;
+        pending_take[i] = take;
+        return;
+      end
+    end
+    fail("bench record list overflow");
+  endfunction
+
+  // one clk edge of the writer: remove one head, then take arrivals
+  function automatic void writer_edge(longint number);
+    for (int step = 0; step < PORTS; step++) begin
+      int port;
+      port = (writer_pointer + step) % PORTS;
+      if (queue_count[port] > 0) begin
+        if (log_count < LOG_DEPTH) begin
+          log_record[log_count] = queue_record[port][0];
+          log_port[log_count] = port;
+          log_take[log_count] = queue_take[port][0];
+          log_written[log_count] = number;
+          log_count++;
+        end else begin
+          model_dropped[port]++;
+        end
+        queue_record[port][0] = queue_record[port][1];
+        queue_take[port][0] = queue_take[port][1];
+        queue_count[port]--;
+        writer_pointer = (port + 1) % PORTS;
+        last_activity_edge = number;
+        break;
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      for (int i = 0; i < PENDING; i++) begin
+        if (pending_valid[i] && pending_port[i] == port && pending_edge[i] == number) begin
+          pending_valid[i] = 0;
+          last_activity_edge = number;
+          if (queue_count[port] < 2) begin
+            queue_record[port][queue_count[port]] = pending_record[i];
+            queue_take[port][queue_count[port]] = pending_take[i];
+            queue_count[port]++;
+          end else begin
+            model_dropped[port]++;
+          end
+        end
+      end
+    end
+    log_count_at[number % HISTORY] = log_count;
+  endfunction
+
+  function automatic bit model_quiet();
+    for (int k = 0; k < PORTS; k++) if (queue_count[k] != 0) return 0;
+    for (int i = 0; i < PENDING; i++) if (pending_valid[i]) return 0;
+    return 1;
+  endfunction
+
+  // ==========================================================================
+  // Check reset tracking
+  // ==========================================================================
+  // Edges are counted from the first posedge that samples the pin change.
+  logic   rst_sampled;
+  logic   rst_previous;
+  longint rst_fall_edge;
+  longint rst_rise_edge;
+  real    rst_fall_time;
+  real    rst_rise_time;
+  bit     in_check_reset;
+  longint cycle_zero_edge;
+  bit     cycle_zero_known;
+  longint cycle_zero_nominal;
+
+  always @(posedge clk) rst_sampled <= rst_n;
+
+  always @(negedge rst_n) rst_fall_time = $realtime;
+  always @(posedge rst_n) rst_rise_time = $realtime;
+
+  // ==========================================================================
+  // Ready expectations
+  // ==========================================================================
+  typedef enum int {READY_RUN, READY_FREE, READY_LOW, READY_ARMED} ready_mode_t;
+
+  ready_mode_t ready_mode       [PORTS];
+  longint      ready_low_until  [PORTS];
+  longint      ready_high_by    [PORTS];
+  longint      ready_fall_by    [PORTS];
+  longint      ready_fell_edge  [PORTS];
+  bit          ready_clearing   [PORTS];
+  int          clear_low_edges  [PORTS];
+  int          ready_changes    [PORTS];
+  logic        ready_previous   [PORTS];
+
+  function automatic void check_ready(longint number);
+    for (int k = 0; k < PORTS; k++) begin
+      if (obs_ready[k] !== ready_previous[k]) ready_changes[k]++;
+      if (trace && obs_ready[k] !== ready_previous[k]) $display("edge %0d: obs%0d_ready %b", number, k, obs_ready[k]);
+      if (obs_ready[k] !== 1'b0 && obs_ready[k] !== 1'b1)
+        fail($sformatf("obs%0d_ready is unknown", k));
+      case (ready_mode[k])
+        READY_RUN: begin
+          if (obs_ready[k] !== 1'b1) fail($sformatf("obs%0d_ready low after edge %0d with no reset or clear", k, number));
+        end
+        READY_FREE: ;
+        READY_LOW: begin
+          if (obs_ready[k] === 1'b1) begin
+            if (number <= ready_low_until[k])
+              fail($sformatf("obs%0d_ready high after edge %0d, low expected until edge %0d", k, number, ready_low_until[k]));
+            if (ready_clearing[k]) clear_low_edges[k] = int'(number - ready_fell_edge[k]);
+            ready_mode[k] = READY_RUN;
+            ready_clearing[k] = 0;
+          end else if (number >= ready_high_by[k]) begin
+            fail($sformatf("obs%0d_ready still low after edge %0d", k, number));
+            ready_high_by[k] = number + 1000;
+          end
+        end
+        READY_ARMED: begin
+          if (obs_ready[k] === 1'b0) begin
+            ready_mode[k] = READY_LOW;
+            ready_clearing[k] = 1;
+            ready_fell_edge[k] = number;
+            ready_low_until[k] = number + CLEAR_LOW - 1;
+            ready_high_by[k] = number + CLEAR_LOW + 5 + RISE_SLACK;
+          end else if (number >= ready_fall_by[k]) begin
+            fail($sformatf("obs%0d_ready did not fall for a CLEAR write by edge %0d", k, number));
+            ready_mode[k] = READY_RUN;
+          end
+        end
+      endcase
+      ready_previous[k] = obs_ready[k];
+    end
+  endfunction
+
+  function automatic void track_check_reset(longint number);
+    if (rst_previous === 1'b1 && rst_sampled === 1'b0) begin
+      rst_fall_edge = number;
+      in_check_reset = 1;
+      for (int k = 0; k < PORTS; k++) begin
+        ready_mode[k] = READY_FREE;
+        ready_clearing[k] = 0;
+      end
+    end
+    if (in_check_reset && rst_sampled === 1'b0 && number == rst_fall_edge + RESET_LATENCY) begin
+      model_reset();
+      for (int k = 0; k < PORTS; k++) begin
+        ready_mode[k] = READY_LOW;
+        ready_low_until[k] = 64'h7FFF_FFFF_FFFF_FFFF;
+        ready_high_by[k] = 64'h7FFF_FFFF_FFFF_FFFF;
+      end
+    end
+    if (rst_previous === 1'b0 && rst_sampled === 1'b1) begin
+      rst_rise_edge = number;
+      for (int k = 0; k < PORTS; k++) begin
+        ready_mode[k] = READY_LOW;
+        ready_low_until[k] = number + RESET_LATENCY + SWEEP_EDGES - 1;
+        ready_high_by[k] = number + RESET_LATENCY + SWEEP_EDGES + RISE_SLACK;
+      end
+      cycle_zero_nominal = number + RESET_LATENCY;
+      cycle_zero_known = 0;
+    end
+    if (in_check_reset && rst_sampled === 1'b1 && number >= rst_rise_edge + RESET_LATENCY) in_check_reset = 0;
+    rst_previous = rst_sampled;
+  endfunction
+
+  // ==========================================================================
+  // Trigger expectations
+  // ==========================================================================
+  logic   trigger_previous;
+  bit     trigger_window;
+  bit     trigger_window_fell;
+  bit     trigger_window_due;
+  bit     trigger_window_was_high;
+  int     trigger_changes;
+
+  function automatic void check_trigger(longint number);
+    bit due;
+    due = trigger_due[number % 16];
+    trigger_due[number % 16] = 0;
+    if (trigger !== trigger_previous) trigger_changes++;
+    if (trace && trigger !== trigger_previous) $display("edge %0d: trigger %b", number, trigger);
+    if (in_check_reset || number <= rst_rise_edge + RESET_LATENCY) begin
+      if (number >= rst_fall_edge + RESET_LATENCY + 2 && trigger !== 1'b0)
+        fail($sformatf("trigger high in check reset after edge %0d", number));
+      trigger_previous = trigger;
+      return;
+    end
+    if (trigger !== 1'b0 && trigger !== 1'b1) fail("trigger is unknown");
+    if (due && trigger !== 1'b1)
+      fail($sformatf("trigger low after edge %0d, four edges after a flagged load was taken", number));
+    if (!due && trigger === 1'b1 && trigger_previous !== 1'b1)
+      fail($sformatf("trigger rose at edge %0d with no flagged load taken four edges before", number));
+    if (trigger === 1'b0 && trigger_previous === 1'b1) begin
+      if (!trigger_window) fail($sformatf("trigger fell at edge %0d with no TRIGGER write", number));
+      else if (trigger_window_fell) fail($sformatf("trigger fell twice for one TRIGGER write, at edge %0d", number));
+      trigger_window_fell = 1;
+    end
+    if (trigger_window && due) trigger_window_due = 1;
+    trigger_previous = trigger;
+  endfunction
+
+  function automatic void open_trigger_window();
+    trigger_window = 1;
+    trigger_window_fell = 0;
+    trigger_window_due = 0;
+    trigger_window_was_high = (trigger_previous === 1'b1);
+  endfunction
+
+  function automatic void close_trigger_window();
+    if (trigger_window && trigger_window_was_high && !trigger_window_fell && !trigger_window_due && !in_check_reset)
+      fail("a TRIGGER write of 1 did not clear the trigger");
+    trigger_window = 0;
+  endfunction
+
+  // ==========================================================================
+  // Observation streams
+  // ==========================================================================
+  int      stream_next    [PORTS];
+  int      stream_end     [PORTS];
+  int      stream_gap     [PORTS];
+  int      stream_segment [PORTS];
+  int      stream_jump    [PORTS];
+  bit      stream_jumped  [PORTS];
+  bit      presenting     [PORTS];
+  int      presented      [PORTS];
+
+  // window and first-take bookkeeping
+  longint  segment_first_take [SEGMENTS];
+  longint  segment_last_take  [SEGMENTS];
+  longint  segment_loads      [SEGMENTS];
+
+  function automatic void drive_idle(int port);
+    obs_valid[port] = 0;
+    obs_kind[port]  = 1'($urandom);
+    obs_agent[port] = 4'($urandom);
+    obs_line[port]  = 3'($urandom);
+    obs_field[port] = 4'($urandom);
+    obs_data[port][31:0]    = $urandom;
+    obs_data[port][511:480] = $urandom;
+    obs_data[port][255:224] = $urandom;
+  endfunction
+
+  function automatic void present(int port, int index);
+    logic [639:0] word;
+    word = case_lines[index];
+    obs_valid[port] = 1;
+    obs_data[port]  = word[511:0];
+    obs_kind[port]  = word[602];
+    obs_agent[port] = word[606:603];
+    obs_line[port]  = word[609:607];
+    obs_field[port] = word[613:610];
+    presenting[port] = 1;
+    presented[port] = index;
+  endfunction
+
+  function automatic void take(int port, int index, longint number);
+    logic [639:0] word;
+    int segment;
+    word = case_lines[index];
+    segment = line_segment(index);
+    if (trace) $display("edge %0d: port %0d takes line %0d, kind %b, flag %b", number, port, index, word[602], word[600]);
+    if (segment_first_take[segment] < 0 || number < segment_first_take[segment]) segment_first_take[segment] = number;
+    if (number > segment_last_take[segment]) segment_last_take[segment] = number;
+    last_activity_edge = number;
+    if (word[602]) begin
+      model_stores[port]++;
+      if (word[601]) model_unmapped[port]++;
+    end else begin
+      model_loads[port]++;
+      segment_loads[segment]++;
+      if (word[600]) begin
+        model_violations[port]++;
+        schedule_record(port, word[599:512], number);
+        trigger_due[(number + TRIGGER_DELAY) % 16] = 1;
+      end
+    end
+  endfunction
+
+  function automatic void start_segment(int port, int segment);
+    stream_segment[port] = segment;
+    stream_next[port] = seg_first[segment][port];
+    stream_end[port] = seg_first[segment][port] + seg_count[segment][port];
+    if (seg_count[segment][port] == 0) stream_end[port] = stream_next[port];
+    stream_gap[port] = seg_count[segment][port] > 0 ? int'(case_lines[stream_next[port]][631:624]) : 0;
+    presenting[port] = 0;
+  endfunction
+
+  // The item driven here is sampled at the next edge, with the ready seen now.
+  function automatic void drive_port(int port, longint number);
+    if (stream_jump[port] >= 0 && obs_ready[port] === 1'b0) begin
+      start_segment(port, stream_jump[port]);
+      stream_jump[port] = -1;
+      stream_jumped[port] = 1;
+    end
+    if (!presenting[port]) begin
+      if (stream_next[port] < stream_end[port] && stream_gap[port] == 0) begin
+        present(port, stream_next[port]);
+        stream_next[port]++;
+        if (stream_next[port] < stream_end[port]) stream_gap[port] = int'(case_lines[stream_next[port]][631:624]);
+      end else begin
+        if (stream_gap[port] > 0) stream_gap[port]--;
+        drive_idle(port);
+      end
+    end
+    if (presenting[port] && obs_ready[port] === 1'b1) begin
+      take(port, presented[port], number + 1);
+      presenting[port] = 0;
+    end
+  endfunction
+
+  function automatic bit stream_done(int port);
+    return !presenting[port] && stream_next[port] >= stream_end[port];
+  endfunction
+
+  // ==========================================================================
+  // Per-cycle step at the falling edge of clk
+  // ==========================================================================
+  // Outputs are sampled here, half a period after the edge that set them, and
+  // inputs for the next edge are driven here.
+  always @(negedge clk) begin
+    longint number;
+    number = edge_count;
+    track_check_reset(number);
+    check_ready(number);
+    check_trigger(number);
+    writer_edge(number);
+    for (int k = 0; k < PORTS; k++) drive_port(k, number);
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  logic   prst_sampled;
+  int     prst_low_edges;
+  bit     apb_active;
+  real    apb_setup_time;
+  longint apb_start_edge;
+  longint apb_end_edge;
+  real    apb_end_time;
+  int     apb_timeout_cycles;
+  int     transfers;
+  bit     apb_abandoned;
+  bit     apb_first_after_reset;
+
+  always @(posedge pclk) begin
+    prst_sampled <= presetn;
+    if (presetn === 1'b0) prst_low_edges <= prst_low_edges + 1;
+    else prst_low_edges <= 0;
+  end
+
+  // outputs while the APB reset acts, sampled just before each pclk edge
+  always @(negedge pclk) begin
+    #(pclk_period * 0.4);
+    if (presetn === 1'b0 && prst_low_edges >= 3) begin
+      if (apb_pready !== 1'b0 || apb_prdata !== 32'h0 || apb_pslverr !== 1'b0)
+        fail($sformatf("APB reset acts but pready %b, prdata %h, pslverr %b", apb_pready, apb_prdata, apb_pslverr));
+    end
+  end
+
+  function automatic bit decoded(logic [11:0] address);
+    if (address[1:0] != 2'b00) return 0;
+    if (address inside {ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_TRIGGER, ADDR_LOG_INDEX, ADDR_CYCLE_LO, ADDR_CYCLE_HI}) return 1;
+    if (address >= ADDR_LOG_WORD && address <= ADDR_LOG_WORD + 12) return 1;
+    if (address >= ADDR_COUNTERS && address < ADDR_COUNTERS + 12'h080 && address[4:0] <= 5'h10) return 1;
+    if (address >= ADDR_MAP && address <= 12'h5FC) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit read_only(logic [11:0] address);
+    return address inside {ADDR_ID, ADDR_STATUS, ADDR_CYCLE_LO, ADDR_CYCLE_HI}
+        || (address >= ADDR_LOG_WORD && address <= ADDR_LOG_WORD + 12)
+        || (address >= ADDR_COUNTERS && address < ADDR_COUNTERS + 12'h080);
+  endfunction
+
+  task automatic apb_idle();
+    apb_psel    = 0;
+    apb_penable = 0;
+    apb_paddr   = 12'($urandom);
+    apb_pwrite  = 1'($urandom);
+    apb_pwdata  = $urandom;
+    apb_pstrb   = 4'($urandom);
+    apb_pprot   = 3'($urandom);
+  endtask
+
+  // One transfer. Returns completed = 0 when an APB reset abandoned it.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [3:0] strobe, output logic [31:0] rdata, output logic error,
+                              output bit completed);
+    int  waited;
+    bit  wait_for_reset;
+    completed = 0;
+    rdata = 'x;
+    error = 'x;
+    if (apb_first_after_reset) apb_first_after_reset = 0;
+    else @(negedge pclk);
+    while (presetn !== 1'b1) @(negedge pclk);
+    apb_active = 1;
+    apb_abandoned = 0;
+    apb_psel    = 1;
+    apb_penable = 0;
+    apb_paddr   = address;
+    apb_pwrite  = write;
+    apb_pwdata  = write ? wdata : $urandom;
+    apb_pstrb   = write ? strobe : 4'h0;
+    apb_pprot   = 3'($urandom);
+    apb_setup_time = $realtime + pclk_period / 2.0;
+    apb_start_edge = edge_count;
+    wait_for_reset = (rst_n === 1'b0 && $realtime - rst_fall_time > 4 * clk_period);
+    @(negedge pclk);
+    apb_penable = 1;
+    waited = 0;
+    forever begin
+      #(pclk_period * 0.4);
+      if (presetn !== 1'b1) begin
+        apb_abandoned = 1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        completed = 1;
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        apb_end_edge = edge_count;
+        apb_end_time = $realtime;
+        break;
+      end
+      if (apb_pready !== 1'b0) fail($sformatf("apb_pready unknown in a transfer to %h", address));
+      waited++;
+      if (waited > apb_timeout_cycles) begin
+        fail($sformatf("APB %s at %h never completed", write ? "write" : "read", address));
+        break;
+      end
+      @(negedge pclk);
+    end
+    @(negedge pclk);
+    apb_idle();
+    apb_active = 0;
+    transfers++;
+    if (completed) begin
+      if (wait_for_reset && rst_rise_time < apb_setup_time)
+        fail($sformatf("APB transfer to %h completed during a check reset", address));
+      if (error !== (!decoded(address) || (write && strobe != 4'hF)) && !(write && read_only(address)))
+        fail($sformatf("APB %s at %h strobe %h: pslverr %b", write ? "write" : "read", address, strobe, error));
+      if (!write && !decoded(address) && rdata !== 32'h0)
+        fail($sformatf("read of undecoded address %h returned %h", address, rdata));
+      if (!write && ^rdata === 1'bx) fail($sformatf("read of %h returned unknown bits %h", address, rdata));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    bit   completed;
+    apb_transfer(0, address, 32'h0, 4'h0, data, error, completed);
+    if (!completed) fail($sformatf("read of %h abandoned with no APB reset", address));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [31:0] unused;
+    logic error;
+    bit   completed;
+    if (address == ADDR_TRIGGER && data[0] && strobe == 4'hF) open_trigger_window();
+    if (address == ADDR_CONTROL && strobe == 4'hF) arm_clears(data[3:0]);
+    apb_transfer(1, address, data, strobe, unused, error, completed);
+    if (!completed) fail($sformatf("write of %h abandoned with no APB reset", address));
+    if (address == ADDR_CONTROL && strobe == 4'hF) settle_control(data);
+    if (address == ADDR_TRIGGER && data[0] && strobe == 4'hF) begin
+      repeat (2) @(negedge clk);
+      close_trigger_window();
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("%s at %h: read %h, expected %h", what, address, data, expected));
+  endtask
+
+  // ==========================================================================
+  // Control side effects
+  // ==========================================================================
+  function automatic void arm_clears(logic [3:0] ports);
+    for (int k = 0; k < PORTS; k++) begin
+      if (ports[k] && ready_mode[k] == READY_RUN) begin
+        ready_mode[k] = READY_ARMED;
+        ready_fall_by[k] = 64'h7FFF_FFFF_FFFF_FFFF;
+      end
+    end
+  endfunction
+
+  task automatic settle_control(logic [31:0] data);
+    for (int k = 0; k < PORTS; k++)
+      if (data[k] && ready_mode[k] == READY_ARMED) ready_fall_by[k] = edge_count + 3;
+    if (data[8] || data[9]) begin
+      // the log and counters change at one clk edge inside the transfer
+      @(negedge clk);
+      if (data[8]) log_count = 0;
+      if (data[9]) model_count_clear();
+    end
+  endtask
+
+  // ==========================================================================
+  // Register checks
+  // ==========================================================================
+  logic [7:0] map_shadow [64][2];
+  bit         map_known  [64][2];
+
+  task automatic program_maps(int segment);
+    for (int i = 0; i < line_count; i++) begin
+      if (line_type(i) == TYPE_MAP && line_segment(i) == segment) begin
+        int agent;
+        int slot;
+        agent = int'(case_lines[i][13:8]);
+        slot = int'(case_lines[i][14]);
+        reg_write(ADDR_MAP + 12'(8 * agent + 4 * slot), {24'h0, case_lines[i][7:0]});
+        map_shadow[agent][slot] = case_lines[i][7:0];
+        map_known[agent][slot] = 1;
+      end
+    end
+  endtask
+
+  task automatic check_maps();
+    for (int g = 0; g < 64; g++)
+      for (int s = 0; s < 2; s++)
+        if (map_known[g][s]) reg_expect(ADDR_MAP + 12'(8 * g + 4 * s), {24'h0, map_shadow[g][s]}, $sformatf("MAP %0d slot %0d", g, s));
+  endtask
+
+  function automatic void forget_maps();
+    for (int g = 0; g < 64; g++) begin
+      map_known[g][0] = 0;
+      map_known[g][1] = 0;
+    end
+  endfunction
+
+  task automatic check_counters(int port);
+    reg_expect(ADDR_COUNTERS + 12'(32 * port + 0),  model_loads[port],      $sformatf("LOADS %0d", port));
+    reg_expect(ADDR_COUNTERS + 12'(32 * port + 4),  model_stores[port],     $sformatf("STORES %0d", port));
+    reg_expect(ADDR_COUNTERS + 12'(32 * port + 8),  model_violations[port], $sformatf("VIOLATIONS %0d", port));
+    reg_expect(ADDR_COUNTERS + 12'(32 * port + 12), model_dropped[port],    $sformatf("DROPPED %0d", port));
+    reg_expect(ADDR_COUNTERS + 12'(32 * port + 16), model_unmapped[port],   $sformatf("UNMAPPED %0d", port));
+  endtask
+
+  task automatic check_all_counters();
+    for (int k = 0; k < PORTS; k++) check_counters(k);
+  endtask
+
+  function automatic logic [37:0] expected_stamp(longint take);
+    return 38'(take - 1 - cycle_zero_edge);
+  endfunction
+
+  // stamps fix the edge at which CYCLE was zero, within one edge of nominal
+  function automatic void learn_cycle_zero(longint take, logic [37:0] stamp);
+    longint zero;
+    zero = take - 1 - longint'(stamp);
+    if (zero < cycle_zero_nominal - 1 || zero > cycle_zero_nominal + 1)
+      fail($sformatf("log stamp %0d for the load taken at edge %0d puts CYCLE zero at edge %0d, expected %0d",
+                     stamp, take, zero, cycle_zero_nominal));
+    cycle_zero_edge = zero;
+    cycle_zero_known = 1;
+  endfunction
+
+  task automatic check_entry(int index, int skip_words = 0);
+    logic [31:0] word [4];
+    logic [127:0] seen;
+    logic [127:0] expected;
+    reg_write(ADDR_LOG_INDEX, 32'(index));
+    for (int w = skip_words; w < 4; w++) reg_read(ADDR_LOG_WORD + 12'(4 * w), word[w]);
+    seen = {word[3], word[2], word[1], word[0]};
+    if (!cycle_zero_known) learn_cycle_zero(log_take[index], seen[127:90]);
+    expected = {expected_stamp(log_take[index]), 2'(log_port[index]), log_record[index]};
+    if (seen !== expected)
+      fail($sformatf("log entry %0d: read %h, expected %h (port %0d, load taken at edge %0d)",
+                     index, seen, expected, log_port[index], log_take[index]));
+  endtask
+
+  task automatic check_status_idle();
+    logic [31:0] data;
+    logic [3:0]  ready_now;
+    reg_read(ADDR_STATUS, data);
+    for (int k = 0; k < PORTS; k++) ready_now[k] = obs_ready[k];
+    if (data[16:8] !== 9'(log_count) || data[5] !== (log_count == LOG_DEPTH) || data[3:0] !== ready_now
+        || data[4] !== trigger || data[31:17] !== 0 || data[7:6] !== 0)
+      fail($sformatf("STATUS read %h, expected count %0d, full %0d, ready %b, trigger %b",
+                     data, log_count, log_count == LOG_DEPTH, ready_now, trigger));
+  endtask
+
+  task automatic check_log();
+    check_status_idle();
+    for (int i = 0; i < log_count; i++) check_entry(i);
+  endtask
+
+  // CYCLE is sampled at one edge inside the transfer
+  task automatic check_cycle();
+    logic [31:0] low;
+    logic [31:0] high;
+    longint first;
+    longint last;
+    reg_read(ADDR_CYCLE_LO, low);
+    first = apb_start_edge;
+    last = apb_end_edge;
+    reg_read(ADDR_CYCLE_HI, high);
+    if (cycle_zero_known && (longint'(low) < first - cycle_zero_edge - 1 || longint'(low) > last - cycle_zero_edge))
+      fail($sformatf("CYCLE_LO read %0d, expected %0d to %0d", low, first - cycle_zero_edge - 1, last - cycle_zero_edge));
+    if (!cycle_zero_known && (longint'(low) < first - cycle_zero_nominal - 2 || longint'(low) > last - cycle_zero_nominal + 1))
+      fail($sformatf("CYCLE_LO read %0d, expected about %0d to %0d", low, first - cycle_zero_nominal, last - cycle_zero_nominal));
+    if (high !== 32'h0) fail($sformatf("CYCLE_HI read %h, expected 0", high));
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+  task automatic start(int segment, logic [3:0] ports = 4'hF, int jump = -1);
+    @(negedge clk);
+    for (int k = 0; k < PORTS; k++) begin
+      if (ports[k]) begin
+        start_segment(k, segment);
+        stream_jump[k] = jump;
+        stream_jumped[k] = 0;
+      end
+    end
+  endtask
+
+  task automatic wait_streams(logic [3:0] ports = 4'hF);
+    bit done;
+    do begin
+      @(negedge clk);
+      #0.01;
+      done = 1;
+      for (int k = 0; k < PORTS; k++) if (ports[k] && (!stream_done(k) || stream_jump[k] >= 0)) done = 0;
+    end while (!done);
+  endtask
+
+  task automatic play(int segment, logic [3:0] ports = 4'hF);
+    start(segment, ports);
+    wait_streams(ports);
+  endtask
+
+  // counters lag the pins by up to eight cycles
+  task automatic wait_quiet();
+    do @(negedge clk); while (!model_quiet() || edge_count < last_activity_edge + 12);
+  endtask
+
+  task automatic wait_ready_all();
+    int waited;
+    waited = 0;
+    while (obs_ready !== 4'hF) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4 * SWEEP_EDGES + 400) begin
+        fail("ready did not rise after reset");
+        break;
+      end
+    end
+  endtask
+
+  task automatic idle_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic check_reset_pulse(real length);
+    @(negedge clk);
+    #0.1;
+    rst_n = 0;
+    #(length);
+    rst_n = 1;
+  endtask
+
+  task automatic apb_reset_pulse(real length);
+    @(negedge pclk);
+    #1.3;
+    presetn = 0;
+    #(length);
+    presetn = 1;
+  endtask
+
+  task automatic startup();
+    rst_n = 0;
+    presetn = 0;
+    #60.0;
+    fork
+      begin
+        @(negedge pclk);
+        #1.3;
+        presetn = 1;
+      end
+      begin
+        @(negedge clk);
+        #0.1;
+        rst_n = 1;
+      end
+    join
+    wait_ready_all();
+    idle_cycles(2);
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    forget_maps();
+  endtask
+
+  function automatic void compare_python_log(int segment);
+    longint base;
+    base = segment_first_take[segment];
+    if (log_lines[segment] != log_count)
+      fail($sformatf("bench log holds %0d entries, the model %0d", log_count, log_lines[segment]));
+    for (int i = 0; i < log_lines[segment] && i < log_count; i++) begin
+      logic [127:0] python;
+      logic [127:0] bench;
+      python = case_lines[log_first[segment] + i][127:0];
+      bench = {38'(log_take[i] - base), 2'(log_port[i]), log_record[i]};
+      if (python !== bench) fail($sformatf("entry %0d: bench %h, model %h", i, bench, python));
+    end
+  endfunction
+
+  function automatic void compare_python_counters(int segment);
+    for (int k = 0; k < PORTS; k++) begin
+      logic [159:0] python;
+      logic [159:0] bench;
+      if (counter_line[segment][k] < 0) continue;
+      python = case_lines[counter_line[segment][k]][159:0];
+      bench = {model_unmapped[k], model_dropped[k], model_violations[k], model_stores[k], model_loads[k]};
+      if (python !== bench) fail($sformatf("port %0d counters: bench %h, model %h", k, bench, python));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // workload: full-rate traffic on four ports
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    real bits;
+    real window;
+    startup();
+    program_maps(0);
+    play(1);
+    play(2);
+    window = (segment_last_take[2] - segment_first_take[2] + 1) * clk_period;
+    bits = real'(segment_loads[2]) * 512.0;
+    $display("FIGURE window_start_ns %0.3f", edge_time(segment_first_take[2]));
+    $display("FIGURE window_end_ns %0.3f", edge_time(segment_last_take[2]));
+    $display("FIGURE throughput_gbps %0.1f", bits / window);
+    wait_quiet();
+    check_all_counters();
+    check_log();
+    check_cycle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // order: same-row spacing and store-load forwarding
+  // --------------------------------------------------------------------------
+  task automatic test_order();
+    startup();
+    program_maps(0);
+    play(1);
+    wait_quiet();
+    check_all_counters();
+    check_log();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // flood: every port flags every cycle, log reads meanwhile
+  // --------------------------------------------------------------------------
+  task automatic read_log_during_traffic();
+    int next;
+    logic [31:0] data;
+    next = 0;
+    while (!(stream_done(0) && stream_done(1) && stream_done(2) && stream_done(3))) begin
+      longint first;
+      int lowest;
+      int highest;
+      reg_read(ADDR_STATUS, data);
+      first = apb_start_edge;
+      lowest = log_count_at[(first - 8) % HISTORY];
+      highest = log_count_at[apb_end_edge % HISTORY];
+      if (int'(data[16:8]) < lowest || int'(data[16:8]) > highest)
+        fail($sformatf("LOG_COUNT read %0d during writes, expected %0d to %0d", data[16:8], lowest, highest));
+      if (next < log_count && log_written[next] + 16 < edge_count) begin
+        check_entry(next);
+        next++;
+      end
+    end
+  endtask
+
+  task automatic test_flood();
+    logic [31:0] data;
+    startup();
+    play(1);
+    wait_quiet();
+    start(2);
+    read_log_during_traffic();
+    wait_streams();
+    wait_quiet();
+    compare_python_log(2);
+    compare_python_counters(2);
+    check_all_counters();
+    check_log();
+
+    // restart the log, refill a few entries
+    reg_write(ADDR_CONTROL, 32'h100);
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after LOG_RESTART");
+    check_status_idle();
+    play(3);
+    wait_quiet();
+    compare_python_log(3);
+    compare_python_counters(3);
+    check_all_counters();
+    check_log();
+
+    // counters to zero
+    reg_write(ADDR_CONTROL, 32'h200);
+    check_all_counters();
+    reg_read(ADDR_CONTROL, data);
+    if (data !== 32'h0) fail($sformatf("CONTROL read %h after COUNT_CLEAR", data));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // map: slot rules, unmapped stores, remapping during traffic
+  // --------------------------------------------------------------------------
+  task automatic test_map();
+    startup();
+    program_maps(0);
+    check_maps();
+    play(1);
+    wait_quiet();
+    check_all_counters();
+    check_log();
+    play(2);
+
+    // agent 3 is silent in segment 3, so either map is right for it
+    start(3);
+    program_maps(3);
+    if (stream_done(0) || stream_done(1) || stream_done(2) || stream_done(3))
+      fail("traffic ended before the map writes completed");
+    wait_streams();
+    play(4);
+    program_maps(4);
+    play(5);
+    wait_quiet();
+    check_all_counters();
+    check_log();
+    check_maps();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // clear: one port at a time, then all four, in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic check_control_clearing();
+    logic [31:0] data;
+    int changes_then [PORTS];
+    for (int k = 0; k < PORTS; k++) changes_then[k] = ready_changes[k];
+    reg_read(ADDR_CONTROL, data);
+    for (int k = 0; k < PORTS; k++) begin
+      if (ready_changes[k] != changes_then[k] || ready_mode[k] == READY_ARMED) continue;
+      if (data[k] !== (ready_mode[k] == READY_LOW))
+        fail($sformatf("CONTROL.CLEAR[%0d] read %b while port %s", k, data[k], ready_mode[k] == READY_LOW ? "clears" : "runs"));
+    end
+    if (data[31:4] !== 0) fail($sformatf("CONTROL read %h", data));
+  endtask
+
+  task automatic test_clear();
+    int single_most;
+    startup();
+    program_maps(0);
+    play(1);
+    wait_quiet();
+
+    start(2, 4'hF, 3);
+    idle_cycles(10);
+    for (int k = 0; k < PORTS; k++) begin
+      reg_write(ADDR_CONTROL, 32'(1 << k));
+      check_control_clearing();
+      if (k == 0) reg_write(ADDR_CONTROL, 32'h1);
+    end
+    wait_streams();
+    for (int k = 0; k < PORTS; k++) if (!stream_jumped[k]) fail($sformatf("port %0d traffic ended before its clear", k));
+    wait_quiet();
+    single_most = 0;
+    for (int k = 1; k < PORTS; k++) if (clear_low_edges[k] > single_most) single_most = clear_low_edges[k];
+    $display("ready low for %0d, %0d, %0d, %0d edges per clear", clear_low_edges[0], clear_low_edges[1], clear_low_edges[2], clear_low_edges[3]);
+    if (clear_low_edges[0] > single_most + 2) fail("a second CLEAR write lengthened the clear");
+    check_all_counters();
+    check_log();
+
+    start(4, 4'hF, 5);
+    idle_cycles(7);
+    reg_write(ADDR_CONTROL, 32'hF);
+    check_control_clearing();
+    wait_streams();
+    for (int k = 0; k < PORTS; k++) if (!stream_jumped[k]) fail($sformatf("port %0d traffic ended before its clear", k));
+    wait_quiet();
+    check_control_clearing();
+    check_all_counters();
+    check_log();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset: each reset alone and both together, at the minimum length
+  // --------------------------------------------------------------------------
+  // An access to a MAP entry meets the reset. A read returns the entry as
+  // written earlier or as reset, and a write leaves either value.
+  task automatic access_across_reset(bit write, logic [11:0] address, logic [31:0] earlier, logic [31:0] value,
+                                     output bit completed);
+    logic [31:0] data;
+    logic error;
+    apb_transfer(write, address, value, 4'hF, data, error, completed);
+    if (completed && !write && data !== earlier && (data !== 32'h0 || address < ADDR_MAP))
+      fail($sformatf("read of %h across a reset returned %h, expected %h or 0", address, data, earlier));
+  endtask
+
+  // the APB reset pulse ends just earlier a pclk edge, which takes the setup
+  task automatic first_access_after_apb_reset();
+    while (apb_active) @(negedge pclk);
+    apb_first_after_reset = 1;
+    reg_expect(ADDR_ID, ID_VALUE, "ID in the first cycle after the APB reset");
+  endtask
+
+  task automatic arm_jump(int segment);
+    @(negedge clk);
+    for (int k = 0; k < PORTS; k++) begin
+      stream_jump[k] = segment;
+      stream_jumped[k] = 0;
+    end
+  endtask
+
+  // Segment 1 follows every check reset and segment 2 is background traffic.
+  task automatic reset_event(int number, bit check, bit apb, bit write, real offset);
+    bit completed;
+    logic [11:0] address;
+    logic [31:0] earlier;
+    logic [31:0] value;
+    logic [31:0] data;
+    address = ADDR_MAP + 12'(8 * (number % 64) + 4 * (number % 2));
+    earlier = 32'(number % 127 + 1);
+    value = 32'(earlier ^ 32'h55);
+
+    // the post-reset segment has played; check it, then start the background
+    wait_streams();
+    wait_quiet();
+    check_counters(number % PORTS);
+    check_log();
+    check_cycle();
+    reg_write(address, earlier);
+    start(2, 4'hF, check ? 1 : -1);
+    idle_cycles(20 + 3 * number);
+
+    // the reset starts at an offset from the transfer's first pclk edge
+    @(negedge pclk);
+    fork
+      access_across_reset(write, address, earlier, value, completed);
+      if (check) begin
+        #(offset);
+        check_reset_pulse(40.0);
+      end
+      if (apb) begin
+        #(offset);
+        apb_reset_pulse(40.0);
+        first_access_after_apb_reset();
+      end
+    join
+    if (!apb && !completed) fail("an APB transfer was abandoned with no APB reset");
+    if (write) begin
+      reg_read(address, data);
+      if (check && data !== value && data !== 32'h0)
+        fail($sformatf("MAP written across a check reset reads %h, expected %h or 0", data, value));
+      if (!check && data !== value && data !== earlier)
+        fail($sformatf("MAP written across an APB reset reads %h, expected %h or %h", data, value, earlier));
+    end
+
+    // the checking logic ran through the APB reset; finish with a check reset
+    if (!check) begin
+      for (int k = 0; k < PORTS; k++) if (stream_jumped[k]) fail($sformatf("port %0d jumped in an APB reset", k));
+      wait_streams();
+      wait_quiet();
+      check_all_counters();
+      check_log();
+      arm_jump(1);
+      check_reset_pulse(40.0);
+    end
+  endtask
+
+  task automatic test_reset();
+    startup();
+    play(1);
+    for (int i = 0; i < 9; i++) reset_event(i, 1, 0, i % 3 == 2, 2.0 + 6.9 * i);
+    for (int i = 9; i < 14; i++) reset_event(i, 0, 1, i % 2, 1.0 + 7.3 * (i - 9));
+    for (int i = 14; i < 18; i++) reset_event(i, 1, 1, i % 2, 3.0 + 9.7 * (i - 14));
+    wait_streams();
+    wait_quiet();
+    check_all_counters();
+    check_log();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // trigger: latency, hold, clear, and set winning over clear
+  // --------------------------------------------------------------------------
+  task automatic test_trigger();
+    logic [31:0] data;
+    startup();
+    for (int k = 0; k < PORTS; k++) begin
+      reg_expect(ADDR_TRIGGER, 32'h0, "TRIGGER before a flag");
+      play(1, 4'(1 << k));
+      idle_cycles(40);
+      reg_expect(ADDR_TRIGGER, 32'h1, "TRIGGER after a flag");
+      reg_read(ADDR_STATUS, data);
+      if (data[4] !== 1'b1) fail("STATUS.trigger low while the trigger is high");
+      reg_write(ADDR_TRIGGER, 32'h0);
+      reg_write(ADDR_TRIGGER, 32'h1, 4'h1);
+      idle_cycles(10);
+      reg_write(ADDR_TRIGGER, 32'hFFFF_FFFF);
+      reg_expect(ADDR_TRIGGER, 32'h0, "TRIGGER after clearing");
+    end
+
+    // a flag every cycle: a clear never shows
+    start(2);
+    idle_cycles(20);
+    repeat (3) reg_write(ADDR_TRIGGER, 32'h1);
+    wait_streams();
+    idle_cycles(10);
+    reg_write(ADDR_TRIGGER, 32'h1);
+    play(3);
+    wait_quiet();
+    reg_write(ADDR_TRIGGER, 32'h1);
+    check_all_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // registers: decode, strobes, read-only and read-as-zero bits
+  // --------------------------------------------------------------------------
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [11:0] undecoded [23] = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h024, 12'h028, 12'h02C,
+                                  12'h048, 12'h04C, 12'h080, 12'h0FC, 12'h114, 12'h118, 12'h11C, 12'h134,
+                                  12'h158, 12'h17C, 12'h180, 12'h200, 12'h3FC, 12'h600, 12'h800, 12'hFFC};
+    startup();
+    check_cycle();
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after reset");
+    reg_expect(ADDR_TRIGGER, 32'h0, "TRIGGER after reset");
+    reg_expect(ADDR_LOG_INDEX, 32'h0, "LOG_INDEX after reset");
+    check_status_idle();
+    check_all_counters();
+    for (int g = 0; g < 64; g++) begin
+      reg_expect(ADDR_MAP + 12'(8 * g), 32'h0, "MAP after reset");
+      reg_expect(ADDR_MAP + 12'(8 * g + 4), 32'h0, "MAP after reset");
+    end
+
+    // map entries hold eight bits each
+    program_maps(0);
+    reg_write(ADDR_MAP + 12'h1F4, 32'hFFFF_FF00 | 32'(map_shadow[62][1]));
+    check_maps();
+
+    // undecoded addresses and partial strobes change nothing
+    foreach (undecoded[i]) begin
+      reg_write(undecoded[i], 32'hFFFF_FFFF);
+      reg_read(undecoded[i], data);
+    end
+    for (int strobe = 0; strobe < 15; strobe++) begin
+      reg_write(ADDR_MAP + 12'h008, 32'hFFFF_FFFF, 4'(strobe));
+      reg_write(ADDR_LOG_INDEX, 32'hFFFF_FFFF, 4'(strobe));
+      reg_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'(strobe));
+    end
+    reg_expect(ADDR_MAP + 12'h008, {24'h0, map_shadow[1][0]}, "MAP 1 slot 0 after partial writes");
+    reg_expect(ADDR_MAP + 12'h1F4, {24'h0, map_shadow[62][1]}, "MAP 62 slot 1 after undecoded writes");
+    reg_expect(ADDR_LOG_INDEX, 32'h0, "LOG_INDEX after partial writes");
+    reg_write(ADDR_LOG_INDEX, 32'h0000_01A5);
+    reg_expect(ADDR_LOG_INDEX, 32'h0000_00A5, "LOG_INDEX");
+    reg_write(ADDR_LOG_INDEX, 32'hFFFF_FF5A);
+    reg_expect(ADDR_LOG_INDEX, 32'h0000_005A, "LOG_INDEX");
+
+    // read-only registers ignore writes
+    play(1);
+    wait_quiet();
+    reg_write(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    for (int k = 0; k < PORTS; k++)
+      for (int c = 0; c < 5; c++) reg_write(ADDR_COUNTERS + 12'(32 * k + 4 * c), 32'h1234_5678);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_CYCLE_LO, 32'h0);
+    reg_write(ADDR_LOG_WORD, 32'h0);
+    check_all_counters();
+    check_log();
+    check_cycle();
+    check_cycle();
+
+    // log restart and counter clear read back as zero
+    reg_write(ADDR_CONTROL, 32'h300);
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after LOG_RESTART and COUNT_CLEAR");
+    check_all_counters();
+    check_status_idle();
+    reg_write(ADDR_TRIGGER, 32'h1);
+    check_status_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // review: one case for each review finding
+  // --------------------------------------------------------------------------
+  task automatic test_review();
+    bit completed;
+    logic [31:0] data;
+    startup();
+    program_maps(0);
+
+    // S1: stores of 1,000 and more until ready falls, then loads of 3
+    start(1, 4'hF, 2);
+    idle_cycles(30);
+    reg_write(ADDR_CONTROL, 32'hF);
+    wait_streams();
+    wait_quiet();
+    check_all_counters();
+    check_log();
+
+    // S3: slot 0 of agent 3 moves to a low field
+    play(3);
+    program_maps(3);
+    play(4);
+
+    // M3: unmapped stores
+    play(5);
+    wait_quiet();
+    check_all_counters();
+    check_log();
+
+    // M1: four ports flag every cycle and a log read waits for the writer
+    start(6, 4'hF, 7);
+    idle_cycles(20);
+    reg_write(ADDR_LOG_INDEX, 32'h0);
+    reg_read(ADDR_LOG_WORD, data);
+    if (log_count == 0 || data !== log_record[0][31:0])
+      fail($sformatf("LOG_WORD0 of entry 0 read %h during writes, expected %h", data, log_record[0][31:0]));
+    if (stream_done(0)) fail("the flagging traffic ended before the log read");
+
+    // S2 and S4: a check reset with valid held high and an ID read in flight
+    @(negedge pclk);
+    fork
+      access_across_reset(0, ADDR_ID, ID_VALUE, 0, completed);
+      begin
+        #14.0;
+        check_reset_pulse(40.0);
+      end
+    join
+    if (!completed) fail("the ID read across the check reset was abandoned");
+    wait_streams();
+    wait_quiet();
+    check_all_counters();
+    check_log();
+    check_cycle();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    longint limit_ns;
+    limit_ns = 400_000;
+    void'($value$plusargs("limit_ns=%d", limit_ns));
+    #(real'(limit_ns));
+    max_errors = 1;
+    fail($sformatf("watchdog: test still running after %0d ns", limit_ns));
+  end
+
+  initial begin
+    errors = 0;
+    max_errors = 1;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    apb_timeout_cycles = 400;
+
+    // bench state, set before time moves
+    edge_count = 0;
+    pclk_edges = 0;
+    rst_n = 0;
+    presetn = 0;
+    rst_previous = 1;
+    rst_fall_edge = 0;
+    rst_rise_edge = 0;
+    rst_fall_time = 0.0;
+    rst_rise_time = 0.0;
+    in_check_reset = 0;
+    cycle_zero_known = 0;
+    cycle_zero_edge = 0;
+    cycle_zero_nominal = 0;
+    trigger_previous = 0;
+    trigger_window = 0;
+    trigger_changes = 0;
+    prst_low_edges = 0;
+    apb_active = 0;
+    apb_first_after_reset = 0;
+    transfers = 0;
+    last_activity_edge = 0;
+    scan_en = 0;
+    scan_in = '0;
+    model_reset();
+    for (int k = 0; k < PORTS; k++) begin
+      ready_mode[k] = READY_FREE;
+      ready_changes[k] = 0;
+      ready_previous[k] = 0;
+      clear_low_edges[k] = 0;
+      ready_clearing[k] = 0;
+      stream_jump[k] = -1;
+      stream_jumped[k] = 0;
+      stream_next[k] = 0;
+      stream_end[k] = 0;
+      stream_gap[k] = 0;
+      presenting[k] = 0;
+      drive_idle(k);
+    end
+    for (int s = 0; s < SEGMENTS; s++) begin
+      segment_first_take[s] = -1;
+      segment_last_take[s] = -1;
+      segment_loads[s] = 0;
+    end
+    for (int i = 0; i < HISTORY; i++) log_count_at[i] = 0;
+    forget_maps();
+    apb_idle();
+
+    load_case(test_name);
+    case (test_name)
+      "workload":  test_workload();
+      "order":     test_order();
+      "flood":     test_flood();
+      "map":       test_map();
+      "clear":     test_clear();
+      "reset":     test_reset();
+      "trigger":   test_trigger();
+      "registers": test_registers();
+      "review":    test_review();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("%0d APB transfers, %0d clk edges", transfers, edge_count);
+    finish_test();
+  end
+
+endmodule
