@@ -12,6 +12,11 @@ design = "designs/sac_slice.json"
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# the top's log macro, needed only by the bench around the slice
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
 # ============================================================================
 # Power workload
 # ============================================================================
