@@ -147,16 +147,16 @@ def flat(value, **changes):
 class World:
     """Monotonic counters of the eight lines, as a correct system would show them."""
 
-    def __init__(self, case, start=1000):
+    def __init__(self, case):
         self.case = case
-        self.values = [[start + case.random.randrange(1000) for _ in range(FIELDS)] for _ in range(model.LINES)]
+        self.values = [[case.random.getrandbits(31) for _ in range(FIELDS)] for _ in range(model.LINES)]
         self.seen = {}  # (port, agent, line): per-field values seen
 
     def tick(self):
         for _ in range(3):
             line = self.case.random.randrange(model.LINES)
             field = self.case.random.randrange(FIELDS)
-            self.values[line][field] = min(MASK32, self.values[line][field] + self.case.random.randrange(1, 5000))
+            self.values[line][field] = min(MASK32, self.values[line][field] + self.case.random.randrange(1, 1 << 16))
 
     def view(self, port, agent, line):
         return self.seen.setdefault((port, agent, line), [0] * FIELDS)
@@ -178,7 +178,7 @@ class World:
         return load(self.case, agent, line, data)
 
     def store(self, port, agent, line, field):
-        value = min(MASK32, self.values[line][field] + self.case.random.randrange(1, 3000))
+        value = min(MASK32, self.values[line][field] + self.case.random.randrange(1, 1 << 16))
         self.values[line][field] = value
         self.view(port, agent, line)[field] = max(self.view(port, agent, line)[field], value)
         return store(self.case, agent, line, field, value)
@@ -300,28 +300,73 @@ def case_order():
                 if case.random.random() < 0.12:
                     data[case.random.randrange(FIELDS)] -= 100
                 items.append((load(case, agent, line, data), gap))
+        items += forward_chains(case, port)
         case.segment(1, port, items)
     return case
+
+
+def forward_chains(case, port):
+    """Back-to-back loads on fresh rows with random 32-bit fields.
+
+    Each chain goes through the forward path with no field rising, then with
+    some fields rising, then through the macros, and ends with an own field.
+    Loads one below the row flag every field, loads equal to it flag none.
+    """
+    items = []
+    rng = case.random
+    for chain in range(8):
+        agent, line = 10 + chain % 6, (chain * 3 + port) % 8
+        first = [rng.getrandbits(31) + (1 << 31) * (chain % 2) for _ in range(FIELDS)]
+        first = [max(value, 2) for value in first]
+        raised = [value + rng.randrange(1 << 20) if rng.random() < 0.5 else value for value in first]
+        raised = [min(value, MASK32) for value in raised]
+        subset = rng.getrandbits(16)
+        items += [(load(case, agent, line, first), 3),
+                  (load(case, agent, line, first), 0),
+                  (load(case, agent, line, [value - 1 for value in first]), 0),
+                  (load(case, agent, line, first), 0),
+                  (load(case, agent, line, raised), 0),
+                  (load(case, agent, line, raised), 0),
+                  (load(case, agent, line, [value - 1 for value in raised]), 0),
+                  (load(case, agent, line, raised), 0),
+                  (load(case, agent, line, [value - (subset >> f & 1) for f, value in enumerate(raised)]), 3),
+                  (load(case, agent, line, [value - (~subset >> f & 1) for f, value in enumerate(raised)]), 0)]
+        field = rng.randrange(FIELDS)
+        case.map_write(0, port, agent, chain // 6, model.map_value(True, line, field))
+        stored = rng.randrange(raised[field] + 2, MASK32 + 1)
+        own = list(raised)
+        own[field] = stored - 1
+        items += [(store(case, agent, line, field, stored), 0),
+                  (load(case, agent, line, own), 0),
+                  (store(case, agent, line, field, stored), 2),
+                  (load(case, agent, line, [max(value, stored) if f == field else value for f, value in enumerate(raised)]), 0)]
+    return items
 
 
 def case_flood():
     case = Case("flood", 13, "Four ports flagging, log overflow")
     counters = [model.Counters() for _ in range(model.PORTS)]
+    rows = [(agent, line) for agent in range(model.AGENTS) for line in (0, 5)]
+    tops = {}
     for port in range(model.PORTS):
-        done = case.segment(1, port, [(load(case, agent, line, flat(0x8000_0000 + 0x1000 * port + 16 * agent + line)), 0)
-                                      for agent in range(model.AGENTS) for line in (0, 5)])
+        for row in rows:
+            tops[port, row] = [case.random.randrange(1 << 31, MASK32 - (1 << 20)) for _ in range(FIELDS)]
+        done = case.segment(1, port, [(load(case, *row, tops[port, row]), 0) for row in rows])
         for observation in done:
             counters[port].count(observation)
+
+    # each visit to a row raises it by one, with two fields below
     streams = []
     for port in range(model.PORTS):
         items = []
         for number in range(600):
-            agent, line = number % 16, (0, 5)[number // 16 % 2]
-            top = 0x8000_0000 + 0x1000 * port + 16 * agent + line
-            data = flat(top + 1)
-            data[number % 16] = number * 7 + port
-            data[(number * 5 + 3) % 16] = top - 1
-            items.append((load(case, agent, line, data), 0))
+            row = rows[number % len(rows)]
+            visit = number // len(rows) + 1
+            data = [value + visit for value in tops[port, row]]
+            low = number % 16
+            data[low] = case.random.randrange(tops[port, row][low])
+            data[(number * 5 + 3) % 16] -= 2
+            items.append((load(case, *row, data), 0))
         streams.append(case.segment(2, port, items))
     log, counters = model.run_streams(streams, counters=counters)
     case.expect_log(2, log.entries)
@@ -422,6 +467,11 @@ def case_map():
     return case
 
 
+def every_row(case, value, skip=()):
+    return [(load(case, agent, line, flat(value + 16 * agent + line if value else 0)), 0)
+            for agent in range(model.AGENTS) for line in range(model.LINES) if (agent, line) not in skip]
+
+
 def case_clear():
     case = Case("clear", 15, "Clears in mid-traffic")
     for port in range(model.PORTS):
@@ -430,17 +480,19 @@ def case_clear():
         case.map_write(0, port, 8, 0, model.map_value(True, 0, 0))
     world = World(case)
     for port in range(model.PORTS):
-        case.segment(1, port, mixed_traffic(case, world, port, 60, 0.2, 0.05))
+        case.segment(1, port, every_row(case, 1) + mixed_traffic(case, world, port, 60, 0.2, 0.05))
 
-    # two rounds: one port at a time, then all four by one write
+    # Round one clears one port at a time in mixed traffic. Round two clears
+    # all four by one write while each port loads one row every cycle, and
+    # the first load after the clear is on that row.
     for round_number, (dense, after) in enumerate(((2, 3), (4, 5))):
         saved = case.snapshot()
         for port in range(model.PORTS):
             items = []
-            value = 0x7000_0000 + 0x100_0000 * port + 0x10_0000 * round_number
+            value = 0xC000_0000 + 0x100_0000 * port + 0x10_0000 * round_number
             for number in range(440 if round_number == 0 else 200):
                 value += 3
-                kind = number % 4
+                kind = number % 4 if round_number == 0 else 3
                 if kind == 0:
                     items.append((store(case, 5, 3, 7, value), 0))
                 elif kind == 1:
@@ -457,12 +509,13 @@ def case_clear():
         for port in range(model.PORTS):
             case.clear(port)
         for port in range(model.PORTS):
-            items = [(load(case, 5, 3, flat(3)), 0),
-                     (load(case, 8, 0, flat(2)), 0),
+            items = [(load(case, 8, 0, flat(2)), 0),
+                     (load(case, 5, 3, flat(3)), 0),
                      (store(case, 5, 4, 2, 40), 0),
                      (load(case, 5, 4, flat(39)), 0),
                      (store(case, 5, 3, 7, 1000), 0),
                      (load(case, 5, 3, flat(1000, f7=3)), 0)]
+            items += every_row(case, 0, skip=((8, 0), (5, 3), (5, 4)))
             items += mixed_traffic(case, world, port, 30, 0.2, 0.05)
             case.segment(after, port, items)
     return case
@@ -472,16 +525,24 @@ def case_reset():
     case = Case("reset", 16, "Resets in mid-traffic")
     world = World(case)
 
-    # after each check reset: first transfer, a regression behind it, then traffic
+    # After each check reset: the first transfer, a regression behind it, and
+    # a load of zero on every row. The background traffic loads row (2, 1)
+    # every other cycle, so a reset often follows a load on that row.
     for port in range(model.PORTS):
         items = [(load(case, 2, 1, flat(500 + port)), 0),
                  (load(case, 2, 1, flat(500 + port, f4=10)), 0),
                  (store(case, 6, 3, 3, 77), 0),
                  (load(case, 6, 3, flat(5, f3=4)), 0)]
+        items += every_row(case, 0, skip=((2, 1), (6, 3)))
         case.segment(1, port, items)
     saved = case.snapshot()
     for port in range(model.PORTS):
-        case.segment(2, port, mixed_traffic(case, world, port, 320, 0.15, 0.02, 0.2, gaps=(0, 0, 0, 1)))
+        items = []
+        agents = [agent for agent in range(model.AGENTS) if agent != 2]
+        for number, item in enumerate(mixed_traffic(case, world, port, 200, 0.15, 0.02, 0.2, agents=agents)):
+            items.append(item)
+            items.append((load(case, 2, 1, flat(0x4000_0000 + 64 * number + port)), 0))
+        case.segment(2, port, items)
     case.restore(saved)
     return case
 

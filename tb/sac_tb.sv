@@ -855,13 +855,14 @@ module sac_tb;
     return 38'(take - 1 - cycle_zero_edge);
   endfunction
 
-  // stamps fix the edge at which CYCLE was zero, within one edge of nominal
+  // CYCLE is zero after the last edge at which the check reset acts
   function automatic void learn_cycle_zero(longint take, logic [37:0] stamp);
     longint zero;
     zero = take - 1 - longint'(stamp);
-    if (zero < cycle_zero_nominal - 1 || zero > cycle_zero_nominal + 1)
+    if (zero != cycle_zero_nominal)
       fail($sformatf("log stamp %0d for the load taken at edge %0d puts CYCLE zero at edge %0d, expected %0d",
                      stamp, take, zero, cycle_zero_nominal));
+    if (trace) $display("CYCLE zero at edge %0d, nominal %0d", zero, cycle_zero_nominal);
     cycle_zero_edge = zero;
     cycle_zero_known = 1;
   endfunction
