@@ -41,15 +41,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 # write flags are held from before the request rises until it falls, and are
 # captured two clk edges after it is seen. Each path is bounded to one check
 # period from launch to capture, without clock latency, so that no bit can
-# arrive after the synchronised request. Hold is meaningless between the
-# two unrelated clocks.
+# arrive after the synchronised request.
 set apb_request [get_cells u_apb_target.u_request_sync.stage1*]
 set apb_fields  [get_cells {u_apb_target.address* u_apb_target.wdata* u_apb_target.write$* u_apb_target.strobe_full*}]
 
+# Request into its synchroniser, bounded to one check period
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks pclk] -to $apb_request
+# No hold check between the unrelated APB and check clocks
 set_false_path -hold -from [get_clocks pclk] -to $apb_request
 
+# Held request fields, bounded to one check period
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks pclk] -to $apb_fields
+# No hold check between the unrelated APB and check clocks
 set_false_path -hold -from [get_clocks pclk] -to $apb_fields
 
 # ----------------------------------------------------------------------------
@@ -57,27 +60,34 @@ set_false_path -hold -from [get_clocks pclk] -to $apb_fields
 # ----------------------------------------------------------------------------
 # The acknowledge enters a two-flop synchroniser in the pclk domain. The read
 # data and error are written before the acknowledge rises and held until the
-# next request, and pclk samples them after the synchronised acknowledge. The
-# same one-period bound applies, and hold is again meaningless.
+# next request, and pclk samples them after the synchronised acknowledge.
 set apb_acknowledge [get_cells u_apb_slave.u_acknowledge_sync.stage1*]
 set apb_response    [get_cells {u_apb_slave.apb_prdata* u_apb_slave.apb_pslverr*}]
 
+# Acknowledge into its synchroniser, bounded to one check period
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to $apb_acknowledge
+# No hold check between the unrelated check and APB clocks
 set_false_path -hold -from [get_clocks clk] -to $apb_acknowledge
 
+# Held read data and error, bounded to one check period
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to $apb_response
+# No hold check between the unrelated check and APB clocks
 set_false_path -hold -from [get_clocks clk] -to $apb_response
 
 # ----------------------------------------------------------------------------
 # Reset inputs
 # ----------------------------------------------------------------------------
 # rst_n and presetn change at any time and each enters a two-flop
-# synchroniser in its own domain. The wire to the first stage is bounded to
-# one check period, and hold is meaningless for an asynchronous pin.
+# synchroniser in its own domain.
+
+# Check reset pin to its synchroniser, bounded to one check period
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_reset.u_check_sync.stage1*]
+# No hold check on an asynchronous reset pin
 set_false_path -hold -from [get_ports rst_n]
 
+# APB reset pin to its synchroniser, bounded to one check period
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports presetn] -to [get_cells u_reset.u_apb_sync.stage1*]
+# No hold check on an asynchronous reset pin
 set_false_path -hold -from [get_ports presetn]
 
 # ----------------------------------------------------------------------------

@@ -2,8 +2,12 @@
 # sac_top_func.sdc
 # Functional mode loads and port budgets
 # ----------------------------------------------------------------------------
-# Read after sac_top.sdc. scan_en is left free rather than held at 0, so that
-# the flow also times the chains at the check clock and repairs their hold.
+# Read after sac_top.sdc.
+
+# scan_en is held at 0 in functional mode. Left free, its 4,600 loads would
+# be timed as a fabric input at the check clock, which no part of the scan
+# protocol needs. Chain hold is checked in shift mode.
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Loads
@@ -39,41 +43,31 @@ set_output_delay {*}$apb_clock -max 5000.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0    $apb_outputs
 
 # ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-# The scan pins carry no data in this mode. They take the fabric budgets on
-# the clock of their chain (chain 41 holds the pclk flops), so that no path
-# is left unconstrained.
-set scan_check_inputs  {}
-set scan_check_outputs {}
-for {set chain 0} {$chain < 41} {incr chain} {
-  lappend scan_check_inputs  "scan_in\[$chain\]"
-  lappend scan_check_outputs "scan_out\[$chain\]"
-}
-
-set_input_delay  {*}$check_clock -max 360.0 [get_ports $scan_check_inputs]
-set_input_delay  {*}$check_clock -min 0.0   [get_ports $scan_check_inputs]
-set_output_delay {*}$check_clock -max 400.0 [get_ports $scan_check_outputs]
-set_output_delay {*}$check_clock -min 0.0   [get_ports $scan_check_outputs]
-
-set_input_delay  {*}$apb_clock -max 360.0 [get_ports {scan_in[41]}]
-set_input_delay  {*}$apb_clock -min 0.0   [get_ports {scan_in[41]}]
-set_output_delay {*}$apb_clock -max 400.0 [get_ports {scan_out[41]}]
-set_output_delay {*}$apb_clock -min 0.0   [get_ports {scan_out[41]}]
-
-set_input_delay  {*}$check_clock -max 360.0 [get_ports scan_en]
-set_input_delay  {*}$check_clock -min 0.0   [get_ports scan_en]
-
-# scan_en is timed on clk but also reaches the pclk flops and clock gates.
-# It settles long before any capture, so those paths are bounded like a
-# crossing, without hold, rather than timed between unrelated clocks.
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]
-
-# ----------------------------------------------------------------------------
 # Reset pins
 # ----------------------------------------------------------------------------
 # Each reset pin is timed from its own domain's edge only to carry the
 # one-period bound of sac_top.sdc to its synchroniser.
 set_input_delay {*}$check_clock 0.0 [get_ports rst_n]
 set_input_delay {*}$apb_clock   0.0 [get_ports presetn]
+
+# ----------------------------------------------------------------------------
+# Scan pins
+# ----------------------------------------------------------------------------
+# They carry no data in this mode and have no budget of their own. A zero
+# delay on the clock of each chain (chain 41 holds the pclk flops) keeps
+# them constrained.
+set scan_check_inputs  {}
+set scan_check_outputs {}
+for {set chain 0} {$chain < 41} {incr chain} {
+  lappend scan_check_inputs  "scan_in\[$chain\]"
+  lappend scan_check_outputs "scan_out\[$chain\]"
+}
+set_input_delay  {*}$check_clock 0.0 [get_ports $scan_check_inputs]
+set_output_delay {*}$check_clock 0.0 [get_ports $scan_check_outputs]
+set_input_delay  {*}$apb_clock   0.0 [get_ports {scan_in[41]}]
+set_output_delay {*}$apb_clock   0.0 [get_ports {scan_out[41]}]
+
+# Slice chain inputs, static here, bounded to one check period
+set_max_delay 888.8 -from [get_ports {scan_in*}] -to [get_pins {u_slice*/scan_in*}]
+# Slice chain outputs, static here, bounded to one check period
+set_max_delay 888.8 -from [get_pins {u_slice*/scan_out*}] -to [get_ports {scan_out*}]
