@@ -1,0 +1,163 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, flow and check targets of the checker
+# ----------------------------------------------------------------------------
+SHELL := /bin/bash
+.DEFAULT_GOAL := place-slice
+
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# ============================================================================
+# Slice flow
+# ============================================================================
+SLICE_BUILD := build/sac_slice
+SLICE_FLOW  := flow/sac_slice
+SLICE_LOGS  := $(SLICE_BUILD)/logs
+SLICE_RTL   := rtl/sac_pkg.sv rtl/sac_clock_gate.sv rtl/sac_rf_128x64.sv $(sort $(wildcard rtl/sac_slice*.sv))
+SLICE_SDC   := constraints/sac_slice.sdc
+SLICE_TCL   := flow/common/platform.tcl flow/common/session.tcl flow/common/scan.tcl $(SLICE_FLOW)/config.tcl
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the hashes of a stage's inputs and the tool version, and is
+# rewritten only when they change. A stage reruns for new content, never for
+# a new date alone.
+.PHONY: slice-force
+slice-force:
+
+define slice_stamp
+$(SLICE_BUILD)/stamps/$(1).sha256: $(2) slice-force
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); $(3); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Each stage logs its run time and peak memory beside its log, which is
+# named after the script unless a second argument names it.
+SLICE_OPENROAD = mkdir -p $(SLICE_LOGS) && \
+  /usr/bin/time -v -o $(SLICE_LOGS)/$(or $(2),$(1)).time \
+  openroad -no_init -no_splash -exit $(SLICE_FLOW)/$(1).tcl \
+  > $(SLICE_LOGS)/$(or $(2),$(1)).log 2>&1 || (tail -n 30 $(SLICE_LOGS)/$(or $(2),$(1)).log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(eval $(call slice_stamp,1_synth,$(SLICE_RTL) flow/yosys/synth.tcl flow/common/platform.tcl,yosys -V))
+
+$(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/stamps/1_synth.sha256
+	mkdir -p $(SLICE_LOGS)
+	SYNTH_TOP=sac_slice \
+	SYNTH_FILES="$(SLICE_RTL)" \
+	SYNTH_MACROS=fakeregfile_128x64 \
+	SYNTH_PERIOD_PS=862 \
+	SYNTH_NETLIST=$@.partial \
+	SYNTH_REPORTS=$(SLICE_BUILD)/reports \
+	/usr/bin/time -v -o $(SLICE_LOGS)/1_synth.time \
+	yosys -q -l $(SLICE_LOGS)/1_synth.log -c flow/yosys/synth.tcl
+	mv $@.partial $@
+
+.PHONY: synth-slice
+synth-slice: $(SLICE_BUILD)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+SLICE_FLOORPLAN_IN := $(SLICE_BUILD)/1_synth.v $(SLICE_SDC) $(SLICE_TCL) \
+  $(addprefix $(SLICE_FLOW)/,2_floorplan.tcl pins.tcl macros.tcl pdn.tcl)
+
+$(eval $(call slice_stamp,2_floorplan,$(SLICE_FLOORPLAN_IN),openroad -version))
+
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/stamps/2_floorplan.sha256
+	$(call SLICE_OPENROAD,2_floorplan)
+
+.PHONY: floorplan-slice
+floorplan-slice: $(SLICE_BUILD)/2_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+$(eval $(call slice_stamp,3_1_global_place,$(SLICE_BUILD)/2_floorplan.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/3_1_global_place.tcl,openroad -version))
+
+$(SLICE_BUILD)/3_1_global_place.odb: $(SLICE_BUILD)/stamps/3_1_global_place.sha256
+	$(call SLICE_OPENROAD,3_1_global_place)
+
+$(eval $(call slice_stamp,3_2_repair_design,$(SLICE_BUILD)/3_1_global_place.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/3_2_repair_design.tcl,openroad -version))
+
+$(SLICE_BUILD)/3_2_repair_design.odb: $(SLICE_BUILD)/stamps/3_2_repair_design.sha256
+	$(call SLICE_OPENROAD,3_2_repair_design)
+
+$(eval $(call slice_stamp,3_3_detail_place,$(SLICE_BUILD)/3_2_repair_design.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/3_3_detail_place.tcl,openroad -version))
+
+$(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/stamps/3_3_detail_place.sha256
+	$(call SLICE_OPENROAD,3_3_detail_place)
+
+# ----------------------------------------------------------------------------
+# Reports and views of the placed slice
+# ----------------------------------------------------------------------------
+$(eval $(call slice_stamp,3_4_report,$(SLICE_BUILD)/3_place.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/3_4_report.tcl,openroad -version))
+
+$(SLICE_BUILD)/reports/3_place.txt: $(SLICE_BUILD)/stamps/3_4_report.sha256
+	$(call SLICE_OPENROAD,3_4_report)
+
+# write_timing_model is run in one session per corner, so that the fast view
+# never carries the slow clock-to-output.
+$(eval $(call slice_stamp,views,$(SLICE_BUILD)/3_place.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/views.tcl,openroad -version))
+
+$(SLICE_BUILD)/sac_slice.lef $(SLICE_BUILD)/sac_slice_SS.lib $(SLICE_BUILD)/sac_slice_FF.lib &: $(SLICE_BUILD)/stamps/views.sha256
+	export VIEW_CORNER=SS && $(call SLICE_OPENROAD,views,views_SS)
+	export VIEW_CORNER=FF && $(call SLICE_OPENROAD,views,views_FF)
+
+.PHONY: place-slice views-slice
+place-slice: $(SLICE_BUILD)/3_place.odb $(SLICE_BUILD)/reports/3_place.txt views-slice
+views-slice: $(SLICE_BUILD)/sac_slice.lef $(SLICE_BUILD)/sac_slice_SS.lib $(SLICE_BUILD)/sac_slice_FF.lib
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# CI stops on an unconstrained endpoint, a constraint that matches nothing,
+# an illegal macro or an open supply.
+.PHONY: ci-slice check-floorplan check-floorplan-bad
+ci-slice: $(SLICE_BUILD)/3_place.odb
+	$(call SLICE_OPENROAD,ci_checks)
+	@grep -E '^(PASS|FAIL)' $(SLICE_LOGS)/ci_checks.log
+
+FLOORPLAN_CHECK = openroad -python -exit scripts/check_floorplan.py --settings $(SLICE_FLOW)/config.tcl
+
+check-floorplan: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_BUILD)/3_place.odb check-floorplan-bad
+	$(FLOORPLAN_CHECK) --start $(SLICE_BUILD)/2_floorplan.odb $(SLICE_BUILD)/3_place.odb
+
+# The bad floorplan must fail, and for the reasons it was made with.
+check-floorplan-bad:
+	@if $(FLOORPLAN_CHECK) tests/cases/sac_slice_bad_floorplan.def > $(SLICE_LOGS)/bad_floorplan.log 2>&1; then \
+	  echo "the bad floorplan passed the check"; exit 1; fi
+	@grep -q '^FAIL  macros' $(SLICE_LOGS)/bad_floorplan.log
+	@grep -q '^FAIL  pins' $(SLICE_LOGS)/bad_floorplan.log
+	@echo "bad floorplan refused as expected:"
+	@grep '^FAIL' $(SLICE_LOGS)/bad_floorplan.log
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+$(SLICE_BUILD)/sac_slice_place.png: $(SLICE_BUILD)/3_place.odb $(SLICE_FLOW)/image.tcl
+	mkdir -p $(SLICE_LOGS)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(SLICE_FLOW)/image.tcl \
+	  > $(SLICE_LOGS)/image.log 2>&1 || (tail -n 30 $(SLICE_LOGS)/image.log; exit 1)
+
+.PHONY: image-slice clean-slice
+image-slice: $(SLICE_BUILD)/sac_slice_place.png
+
+clean-slice:
+	rm -rf $(SLICE_BUILD)
+
+# ============================================================================
+# Other levels
+# ============================================================================
+ifneq ($(wildcard flow/sac_top/top.mk),)
+include flow/sac_top/top.mk
+endif
+ifneq ($(wildcard model/murphi/model.mk),)
+include model/murphi/model.mk
+endif

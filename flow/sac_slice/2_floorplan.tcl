@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# 2_floorplan.tcl
+# Slice outline, scan flops, pins, macros, taps and grid
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/config.tcl
+
+read_libraries $macros
+read_physical $macros
+read_verilog $build_dir/1_synth.v
+link_design $design
+read_constraints $sdc_file
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+set swapped [swap_scan_flops scan_en]
+puts "scan flops: $swapped"
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Area counts the scan flops, so it is taken after the swap.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+
+# Die width W and height H satisfy 2W + channel = aspect (2H + channel + strip),
+# so W = aspect H + offset. With the margins taken off, the core follows
+# width = aspect height + core_offset and width * height = core_area.
+set offset [expr {($top_aspect * ($top_channel + $top_strip) - $top_channel) / 2.0}]
+set core_offset [expr {$offset + 2.0 * $core_margin * ($top_aspect - 1.0)}]
+set core_height [expr {(-$core_offset + sqrt($core_offset ** 2 + 4.0 * $top_aspect * $core_area)) / (2.0 * $top_aspect)}]
+set core_width [expr {$core_area / $core_height}]
+
+# Every port sits on the south edge at pin_min_tracks M5 tracks or more.
+set track_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_layer] getPitch]]
+set port_count [llength [$block getBTerms]]
+set pin_span [expr {($port_count + 1) * $pin_min_tracks * $track_pitch}]
+if {$core_width + 2.0 * $core_margin < $pin_span} {
+  set core_width [expr {$pin_span - 2.0 * $core_margin}]
+  set core_height [expr {$core_area / $core_width}]
+}
+
+# Width to a multiple of both the site and the M5 pitch, height to row pairs.
+set width_step [expr {9 * $track_pitch}]
+set height_step [expr {2 * $row_height}]
+set core_width [expr {ceil($core_width / $width_step - 1e-6) * $width_step}]
+set core_height [expr {ceil($core_height / $height_step - 1e-6) * $height_step}]
+set die_width [expr {$core_width + 2.0 * $core_margin}]
+set die_height [expr {$core_height + 2.0 * $core_margin}]
+
+puts [format "cell area     %9.1f um2" $cell_area]
+puts [format "macro area    %9.1f um2" $macro_area]
+puts [format "core          %7.3f x %7.3f um" $core_width $core_height]
+puts [format "die           %7.3f x %7.3f um" $die_width $die_height]
+puts [format "utilization   %9.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+  -site $site_name
+source $tracks_tcl
+
+# ----------------------------------------------------------------------------
+# Pins, macros, taps and grid
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/pins.tcl
+source [file dirname [info script]]/macros.tcl
+
+tapcell \
+  -distance $tap_distance \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
+  -halo_width_x $macro_keepout \
+  -halo_width_y $macro_keepout
+
+source [file dirname [info script]]/pdn.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+save_stage $build_dir/2_floorplan.odb

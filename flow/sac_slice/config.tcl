@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# config.tcl
+# Slice flow settings by stage
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/../common/session.tcl
+source [file dirname [info script]]/../common/scan.tcl
+
+set design    sac_slice
+set build_dir build/sac_slice
+set sdc_file  constraints/sac_slice.sdc
+set macros    {fakeregfile_128x64}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set start_utilization 0.53
+set core_margin       1.08
+
+# The outline follows the top: two rows of two slices with a 12 um channel
+# between them, over a 50 um strip, in a die 1.4 times as wide as tall.
+set top_aspect  1.4
+set top_channel 12.0
+set top_strip   50.0
+
+set pin_layer      M5
+set pin_min_tracks 4
+set pin_depth      0.192
+
+set macro_keepout  1.08
+
+# west to east along the south edge; clk is taken out and set at the centre
+set port_order {
+  in_data in_valid in_kind in_agent in_line in_field in_ready
+  flag_hit flag_valid flag_agent flag_line flag_kind flag_mask flag_value flag_bound
+  unmapped
+  cfg_map_we cfg_map_agent cfg_map_slot cfg_map_wdata cfg_map_rdata cfg_clear
+  rst scan_en scan_in scan_out
+}
+
+set tap_distance 25.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# M5 straps at 2.16 um give every 8.36 um macro at least three VDD and VSS
+# pairs over its M4 supply pins.
+set strap_m5_pitch 2.16
+set strap_m6_pitch 4.32
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density 0.60
+set scan_chains   8
+set scan_length   500
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set signal_layers M2-M6
+set clock_layers  M4-M6

@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# views.tcl
+# Abstract LEF and one-corner Liberty of the placed slice
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/config.tcl
+
+# One corner per session: with two loaded, the fast view would carry the
+# slow clock-to-output. The constraints leave out the boundary drivers.
+set corner $::env(VIEW_CORNER)
+set ::env(SAC_VIEWS) 1
+
+foreach lib [liberty_files $corner] {
+  read_liberty $lib
+}
+foreach macro $macros {
+  read_liberty [macro_liberty $macro]
+}
+read_db $build_dir/3_place.odb
+read_constraints $sdc_file
+set_parasitics
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}
