@@ -464,6 +464,53 @@ def case_map():
     for port in range(model.PORTS):
         base = 0x10_0000 * port
         case.segment(5, port, [(load(case, 3, 6, flat(base + 2001, f11=3)), 0)])
+
+    # Every slot of every agent: stores of random values, then a load of the
+    # own field at the value and one below it.
+    for port in range(model.PORTS):
+        for agent in range(model.AGENTS):
+            for slot, (line, field) in enumerate(owned_map(port, agent)):
+                case.map_write(6, port, agent, slot, model.map_value(True, line, field))
+    for port in range(model.PORTS):
+        items = []
+        rows = {}
+        for round_number in range(3):
+            for agent in range(model.AGENTS):
+                for slot, (line, field) in enumerate(owned_map(port, agent)):
+                    row = rows.setdefault((agent, line), list(case.ports[port].rows[agent][line]))
+                    value = case.random.randrange(1 << 30) | round_number << 30
+                    value = max(value, row[field] + 1)
+                    items.append((store(case, agent, line, field, value), 0))
+                    row[field] = value
+                    items.append((load(case, agent, line, list(row)), 0))
+                    if round_number == 0:
+                        below = list(row)
+                        below[field] = value - 1
+                        items.append((load(case, agent, line, below), 0))
+        case.segment(6, port, items)
+
+    # Agent 9 stores to its slot 0 every cycle while slot 0 of agent 9 is
+    # rewritten with its own value, slot 0 of agent 10 moves, and slot 1 of
+    # agent 9 moves. A store in the cycle of a write sees either map, and the
+    # last store after the write leaves the same value either way.
+    for port in range(model.PORTS):
+        line, field = owned_map(port, 9)[0]
+        case.map_write(7, port, 9, 0, model.map_value(True, line, field))
+    for port in range(model.PORTS):
+        case.map_write(7, port, 10, 0, model.map_value(True, 7, (port + 3) % 16))
+    for port in range(model.PORTS):
+        case.map_write(7, port, 9, 1, model.map_value(True, 6, (port + 5) % 16))
+    for port in range(model.PORTS):
+        line, field = owned_map(port, 9)[0]
+        case.segment(7, port, [(store(case, 9, line, field, 0x6000_0000 + port), 0) for _ in range(4)])
+    for port in range(model.PORTS):
+        line, field = owned_map(port, 9)[0]
+        value = 0x6000_0000 + port
+        case.segment(8, port, [(load(case, 9, line, flat(value, **{f"f{field}": value - 1})), 0),
+                               (load(case, 9, line, flat(value)), 0),
+                               (store(case, 9, 6, (port + 5) % 16, 77), 0),
+                               (store(case, 10, 7, (port + 3) % 16, 88), 0),
+                               (load(case, 10, 7, flat(87)), 0)])
     return case
 
 
@@ -572,6 +619,11 @@ def case_registers():
     for port in range(model.PORTS):
         case.segment(1, port, [(load(case, 0, 0, flat(10)), 0), (load(case, 0, 0, flat(9)), 0),
                                (store(case, 1, 1, 1, 5), 0)])
+
+    # slot 0 rewritten after slot 1
+    for port in range(model.PORTS):
+        for agent in range(model.AGENTS):
+            case.map_write(2, port, agent, 0, case.random.getrandbits(8))
     return case
 
 

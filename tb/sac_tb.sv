@@ -530,6 +530,7 @@ module sac_tb;
   int      stream_segment [PORTS];
   int      stream_jump    [PORTS];
   bit      stream_jumped  [PORTS];
+  bit      stream_loop    [PORTS];
   bit      presenting     [PORTS];
   int      presented      [PORTS];
 
@@ -601,6 +602,8 @@ module sac_tb;
       stream_jump[port] = -1;
       stream_jumped[port] = 1;
     end
+    if (!presenting[port] && stream_loop[port] && stream_next[port] >= stream_end[port])
+      start_segment(port, stream_segment[port]);
     if (!presenting[port]) begin
       if (stream_next[port] < stream_end[port] && stream_gap[port] == 0) begin
         present(port, stream_next[port]);
@@ -675,12 +678,6 @@ module sac_tb;
     return 0;
   endfunction
 
-  function automatic bit read_only(logic [11:0] address);
-    return address inside {ADDR_ID, ADDR_STATUS, ADDR_CYCLE_LO, ADDR_CYCLE_HI}
-        || (address >= ADDR_LOG_WORD && address <= ADDR_LOG_WORD + 12)
-        || (address >= ADDR_COUNTERS && address < ADDR_COUNTERS + 12'h080);
-  endfunction
-
   task automatic apb_idle();
     apb_psel    = 0;
     apb_penable = 0;
@@ -725,6 +722,7 @@ module sac_tb;
         break;
       end
       if (apb_pready === 1'b1) begin
+        if (waited == 0) fail($sformatf("APB transfer to %h completed with no wait state", address));
         completed = 1;
         rdata = apb_prdata;
         error = apb_pslverr;
@@ -747,7 +745,7 @@ module sac_tb;
     if (completed) begin
       if (wait_for_reset && rst_rise_time < apb_setup_time)
         fail($sformatf("APB transfer to %h completed during a check reset", address));
-      if (error !== (!decoded(address) || (write && strobe != 4'hF)) && !(write && read_only(address)))
+      if (error !== (!decoded(address) || (write && strobe != 4'hF)))
         fail($sformatf("APB %s at %h strobe %h: pslverr %b", write ? "write" : "read", address, strobe, error));
       if (!write && !decoded(address) && rdata !== 32'h0)
         fail($sformatf("read of undecoded address %h returned %h", address, rdata));
@@ -917,15 +915,23 @@ module sac_tb;
   // ==========================================================================
   // Sequencing helpers
   // ==========================================================================
-  task automatic start(int segment, logic [3:0] ports = 4'hF, int jump = -1);
+  // A looped segment repeats until stop_loops, so its items must give the
+  // same result on every pass.
+  task automatic start(int segment, logic [3:0] ports = 4'hF, int jump = -1, bit loop = 0);
     @(negedge clk);
     for (int k = 0; k < PORTS; k++) begin
       if (ports[k]) begin
         start_segment(k, segment);
         stream_jump[k] = jump;
         stream_jumped[k] = 0;
+        stream_loop[k] = loop;
       end
     end
+  endtask
+
+  task automatic stop_loops();
+    @(negedge clk);
+    for (int k = 0; k < PORTS; k++) stream_loop[k] = 0;
   endtask
 
   task automatic wait_streams(logic [3:0] ports = 4'hF);
@@ -943,9 +949,9 @@ module sac_tb;
     wait_streams(ports);
   endtask
 
-  // counters lag the pins by up to eight cycles
+  // counters lag the pins by up to 16 cycles
   task automatic wait_quiet();
-    do @(negedge clk); while (!model_quiet() || edge_count < last_activity_edge + 12);
+    do @(negedge clk); while (!model_quiet() || edge_count < last_activity_edge + 20);
   endtask
 
   task automatic wait_ready_all();
@@ -1146,6 +1152,23 @@ module sac_tb;
     wait_quiet();
     check_all_counters();
     check_log();
+
+    // every slot of the last-store table
+    program_maps(6);
+    play(6);
+    wait_quiet();
+    check_all_counters();
+
+    // map writes meet a store of agent 9 in the same cycle
+    start(7, 4'hF, -1, 1);
+    idle_cycles(10);
+    program_maps(7);
+    stop_loops();
+    wait_streams();
+    play(8);
+    wait_quiet();
+    check_all_counters();
+    check_log();
     check_maps();
   endtask
 
@@ -1336,7 +1359,7 @@ module sac_tb;
   // --------------------------------------------------------------------------
   task automatic test_registers();
     logic [31:0] data;
-    logic [11:0] undecoded [23] = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h024, 12'h028, 12'h02C,
+    logic [11:0] undecoded [27] = '{12'h001, 12'h006, 12'h403, 12'h5FF, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h024, 12'h028, 12'h02C,
                                   12'h048, 12'h04C, 12'h080, 12'h0FC, 12'h114, 12'h118, 12'h11C, 12'h134,
                                   12'h158, 12'h17C, 12'h180, 12'h200, 12'h3FC, 12'h600, 12'h800, 12'hFFC};
     startup();
@@ -1366,8 +1389,9 @@ module sac_tb;
       reg_write(ADDR_LOG_INDEX, 32'hFFFF_FFFF, 4'(strobe));
       reg_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'(strobe));
     end
-    reg_expect(ADDR_MAP + 12'h008, {24'h0, map_shadow[1][0]}, "MAP 1 slot 0 after partial writes");
-    reg_expect(ADDR_MAP + 12'h1F4, {24'h0, map_shadow[62][1]}, "MAP 62 slot 1 after undecoded writes");
+    check_maps();
+    program_maps(2);
+    check_maps();
     reg_expect(ADDR_LOG_INDEX, 32'h0, "LOG_INDEX after partial writes");
     reg_write(ADDR_LOG_INDEX, 32'h0000_01A5);
     reg_expect(ADDR_LOG_INDEX, 32'h0000_00A5, "LOG_INDEX");
@@ -1427,10 +1451,21 @@ module sac_tb;
     check_all_counters();
     check_log();
 
-    // M1: four ports flag every cycle and a log read waits for the writer
+    // M1: four ports flag every cycle and a log read waits for the writer.
+    // The first read is abandoned by an APB reset while it waits.
     start(6, 4'hF, 7);
     idle_cycles(20);
     reg_write(ADDR_LOG_INDEX, 32'h0);
+    @(negedge pclk);
+    fork
+      access_across_reset(0, ADDR_LOG_WORD, 0, 0, completed);
+      begin
+        #25.0;
+        apb_reset_pulse(40.0);
+        first_access_after_apb_reset();
+      end
+    join
+    if (completed) fail("a LOG_WORD read waiting for the writer completed through an APB reset");
     reg_read(ADDR_LOG_WORD, data);
     if (log_count == 0 || data !== log_record[0][31:0])
       fail($sformatf("LOG_WORD0 of entry 0 read %h during writes, expected %h", data, log_record[0][31:0]));
@@ -1506,6 +1541,7 @@ module sac_tb;
       ready_clearing[k] = 0;
       stream_jump[k] = -1;
       stream_jumped[k] = 0;
+      stream_loop[k] = 0;
       stream_next[k] = 0;
       stream_end[k] = 0;
       stream_gap[k] = 0;
