@@ -141,10 +141,8 @@ check-floorplan-bad:
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-$(SLICE_BUILD)/sac_slice_place.png: $(SLICE_BUILD)/3_place.odb $(SLICE_FLOW)/image.tcl
-	mkdir -p $(SLICE_LOGS)
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(SLICE_FLOW)/image.tcl \
-	  > $(SLICE_LOGS)/image.log 2>&1 || (tail -n 30 $(SLICE_LOGS)/image.log; exit 1)
+$(SLICE_BUILD)/sac_slice_place.png: $(SLICE_BUILD)/3_place.odb $(SLICE_FLOW)/image.py
+	openroad -python -exit $(SLICE_FLOW)/image.py $< $@ > $(SLICE_LOGS)/image.log 2>&1 || (tail -n 30 $(SLICE_LOGS)/image.log; exit 1)
 
 .PHONY: image-slice clean-slice
 image-slice: $(SLICE_BUILD)/sac_slice_place.png
