@@ -6,6 +6,7 @@
     "rtl/sac_rf_128x64.sv",
     "rtl/sac_slice_input.sv",
     "rtl/sac_slice_matrix.sv",
+    "rtl/sac_slice_compare.sv",
     "rtl/sac_slice_merge.sv",
     "rtl/sac_slice_own_table.sv",
     "rtl/sac_slice_record.sv",
