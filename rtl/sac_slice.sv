@@ -43,7 +43,7 @@ module sac_slice
   logic [SLOTS-1:0]                  own_match;
   logic [SLOTS-1:0][FIELD_BITS-1:0]  own_field;
   logic [SLOTS-1:0][FIELD_WIDTH-1:0] own_store;
-  logic [SLOTS-1:0]                  own_below;
+  logic [SLOTS-1:0][FIELD_WIDTH-1:0] own_value;
   logic                              sweep_active;
   logic [ROW_BITS-1:0]               sweep_row;
   logic [ROW_WIDTH-1:0]              read_data;
@@ -56,11 +56,13 @@ module sac_slice
   logic                              check_kind;
   logic [AGENT_BITS-1:0]             check_agent;
   logic [LINE_BITS-1:0]              check_line;
-  logic [FIELD_WIDTH-1:0]            check_value;
-  logic [FIELD_WIDTH-1:0]            check_row_bound;
+  logic [FIELD_BITS-1:0]             check_lowest;
+  logic [FIELD_WIDTH-1:0]            check_value_low;
+  logic [FIELD_WIDTH-1:0]            check_value_high;
   logic [SLOTS-1:0]                  check_slot_match;
   logic [SLOTS-1:0][FIELD_BITS-1:0]  check_slot_field;
   logic [SLOTS-1:0][FIELD_WIDTH-1:0] check_slot_store;
+  logic [ROW_WIDTH-1:0]              forward_row;
 
   // Scan chains are stitched by the flow after synthesis.
   assign scan_out = '0;
@@ -108,7 +110,7 @@ module sac_slice
     .own_match     (own_match),
     .own_field     (own_field),
     .own_store     (own_store),
-    .own_below     (own_below),
+    .own_value     (own_value),
     .unmapped      (unmapped)
   );
 
@@ -156,7 +158,7 @@ module sac_slice
     .own_match        (own_match),
     .own_field        (own_field),
     .own_store        (own_store),
-    .own_below        (own_below),
+    .own_value        (own_value),
     .read_data        (read_data),
     .write_load       (write_load),
     .write_row        (write_row),
@@ -167,11 +169,13 @@ module sac_slice
     .check_kind       (check_kind),
     .check_agent      (check_agent),
     .check_line       (check_line),
-    .check_value      (check_value),
-    .check_row_bound  (check_row_bound),
+    .check_lowest     (check_lowest),
+    .check_value_low  (check_value_low),
+    .check_value_high (check_value_high),
     .check_slot_match (check_slot_match),
     .check_slot_field (check_slot_field),
-    .check_slot_store (check_slot_store)
+    .check_slot_store (check_slot_store),
+    .forward_row      (forward_row)
   );
 
   // ---------------------------------------------------------------------------
@@ -185,11 +189,13 @@ module sac_slice
     .check_kind       (check_kind),
     .check_agent      (check_agent),
     .check_line       (check_line),
-    .check_value      (check_value),
-    .check_row_bound  (check_row_bound),
+    .check_lowest     (check_lowest),
+    .check_value_low  (check_value_low),
+    .check_value_high (check_value_high),
     .check_slot_match (check_slot_match),
     .check_slot_field (check_slot_field),
     .check_slot_store (check_slot_store),
+    .forward_row      (forward_row),
     .flag_hit         (flag_hit),
     .flag_valid       (flag_valid),
     .flag_agent       (flag_agent),

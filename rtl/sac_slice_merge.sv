@@ -17,7 +17,7 @@ module sac_slice_merge
   input  logic [SLOTS-1:0]                  own_match,
   input  logic [SLOTS-1:0][FIELD_BITS-1:0]  own_field,
   input  logic [SLOTS-1:0][FIELD_WIDTH-1:0] own_store,
-  input  logic [SLOTS-1:0]                  own_below,
+  input  logic [SLOTS-1:0][FIELD_WIDTH-1:0] own_value,
   input  logic [ROW_WIDTH-1:0]              read_data,
   output logic                              write_load,
   output logic [ROW_BITS-1:0]               write_row,
@@ -28,12 +28,16 @@ module sac_slice_merge
   output logic                              check_kind,
   output logic [AGENT_BITS-1:0]             check_agent,
   output logic [LINE_BITS-1:0]              check_line,
-  output logic [FIELD_WIDTH-1:0]            check_value,
-  output logic [FIELD_WIDTH-1:0]            check_row_bound,
+  output logic [FIELD_BITS-1:0]             check_lowest,
+  output logic [FIELD_WIDTH-1:0]            check_value_low,
+  output logic [FIELD_WIDTH-1:0]            check_value_high,
   output logic [SLOTS-1:0]                  check_slot_match,
   output logic [SLOTS-1:0][FIELD_BITS-1:0]  check_slot_field,
-  output logic [SLOTS-1:0][FIELD_WIDTH-1:0] check_slot_store
+  output logic [SLOTS-1:0][FIELD_WIDTH-1:0] check_slot_store,
+  output logic [ROW_WIDTH-1:0]              forward_row
 );
+
+  localparam int HALF_FIELDS = FIELDS / 2;
 
   logic                              p1_load;
   logic                              p1_forward;
@@ -44,14 +48,16 @@ module sac_slice_merge
   logic [SLOTS-1:0]                  p1_slot_match;
   logic [SLOTS-1:0][FIELD_BITS-1:0]  p1_slot_field;
   logic [SLOTS-1:0][FIELD_WIDTH-1:0] p1_slot_store;
-  logic [SLOTS-1:0]                  p1_slot_below;
+  logic [SLOTS-1:0][FIELD_WIDTH-1:0] p1_slot_value;
+  logic [SLOTS-1:0]                  slot_below;
   logic                              forward_clk;
-  logic [ROW_WIDTH-1:0]              forward_row;
-  logic [ROW_WIDTH-1:0]              held_row;
   logic [ROW_WIDTH-1:0]              merged_row;
   logic [FIELDS-1:0]                 row_below;
   logic [FIELDS-1:0]                 own_fail;
-  logic [FIELDS-1:0]                 lowest_fail;
+  logic [HALF_FIELDS-1:0]            low_fail;
+  logic [HALF_FIELDS-1:0]            high_fail;
+  logic [HALF_FIELDS-1:0]            low_lowest;
+  logic [HALF_FIELDS-1:0]            high_lowest;
   logic [ROW_BITS-1:0]               p0_row;
   logic [ROW_BITS-1:0]               p1_row;
 
@@ -93,7 +99,7 @@ module sac_slice_merge
     p1_slot_match <= own_match;
     p1_slot_field <= own_field;
     p1_slot_store <= own_store;
-    p1_slot_below <= own_below;
+    p1_slot_value <= own_value;
   end
 
   // ---------------------------------------------------------------------------
@@ -113,28 +119,25 @@ module sac_slice_merge
   // ---------------------------------------------------------------------------
   // Field compare and merge
   // ---------------------------------------------------------------------------
-  // The write mask is the rise of each field, so the macro takes the load data
-  // itself and the maximum select stays off the write path.
-  for (genvar field = 0; field < FIELDS; field++) begin : g_field
-    logic [FIELD_WIDTH-1:0] observed;
-    logic [FIELD_WIDTH-1:0] held;
+  // The compare is a unit of its own, so that synthesis can map it for delay.
+  // It starts from the macro data, about 240 ps into the cycle, and ends at
+  // the macro write mask.
+  sac_slice_compare u_compare (
+    .forward      (p1_forward),
+    .forward_row  (forward_row),
+    .read_data    (read_data),
+    .observed_row (p1_data),
+    .field_below  (row_below),
+    .field_rose   (write_fields),
+    .merged_row   (merged_row)
+  );
 
-    assign observed = p1_data[field * FIELD_WIDTH +: FIELD_WIDTH];
-    assign held     = p1_forward ? forward_row[field * FIELD_WIDTH +: FIELD_WIDTH]
-                                 : read_data[field * FIELD_WIDTH +: FIELD_WIDTH];
-
-    assign row_below[field]    = observed < held;
-    assign write_fields[field] = observed > held;
-
-    assign held_row[field * FIELD_WIDTH +: FIELD_WIDTH]   = held;
-    assign merged_row[field * FIELD_WIDTH +: FIELD_WIDTH] = write_fields[field] ? observed : held;
-  end
-
-  // own regression per field
+  // own regression per slot and field
   always_comb begin
     own_fail = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (p1_slot_below[slot]) begin
+      slot_below[slot] = p1_slot_match[slot] && p1_slot_value[slot] < p1_slot_store[slot];
+      if (slot_below[slot]) begin
         own_fail[p1_slot_field[slot]] = 1'b1;
       end
     end
@@ -145,19 +148,36 @@ module sac_slice_merge
   // ---------------------------------------------------------------------------
   assign check_mask  = row_below | own_fail;
   assign check_hit   = p1_load && (|check_mask);
-  assign check_kind  = |p1_slot_below;
+  assign check_kind  = |slot_below;
   assign check_agent = p1_agent;
   assign check_line  = p1_line;
-  assign lowest_fail = check_mask & (~check_mask + FIELDS'(1));
 
-  // value and row maximum of the lowest failing field
   always_comb begin
-    check_value     = '0;
-    check_row_bound = '0;
-    for (int field = 0; field < FIELDS; field++) begin
-      if (lowest_fail[field]) begin
-        check_value     = check_value | p1_data[field * FIELD_WIDTH +: FIELD_WIDTH];
-        check_row_bound = check_row_bound | held_row[field * FIELD_WIDTH +: FIELD_WIDTH];
+    check_lowest = '0;
+    for (int field = FIELDS - 1; field >= 0; field--) begin
+      if (check_mask[field]) begin
+        check_lowest = FIELD_BITS'(field);
+      end
+    end
+  end
+
+  // The value of the lowest failing field is picked within each half here,
+  // and the record stage chooses the half, to keep the select short after
+  // the compare.
+  assign low_fail    = check_mask[HALF_FIELDS-1:0];
+  assign high_fail   = check_mask[FIELDS-1:HALF_FIELDS];
+  assign low_lowest  = low_fail & (~low_fail + HALF_FIELDS'(1));
+  assign high_lowest = high_fail & (~high_fail + HALF_FIELDS'(1));
+
+  always_comb begin
+    check_value_low  = '0;
+    check_value_high = '0;
+    for (int field = 0; field < HALF_FIELDS; field++) begin
+      if (low_lowest[field]) begin
+        check_value_low = check_value_low | p1_data[field * FIELD_WIDTH +: FIELD_WIDTH];
+      end
+      if (high_lowest[field]) begin
+        check_value_high = check_value_high | p1_data[(HALF_FIELDS + field) * FIELD_WIDTH +: FIELD_WIDTH];
       end
     end
   end

@@ -23,7 +23,7 @@ module sac_slice_own_table
   output logic [SLOTS-1:0]                  own_match,
   output logic [SLOTS-1:0][FIELD_BITS-1:0]  own_field,
   output logic [SLOTS-1:0][FIELD_WIDTH-1:0] own_store,
-  output logic [SLOTS-1:0]                  own_below,
+  output logic [SLOTS-1:0][FIELD_WIDTH-1:0] own_value,
   output logic                              unmapped
 );
 
@@ -34,9 +34,11 @@ module sac_slice_own_table
   logic [AGENTS-1:0][SLOTS-1:0][FIELD_WIDTH-1:0] store_table;
   logic [MAP_WIDTH-1:0]                          map_next;
   logic [SLOTS-1:0]                              store_hit;
-  logic [SLOTS-1:0][MAP_WIDTH-1:0]               agent_map;
-  logic [SLOTS-1:0]                              agent_store_valid;
-  logic [SLOTS-1:0][FIELD_WIDTH-1:0]             agent_store;
+  logic                                          incoming_hit;
+  logic [SLOTS-1:0]                              stored_hit;
+  logic [SLOTS-1:0][MAP_WIDTH-1:0]               lookup_map;
+  logic [SLOTS-1:0]                              lookup_store_valid;
+  logic [SLOTS-1:0][FIELD_WIDTH-1:0]             lookup_store;
   logic [SLOTS-1:0][MAP_WIDTH-1:0]               read_map;
 
   // ---------------------------------------------------------------------------
@@ -45,6 +47,10 @@ module sac_slice_own_table
   assign map_next = rst ? '0 : cfg_map_wdata;
 
   for (genvar agent = 0; agent < AGENTS; agent++) begin : g_agent
+    logic store_by_agent;
+
+    assign store_by_agent = p0_valid && p0_kind && p0_agent == AGENT_BITS'(agent);
+
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
       logic                   map_write;
       logic                   map_clk;
@@ -54,8 +60,11 @@ module sac_slice_own_table
       logic                   store_entry_valid;
       logic [FIELD_WIDTH-1:0] store_entry;
 
-      assign map_write   = cfg_map_we && cfg_map_agent == AGENT_BITS'(agent) && cfg_map_slot == 1'(slot);
-      assign store_write = store_hit[slot] && p0_agent == AGENT_BITS'(agent);
+      assign map_write = cfg_map_we && cfg_map_agent == AGENT_BITS'(agent) && cfg_map_slot == 1'(slot);
+
+      // The entry's own map write decode stands in for the rewrite test of the
+      // P0 lookup, so the configuration inputs stay a few gates from the gate.
+      assign store_write = store_by_agent && (map_write ? incoming_hit : stored_hit[slot]);
 
       // map entry, reset to an invalid slot
       sac_clock_gate u_map_gate (
@@ -102,37 +111,35 @@ module sac_slice_own_table
   // ---------------------------------------------------------------------------
   // P0 lookup
   // ---------------------------------------------------------------------------
-  assign agent_map         = map_table[p0_agent];
-  assign agent_store_valid = store_valid[p0_agent];
-  assign agent_store       = store_table[p0_agent];
+  assign lookup_map         = map_table[p0_agent];
+  assign lookup_store_valid = store_valid[p0_agent];
+  assign lookup_store       = store_table[p0_agent];
+
+  // store against the stored and the incoming entry
+  assign incoming_hit = cfg_map_wdata[VALID_BIT]
+                     && cfg_map_wdata[FIELD_BITS +: LINE_BITS] == p0_line
+                     && cfg_map_wdata[FIELD_BITS-1:0] == p0_field;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_lookup
-    logic                   rewrite;
-    logic [MAP_WIDTH-1:0]   entry_old;
-    logic [MAP_WIDTH-1:0]   entry_new;
-    logic                   line_match;
-    logic [FIELD_WIDTH-1:0] own_value;
+    logic                 rewrite;
+    logic [MAP_WIDTH-1:0] entry;
 
-    assign entry_old = agent_map[slot];
-    assign rewrite   = cfg_map_we && cfg_map_agent == p0_agent && cfg_map_slot == 1'(slot);
-    assign entry_new = rewrite ? cfg_map_wdata : entry_old;
+    assign entry   = lookup_map[slot];
+    assign rewrite = cfg_map_we && cfg_map_agent == p0_agent && cfg_map_slot == 1'(slot);
 
-    // store against the new map
-    assign store_hit[slot] = p0_valid
-                          && p0_kind
-                          && entry_new[VALID_BIT]
-                          && entry_new[FIELD_BITS +: LINE_BITS] == p0_line
-                          && entry_new[FIELD_BITS-1:0] == p0_field;
+    assign stored_hit[slot] = entry[VALID_BIT]
+                           && entry[FIELD_BITS +: LINE_BITS] == p0_line
+                           && entry[FIELD_BITS-1:0] == p0_field;
+
+    assign store_hit[slot] = p0_valid && p0_kind && (rewrite ? incoming_hit : stored_hit[slot]);
 
     // A slot rewritten in this cycle reads its last store as zero, which can
-    // neither fail a field nor raise a bound, so the old entry drives the
-    // load check and the rewritten slot is dropped from it.
-    assign line_match      = entry_old[VALID_BIT] && entry_old[FIELD_BITS +: LINE_BITS] == p0_line;
-    assign own_match[slot] = line_match && !rewrite;
-    assign own_field[slot] = entry_old[FIELD_BITS-1:0];
-    assign own_store[slot] = agent_store_valid[slot] ? agent_store[slot] : '0;
-    assign own_value       = p0_data[own_field[slot] * FIELD_WIDTH +: FIELD_WIDTH];
-    assign own_below[slot] = own_match[slot] && own_value < own_store[slot];
+    // neither fail a field nor raise a bound, so it is dropped from the load
+    // check and the old entry serves the rest.
+    assign own_match[slot] = entry[VALID_BIT] && entry[FIELD_BITS +: LINE_BITS] == p0_line && !rewrite;
+    assign own_field[slot] = entry[FIELD_BITS-1:0];
+    assign own_store[slot] = lookup_store_valid[slot] ? lookup_store[slot] : '0;
+    assign own_value[slot] = p0_data[own_field[slot] * FIELD_WIDTH +: FIELD_WIDTH];
   end
 
   // ---------------------------------------------------------------------------

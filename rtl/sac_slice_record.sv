@@ -12,11 +12,13 @@ module sac_slice_record
   input  logic                              check_kind,
   input  logic [AGENT_BITS-1:0]             check_agent,
   input  logic [LINE_BITS-1:0]              check_line,
-  input  logic [FIELD_WIDTH-1:0]            check_value,
-  input  logic [FIELD_WIDTH-1:0]            check_row_bound,
+  input  logic [FIELD_BITS-1:0]             check_lowest,
+  input  logic [FIELD_WIDTH-1:0]            check_value_low,
+  input  logic [FIELD_WIDTH-1:0]            check_value_high,
   input  logic [SLOTS-1:0]                  check_slot_match,
   input  logic [SLOTS-1:0][FIELD_BITS-1:0]  check_slot_field,
   input  logic [SLOTS-1:0][FIELD_WIDTH-1:0] check_slot_store,
+  input  logic [ROW_WIDTH-1:0]              forward_row,
   output logic                              flag_hit,
   output logic                              flag_valid,
   output logic [AGENT_BITS-1:0]             flag_agent,
@@ -31,14 +33,18 @@ module sac_slice_record
   logic                              p2_kind;
   logic [AGENT_BITS-1:0]             p2_agent;
   logic [LINE_BITS-1:0]              p2_line;
-  logic [FIELD_WIDTH-1:0]            p2_value;
-  logic [FIELD_WIDTH-1:0]            p2_row_bound;
+  logic [FIELD_BITS-1:0]             p2_lowest;
+  logic [FIELD_WIDTH-1:0]            p2_value_low;
+  logic [FIELD_WIDTH-1:0]            p2_value_high;
   logic [SLOTS-1:0]                  p2_slot_match;
   logic [SLOTS-1:0][FIELD_BITS-1:0]  p2_slot_field;
   logic [SLOTS-1:0][FIELD_WIDTH-1:0] p2_slot_store;
-  logic [FIELD_BITS-1:0]             lowest_field;
+  logic [SLOTS-1:0]                  slot_hit;
+  logic [FIELD_WIDTH-1:0]            store_high;
   logic [FIELD_WIDTH-1:0]            own_bound;
+  logic [FIELD_WIDTH-1:0]            row_bound;
   logic [FIELD_WIDTH-1:0]            bound;
+  logic [FIELD_WIDTH-1:0]            value;
 
   // ---------------------------------------------------------------------------
   // Flag register, edge 3
@@ -56,36 +62,38 @@ module sac_slice_record
     p2_kind       <= check_kind;
     p2_agent      <= check_agent;
     p2_line       <= check_line;
-    p2_value      <= check_value;
-    p2_row_bound  <= check_row_bound;
+    p2_lowest     <= check_lowest;
+    p2_value_low  <= check_value_low;
+    p2_value_high <= check_value_high;
     p2_slot_match <= check_slot_match;
     p2_slot_field <= check_slot_field;
     p2_slot_store <= check_slot_store;
   end
 
   // ---------------------------------------------------------------------------
-  // Bound of the lowest failing field
+  // Value and bound of the lowest failing field
   // ---------------------------------------------------------------------------
-  always_comb begin
-    lowest_field = '0;
-    for (int field = FIELDS - 1; field >= 0; field--) begin
-      if (p2_mask[field]) begin
-        lowest_field = FIELD_BITS'(field);
-      end
-    end
+  assign value = p2_lowest[FIELD_BITS-1] ? p2_value_high : p2_value_low;
+
+  // The forward register still holds the merged row of this load. Where the
+  // row check fails, the merged field is the row maximum. Where only the own
+  // check fails, the last store lies above the load value and so above the
+  // merged field, and the merged field cannot raise the bound.
+  assign row_bound = forward_row[p2_lowest * FIELD_WIDTH +: FIELD_WIDTH];
+
+  // last stores of the slots that own the field
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    assign slot_hit[slot] = p2_slot_match[slot] && p2_slot_field[slot] == p2_lowest;
   end
 
-  // last stores of the slots that own that field
-  always_comb begin
-    own_bound = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (p2_slot_match[slot] && p2_slot_field[slot] == lowest_field && p2_slot_store[slot] > own_bound) begin
-        own_bound = p2_slot_store[slot];
-      end
-    end
-  end
+  assign store_high = (p2_slot_store[1] > p2_slot_store[0]) ? p2_slot_store[1] : p2_slot_store[0];
 
-  assign bound = (own_bound > p2_row_bound) ? own_bound : p2_row_bound;
+  assign own_bound = (slot_hit == 2'b11) ? store_high
+                   : slot_hit[1]          ? p2_slot_store[1]
+                   : slot_hit[0]          ? p2_slot_store[0]
+                   :                        '0;
+
+  assign bound = (own_bound > row_bound) ? own_bound : row_bound;
 
   // ---------------------------------------------------------------------------
   // Record register, edge 4
@@ -103,7 +111,7 @@ module sac_slice_record
     flag_line  <= p2_line;
     flag_kind  <= p2_kind;
     flag_mask  <= p2_mask;
-    flag_value <= p2_value;
+    flag_value <= value;
     flag_bound <= bound;
   end
 
