@@ -105,4 +105,22 @@ foreach inst [$block getInsts] {
 puts $handle "scan inputs left open: $open_inputs"
 close $handle
 
+# ----------------------------------------------------------------------------
+# Routability
+# ----------------------------------------------------------------------------
+# A trial global route, not saved, gives the overflow of the placement.
+set_global_routing_layer_adjustment $signal_layers 0.25
+set_routing_layers -signal $signal_layers -clock $clock_layers
+tee -variable route_log {global_route -allow_congestion -verbose}
+section "Trial global route"
+set handle [open $report a]
+set start [string first "Final congestion report" $route_log]
+foreach line [split [string range $route_log $start end] \n] {
+  puts $handle $line
+  if {[string match Total* $line]} {
+    break
+  }
+}
+close $handle
+
 file rename -force $report $report_dir/3_place.txt
