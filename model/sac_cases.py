@@ -489,10 +489,11 @@ def case_map():
                         items.append((load(case, agent, line, below), 0))
         case.segment(6, port, items)
 
-    # Agent 9 stores to its slot 0 every cycle while slot 0 of agent 9 is
-    # rewritten with its own value, slot 0 of agent 10 moves, and slot 1 of
-    # agent 9 moves. A store in the cycle of a write sees either map, and the
-    # last store after the write leaves the same value either way.
+    # Agent 9 stores every cycle while slot 0 of agent 9 is rewritten with its
+    # own value, slot 0 of agent 10 moves, and slot 1 of agent 9 moves. Every
+    # other store goes to slot 0's field, the rest to fields that neither map
+    # holds. A store in the cycle of a write sees either map, and the result
+    # is the same either way.
     for port in range(model.PORTS):
         line, field = owned_map(port, 9)[0]
         case.map_write(7, port, 9, 0, model.map_value(True, line, field))
@@ -502,7 +503,10 @@ def case_map():
         case.map_write(7, port, 9, 1, model.map_value(True, 6, (port + 5) % 16))
     for port in range(model.PORTS):
         line, field = owned_map(port, 9)[0]
-        case.segment(7, port, [(store(case, 9, line, field, 0x6000_0000 + port), 0) for _ in range(4)])
+        case.segment(7, port, [(store(case, 9, line, field, 0x6000_0000 + port), 0),
+                               (store(case, 9, line ^ 1, field, 0x6100_0000 + port), 0),
+                               (store(case, 9, line, field, 0x6000_0000 + port), 0),
+                               (store(case, 9, 7, (port + 5) % 16, 0x6200_0000 + port), 0)])
     for port in range(model.PORTS):
         line, field = owned_map(port, 9)[0]
         value = 0x6000_0000 + port

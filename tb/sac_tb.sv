@@ -1312,9 +1312,10 @@ module sac_tb;
   task automatic test_reset();
     startup();
     play(1);
-    for (int i = 0; i < 9; i++) reset_event(i, 1, 0, i % 3 == 2, 2.0 + 6.9 * i);
-    for (int i = 9; i < 14; i++) reset_event(i, 0, 1, i % 2, 1.0 + 7.3 * (i - 9));
-    for (int i = 14; i < 18; i++) reset_event(i, 1, 1, i % 2, 3.0 + 9.7 * (i - 14));
+    // offsets run from before the setup edge to past the completing edge
+    for (int i = 0; i < 12; i++) reset_event(i, 1, 0, i % 3 == 2, 2.0 + 6.9 * i);
+    for (int i = 12; i < 19; i++) reset_event(i, 0, 1, i % 2, 5.0 + 10.0 * (i - 12));
+    for (int i = 19; i < 25; i++) reset_event(i, 1, 1, i % 2, 1.0 + 11.3 * (i - 19));
     wait_streams();
     wait_quiet();
     check_all_counters();
