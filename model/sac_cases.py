@@ -603,7 +603,7 @@ def case_trigger():
     for port in range(model.PORTS):
         case.segment(1, port, [(load(case, 4, 2, flat(1000)), 0), (load(case, 4, 2, flat(1000, f6=999)), 0)])
     for port in range(model.PORTS):
-        items = [(load(case, 4, 2, flat(1000, f1=5)), 0) for _ in range(300)]
+        items = [(load(case, 4, 2, flat(1000, f1=5)), 0) for _ in range(500)]
         case.segment(2, port, items)
     for port in range(model.PORTS):
         items = [(load(case, 4, 2, flat(1001)), 3) for _ in range(20)]

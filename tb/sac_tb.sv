@@ -1325,6 +1325,55 @@ module sac_tb;
   // --------------------------------------------------------------------------
   // trigger: latency, hold, clear, and set winning over clear
   // --------------------------------------------------------------------------
+  // COUNT_CLEAR meets traffic at an unknown edge inside the transfer. Each
+  // counter then holds the events after that edge. The counters lag the
+  // bench by up to 16 edges, so the early snapshot is taken 17 edges ahead.
+  logic [31:0] counts_early [PORTS][5];
+  logic [31:0] counts_late  [PORTS][5];
+
+  function automatic void snapshot_counts(output logic [31:0] counts [PORTS][5]);
+    for (int k = 0; k < PORTS; k++) begin
+      counts[k][0] = model_loads[k];
+      counts[k][1] = model_stores[k];
+      counts[k][2] = model_violations[k];
+      counts[k][3] = model_dropped[k];
+      counts[k][4] = model_unmapped[k];
+    end
+  endfunction
+
+  task automatic count_clear_in_traffic();
+    logic [31:0] unused;
+    logic error;
+    bit completed;
+    @(negedge clk);
+    snapshot_counts(counts_early);
+    idle_cycles(17);
+    apb_transfer(1, ADDR_CONTROL, 32'h200, 4'hF, unused, error, completed);
+    @(negedge clk);
+    snapshot_counts(counts_late);
+  endtask
+
+  task automatic check_counters_after_clear();
+    logic [31:0] now [PORTS][5];
+    logic [31:0] data;
+    snapshot_counts(now);
+    for (int k = 0; k < PORTS; k++) begin
+      for (int c = 0; c < 5; c++) begin
+        reg_read(ADDR_COUNTERS + 12'(32 * k + 4 * c), data);
+        if (data < now[k][c] - counts_late[k][c] || data > now[k][c] - counts_early[k][c])
+          fail($sformatf("counter %0d of port %0d read %0d after COUNT_CLEAR in traffic, expected %0d to %0d",
+                         c, k, data, now[k][c] - counts_late[k][c], now[k][c] - counts_early[k][c]));
+        case (c)
+          0: model_loads[k] = data;
+          1: model_stores[k] = data;
+          2: model_violations[k] = data;
+          3: model_dropped[k] = data;
+          default: model_unmapped[k] = data;
+        endcase
+      end
+    end
+  endtask
+
   task automatic test_trigger();
     logic [31:0] data;
     startup();
@@ -1346,7 +1395,11 @@ module sac_tb;
     start(2);
     idle_cycles(20);
     repeat (3) reg_write(ADDR_TRIGGER, 32'h1);
+    count_clear_in_traffic();
+    if (stream_done(0)) fail("the flagging traffic ended before COUNT_CLEAR");
     wait_streams();
+    wait_quiet();
+    check_counters_after_clear();
     idle_cycles(10);
     reg_write(ADDR_TRIGGER, 32'h1);
     play(3);
