@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // sac_slice_merge.sv
-// P1 register, row compare, maximum merge and forward
+// P1 register, forward register and check result
 // ----------------------------------------------------------------------------
 module sac_slice_merge
   import sac_pkg::*;

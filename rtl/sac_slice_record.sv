@@ -39,6 +39,7 @@ module sac_slice_record
   logic [SLOTS-1:0]                  p2_slot_match;
   logic [SLOTS-1:0][FIELD_BITS-1:0]  p2_slot_field;
   logic [SLOTS-1:0][FIELD_WIDTH-1:0] p2_slot_store;
+  logic                              p2_store_order;
   logic [SLOTS-1:0]                  slot_hit;
   logic [FIELD_WIDTH-1:0]            store_high;
   logic [FIELD_WIDTH-1:0]            own_bound;
@@ -70,6 +71,12 @@ module sac_slice_record
     p2_slot_store <= check_slot_store;
   end
 
+  // The two last stores are ordered a stage early, to leave one compare
+  // after the field select.
+  always_ff @(posedge clk) begin
+    p2_store_order <= check_slot_store[1] > check_slot_store[0];
+  end
+
   // ---------------------------------------------------------------------------
   // Value and bound of the lowest failing field
   // ---------------------------------------------------------------------------
@@ -86,7 +93,7 @@ module sac_slice_record
     assign slot_hit[slot] = p2_slot_match[slot] && p2_slot_field[slot] == p2_lowest;
   end
 
-  assign store_high = (p2_slot_store[1] > p2_slot_store[0]) ? p2_slot_store[1] : p2_slot_store[0];
+  assign store_high = p2_store_order ? p2_slot_store[1] : p2_slot_store[0];
 
   assign own_bound = (slot_hit == 2'b11) ? store_high
                    : slot_hit[1]          ? p2_slot_store[1]
