@@ -132,7 +132,6 @@ module sac_tb;
   real    clk_period;
   real    pclk_period;
   longint edge_count;
-  longint pclk_edges;
 
   initial begin
     clk = 0;
@@ -156,10 +155,10 @@ module sac_tb;
   end
 
   always @(posedge clk) edge_count <= edge_count + 1;
-  always @(posedge pclk) pclk_edges <= pclk_edges + 1;
 
+  // the first rising edge comes half a period after time zero
   function automatic real edge_time(longint number);
-    return number * clk_period;
+    return (real'(number) - 0.5) * clk_period;
   endfunction
 
   // ==========================================================================
@@ -480,13 +479,11 @@ module sac_tb;
   bit     trigger_window_fell;
   bit     trigger_window_due;
   bit     trigger_window_was_high;
-  int     trigger_changes;
 
   function automatic void check_trigger(longint number);
     bit due;
     due = trigger_due[number % 16];
     trigger_due[number % 16] = 0;
-    if (trigger !== trigger_previous) trigger_changes++;
     if (trace && trigger !== trigger_previous) $display("edge %0d: trigger %b", number, trigger);
     if (in_check_reset || number <= rst_rise_edge + RESET_LATENCY) begin
       if (number >= rst_fall_edge + RESET_LATENCY + 2 && trigger !== 1'b0)
@@ -642,20 +639,16 @@ module sac_tb;
   // ==========================================================================
   // APB master
   // ==========================================================================
-  logic   prst_sampled;
   int     prst_low_edges;
   bit     apb_active;
   real    apb_setup_time;
   longint apb_start_edge;
   longint apb_end_edge;
-  real    apb_end_time;
   int     apb_timeout_cycles;
   int     transfers;
-  bit     apb_abandoned;
   bit     apb_first_after_reset;
 
   always @(posedge pclk) begin
-    prst_sampled <= presetn;
     if (presetn === 1'b0) prst_low_edges <= prst_low_edges + 1;
     else prst_low_edges <= 0;
   end
@@ -701,7 +694,6 @@ module sac_tb;
     else @(negedge pclk);
     while (presetn !== 1'b1) @(negedge pclk);
     apb_active = 1;
-    apb_abandoned = 0;
     apb_psel    = 1;
     apb_penable = 0;
     apb_paddr   = address;
@@ -717,17 +709,16 @@ module sac_tb;
     waited = 0;
     forever begin
       #(pclk_period * 0.4);
-      if (presetn !== 1'b1) begin
-        apb_abandoned = 1;
-        break;
-      end
+
+      // an APB reset abandons the transfer
+      if (presetn !== 1'b1) break;
+
       if (apb_pready === 1'b1) begin
         if (waited == 0) fail($sformatf("APB transfer to %h completed with no wait state", address));
         completed = 1;
         rdata = apb_prdata;
         error = apb_pslverr;
         apb_end_edge = edge_count;
-        apb_end_time = $realtime;
         break;
       end
       if (apb_pready !== 1'b0) fail($sformatf("apb_pready unknown in a transfer to %h", address));
@@ -1564,7 +1555,6 @@ module sac_tb;
 
     // bench state, set before time moves
     edge_count = 0;
-    pclk_edges = 0;
     rst_n = 0;
     presetn = 0;
     rst_previous = 1;
@@ -1578,7 +1568,6 @@ module sac_tb;
     cycle_zero_nominal = 0;
     trigger_previous = 0;
     trigger_window = 0;
-    trigger_changes = 0;
     prst_low_edges = 0;
     apb_active = 0;
     apb_first_after_reset = 0;
