@@ -355,6 +355,8 @@ Register                           Qualified by
 Port data and field registers      The port's valid register
 Slice pipeline data (P0, P1)       The stage's valid bit
 Slice forward register             The forward match bit, cleared by reset
+Slice last-store values            The entry valid bit, cleared by reset, clear
+                                   and map write, and read as zero while clear
 Slice record fields                The record valid bit
 Slice output capture registers     The captured record valid bit
 Queue entries                      The queue count
@@ -396,7 +398,8 @@ Port                     Dir    Width  Function
 ``cfg_map_slot``         in     1      Map entry slot, for write and read
 ``cfg_map_wdata``        in     8      [3:0] field, [6:4] line, [7] valid
 ``cfg_map_rdata``        out    8      Entry at cfg_map_agent and cfg_map_slot,
-                                       one edge later
+                                       one edge later. A write to that entry
+                                       in the same cycle returns the old entry
 ``cfg_clear``            in     1      One-cycle clear command
 ``clk``                  in     1
 ``rst``                  in     1      Synchronous reset, active high, registered
