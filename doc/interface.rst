@@ -188,9 +188,10 @@ A store checked with the new map and matching it sets S[a][s] to its value.
 
 ``obs{k}_ready`` is low in the following cases and high otherwise.
 
-- While the check reset acts, starting with the cycle after the first edge at
-  which the reset is applied. No transfer is taken while the logic is in reset.
-- For 128 or more cycles after the check reset ends, while the slice zeroes its
+- While the check reset acts, which starts at the third ``clk`` edge that
+  samples ``rst_n`` low (section 7.1). No transfer is taken while the logic is
+  in reset.
+- For 128 to 192 cycles after the check reset ends, while the slice zeroes its
   rows. The first transfer after the reset may be taken at the first edge at
   which ready is high.
 - From the edge after a CLEAR write for port k reaches the ``clk`` domain until
@@ -292,7 +293,9 @@ Offset   Name             Access  Content
 =======  ===============  ======  ===========================================================
 
 Counters are 32 bits wide and wrap. CYCLE is 48 bits wide, zero while the
-check reset acts, and increments at every ``clk`` edge after it. A counter
+check reset acts and after the third ``clk`` edge that samples ``rst_n`` high,
+and increments at every ``clk`` edge after that. After the check reset,
+LOG_INDEX is 0 and every MAP slot reads 0. A counter
 value that is read while traffic flows may lag the pins by up to 16 cycles,
 because a record discarded at a full log is counted when the writer removes
 it from its queue. Read counters after the traffic has drained.
