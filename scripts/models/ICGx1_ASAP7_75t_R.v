@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.v
+// Simulation model of the ASAP7 integrated clock gate
+// ----------------------------------------------------------------------------
+// The Liberty view gives this cell no function that Yosys can read, so the
+// latch is written out here. The enable is latched while CLK is low, and SE
+// forces it, which passes the clock through in scan shift.
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  always @*
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
