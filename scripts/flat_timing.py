@@ -5,8 +5,11 @@
 # OpenROAD writes every bus bit of a port as an escaped scalar (\in_data[0] ),
 # while the level above connects the block by bus. This rewrites each such
 # bit as a bit of a bus port, in declarations, port lists and connections.
+# Instances without connections (taps, fillers) are dropped, since they have
+# no Liberty view or model. A SPEF file gets the same port names
+# (in_data\[0\] becomes in_data[0]), so that it still fits the netlist.
 #
-# Usage: flat_timing.py NETLIST OUTPUT
+# Usage: flat_timing.py NETLIST|SPEF OUTPUT
 
 import re
 import sys
@@ -70,13 +73,30 @@ def bus_ports(text):
     return MODULE.sub(lambda match: bus_module(match.group(0)), text)
 
 
+def drop_physical(text):
+    return re.sub(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;[ \t]*\n", "", text, flags=re.M)
+
+
+def spef_bus_ports(text):
+    ports = text[text.index("*PORTS"):text.index("*D_NET")] if "*PORTS" in text else ""
+    names = set(re.findall(r"^(\w+)\\\[\d+\\\]\s", ports, re.M))
+    if not names:
+        return text
+    pattern = re.compile(r"(?<![\w\\/.:])(" + "|".join(sorted(names)) + r")\\\[(\d+)\\\](?=[\s:])")
+    return pattern.sub(r"\1[\2]", text)
+
+
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: flat_timing.py NETLIST OUTPUT")
+        sys.exit("usage: flat_timing.py NETLIST|SPEF OUTPUT")
     with open(sys.argv[1]) as source:
         text = source.read()
+    if re.search(r"^\*SPEF", text, re.M):
+        text = spef_bus_ports(text)
+    else:
+        text = bus_ports(drop_physical(text))
     with open(sys.argv[2], "w") as target:
-        target.write(bus_ports(text))
+        target.write(text)
 
 
 if __name__ == "__main__":

@@ -18,7 +18,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from flat_timing import bus_ports
+from flat_timing import bus_ports, drop_physical
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 ROOT = Path(__file__).resolve().parent.parent
@@ -360,8 +360,7 @@ def check(arguments):
     for netlist in arguments.netlists:
         if not Path(netlist).exists():
             raise CheckFailed(f"no netlist {netlist}")
-        text = bus_ports(Path(netlist).read_text())
-        text = re.sub(r"^\s*\w+\s+\S+\s*\(\s*\)\s*;\s*$", "", text, flags=re.M)
+        text = bus_ports(drop_physical(Path(netlist).read_text()))
         copy = build / f"netlist_{len(sources)}.v"
         copy.write_text(text)
         sources.append(copy)

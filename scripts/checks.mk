@@ -1,0 +1,194 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# Project checks beyond the sign-off command
+# ----------------------------------------------------------------------------
+# Included by the Makefile, or run alone with make -f scripts/checks.mk.
+# Every check-NAME first runs check-NAME-bad, which succeeds only when the
+# check fails on its bad input in tests/cases for the reason it was made with.
+
+CHECK_BUILD := build/checks
+CHECK_THREADS := 4
+CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_STA := sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# The routed database when there is one, else the placed one
+CHECK_SLICE_DB ?= $(firstword $(wildcard build/sac_slice/6_final.odb) build/sac_slice/3_place.odb)
+CHECK_TOP_DB   ?= $(firstword $(wildcard build/sac_top/6_final.odb) build/sac_top/3_place.odb)
+
+# bad_case NAME LOG COMMAND: COMMAND must fail and leave a line matching
+# $(NAME_REASON) in LOG
+define bad_case
+	@mkdir -p $(dir $(2))
+	@if $(3) > $(2) 2>&1; then \
+	  cat $(2); echo "the bad input passed check $(1)"; exit 1; fi
+	@grep -q -E '$($(1)_REASON)' $(2) || { cat $(2); echo "check $(1) failed for another reason"; exit 1; }
+	@echo "bad input refused by check $(1):"
+	@grep -E '^FAIL' $(2)
+endef
+
+.PHONY: checks checks-bad
+checks: check-scan check-reset-x check-slvt check-chains check-skew check-flat
+checks-bad: check-scan-bad check-reset-x-bad check-slvt-bad check-chains-bad check-skew-bad check-flat-bad
+
+# ============================================================================
+# Netlists from the databases
+# ============================================================================
+# Always rewritten, because the databases are rebuilt by other stages.
+.PHONY: check-netlists
+check-netlists:
+	@mkdir -p $(CHECK_BUILD)/sac_slice $(CHECK_BUILD)/sac_top
+	CHECK_DESIGN=$(CHECK_SLICE_DB) CHECK_NETLIST=$(CHECK_BUILD)/sac_slice/netlist.v \
+	  $(CHECK_OPENROAD) scripts/scan_shift.tcl > $(CHECK_BUILD)/sac_slice/netlist.log 2>&1 \
+	  || { tail -n 5 $(CHECK_BUILD)/sac_slice/netlist.log; exit 1; }
+
+.PHONY: check-netlists-top
+check-netlists-top: check-netlists
+	CHECK_DESIGN=$(CHECK_TOP_DB) CHECK_NETLIST=$(CHECK_BUILD)/sac_top/netlist.v \
+	  $(CHECK_OPENROAD) scripts/scan_shift.tcl > $(CHECK_BUILD)/sac_top/netlist.log 2>&1 \
+	  || { tail -n 5 $(CHECK_BUILD)/sac_top/netlist.log; exit 1; }
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+SCAN_SHIFT := python3 scripts/scan_shift.py
+
+.PHONY: check-scan check-scan-slice check-scan-top check-scan-bad
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice: check-scan-bad check-netlists
+	$(SCAN_SHIFT) --build $(CHECK_BUILD)/sac_slice/scan --top sac_slice --clock clk \
+	  $(CHECK_BUILD)/sac_slice/netlist.v
+
+check-scan-top: check-scan-bad check-netlists-top
+	$(SCAN_SHIFT) --build $(CHECK_BUILD)/sac_top/scan --top sac_top --clock clk --clock pclk \
+	  $(CHECK_BUILD)/sac_slice/netlist.v $(CHECK_BUILD)/sac_top/netlist.v
+
+scan_REASON := ^FAIL  scan .*1 of 2 do not shift \(1\)
+check-scan-bad:
+	$(call bad_case,scan,$(CHECK_BUILD)/bad/scan.log,\
+	  $(SCAN_SHIFT) --build $(CHECK_BUILD)/bad/scan --top scan_shift_bad --clock clk tests/cases/scan_shift_bad.v)
+
+# ============================================================================
+# Control outputs after reset
+# ============================================================================
+RESET_XCHECK := scripts/reset_xcheck.sh
+RESET_RTL := rtl/sac_pkg.sv $(filter-out rtl/sac_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: check-reset-x check-reset-x-bad
+check-reset-x: check-reset-x-bad
+	$(RESET_XCHECK) $(CHECK_BUILD)/reset_x $(RESET_RTL)
+
+reset-x_REASON := ^unknown trigger
+check-reset-x-bad:
+	$(call bad_case,reset-x,$(CHECK_BUILD)/bad/reset_x.log,\
+	  $(RESET_XCHECK) $(CHECK_BUILD)/bad/reset_x $(filter-out rtl/sac_trigger.sv,$(RESET_RTL)) tests/cases/sac_trigger_no_reset.sv)
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+SLVT_SHARE := $(CHECK_OPENROAD) scripts/slvt_share.tcl
+
+.PHONY: check-slvt check-slvt-bad
+check-slvt: check-slvt-bad
+	CHECK_DESIGN=$(CHECK_SLICE_DB) $(SLVT_SHARE)
+	CHECK_DESIGN=$(CHECK_TOP_DB) $(SLVT_SHARE)
+
+slvt_REASON := ^FAIL  slvt  33.3% SLVT
+check-slvt-bad:
+	$(call bad_case,slvt,$(CHECK_BUILD)/bad/slvt.log,\
+	  CHECK_DESIGN=tests/cases/slvt_bad.def $(SLVT_SHARE))
+
+# ============================================================================
+# Chain length and clocks
+# ============================================================================
+CHAIN_LENGTH := $(CHECK_OPENROAD) scripts/chain_length.tcl
+
+.PHONY: check-chains check-chains-slice check-chains-top check-chains-bad
+check-chains: check-chains-slice check-chains-top
+
+# The slice's chain report lets the top count the flops behind its pins.
+check-chains-slice: check-chains-bad
+	@mkdir -p $(CHECK_BUILD)/sac_slice
+	CHECK_DESIGN=$(CHECK_SLICE_DB) CHECK_REPORT=$(CHECK_BUILD)/sac_slice/chains.txt $(CHAIN_LENGTH)
+
+check-chains-top: check-chains-slice
+	CHECK_DESIGN=$(CHECK_TOP_DB) CHECK_BLOCK_CHAINS=$(CHECK_BUILD)/sac_slice/chains.txt $(CHAIN_LENGTH)
+
+chains_REASON := chain 0 holds 501 flops
+check-chains-bad:
+	$(call bad_case,chains,$(CHECK_BUILD)/bad/chains.log,\
+	  CHECK_DESIGN=tests/cases/chain_length_bad.def $(CHAIN_LENGTH))
+	@grep -q 'chain 1 mixes clocks clk, pclk' $(CHECK_BUILD)/bad/chains.log || { echo "the mixed chain passed"; exit 1; }
+
+# ============================================================================
+# Flat assembly
+# ============================================================================
+# Netlists and parasitics come from the sign-off runs of both levels. Each
+# is copied with bus ports, so that the top's bus connections link to the
+# slice, and the slice's parasitics are read once per instance.
+SIGNOFF_OUT        ?= build/signoff
+FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/sac_slice/layout/final.v
+FLAT_TOP_NETLIST   ?= $(SIGNOFF_OUT)/sac_top/layout/final.v
+FLAT_SLICE_SPEF    ?= $(SIGNOFF_OUT)/sac_slice/parasitics/CORNER.spef
+FLAT_TOP_SPEF      ?= $(SIGNOFF_OUT)/sac_top/parasitics/CORNER.spef
+FLAT_INSTANCES     := u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_BUILD         := $(CHECK_BUILD)/flat
+BUS_PORTS          := python3 scripts/flat_timing.py
+
+.PHONY: check-flat-views
+check-flat-views:
+	@mkdir -p $(FLAT_BUILD)
+	$(BUS_PORTS) $(FLAT_SLICE_NETLIST) $(FLAT_BUILD)/sac_slice.v
+	$(BUS_PORTS) $(FLAT_TOP_NETLIST) $(FLAT_BUILD)/sac_top.v
+	$(foreach corner,SS FF,\
+	  $(BUS_PORTS) $(subst CORNER,$(corner),$(FLAT_SLICE_SPEF)) $(FLAT_BUILD)/sac_slice_$(corner).spef && \
+	  $(BUS_PORTS) $(subst CORNER,$(corner),$(FLAT_TOP_SPEF)) $(FLAT_BUILD)/sac_top_$(corner).spef &&) true
+
+flat_spef = $(FLAT_BUILD)/sac_top_$(1).spef $(foreach instance,$(FLAT_INSTANCES),$(instance)=$(FLAT_BUILD)/sac_slice_$(1).spef)
+
+FLAT_ENV := SAC_MODE=func \
+  CHECK_NETLISTS="$(FLAT_BUILD)/sac_slice.v $(FLAT_BUILD)/sac_top.v" \
+  CHECK_TOP=sac_top CHECK_BLOCK=sac_slice \
+  CHECK_SDC="constraints/sac_top.sdc constraints/sac_top_func.sdc" \
+  CHECK_SPEF_SS="$(call flat_spef,SS)" CHECK_SPEF_FF="$(call flat_spef,FF)"
+
+# The bad assembly: a block whose registers are clocked 190 ps late
+FLAT_BAD := $(CHECK_BUILD)/bad/flat
+
+.PHONY: check-flat-bad-views
+check-flat-bad-views:
+	@mkdir -p $(FLAT_BAD)
+	@for file in tests/cases/flat_timing_bad_slice.v tests/cases/flat_timing_bad_top.v \
+	    tests/cases/flat_timing_bad_slice.spef tests/cases/flat_timing_bad_top.spef; do \
+	  $(BUS_PORTS) $$file $(FLAT_BAD)/$$(basename $$file) || exit 1; done
+
+FLAT_BAD_SPEF := $(FLAT_BAD)/flat_timing_bad_top.spef u_slice0=$(FLAT_BAD)/flat_timing_bad_slice.spef
+FLAT_BAD_ENV := CHECK_NETLISTS="$(FLAT_BAD)/flat_timing_bad_slice.v $(FLAT_BAD)/flat_timing_bad_top.v" \
+  CHECK_TOP=flat_timing_bad_top CHECK_BLOCK=flat_timing_bad_slice \
+  CHECK_SDC=tests/cases/flat_timing_bad.sdc \
+  CHECK_SPEF_SS="$(FLAT_BAD_SPEF)" CHECK_SPEF_FF="$(FLAT_BAD_SPEF)"
+
+# ----------------------------------------------------------------------------
+# Skew at slice port registers
+# ----------------------------------------------------------------------------
+.PHONY: check-skew check-skew-bad
+check-skew: check-skew-bad check-flat-views
+	$(FLAT_ENV) CHECK_CORNER=SS $(CHECK_STA) scripts/port_skew.tcl
+	$(FLAT_ENV) CHECK_CORNER=FF $(CHECK_STA) scripts/port_skew.tcl
+
+skew_REASON := ^FAIL  skew  1[0-9][0-9]\.[0-9] ps spread
+check-skew-bad: check-flat-bad-views
+	$(call bad_case,skew,$(CHECK_BUILD)/bad/skew.log,\
+	  $(FLAT_BAD_ENV) CHECK_CORNER=SS $(CHECK_STA) scripts/port_skew.tcl)
+
+# ----------------------------------------------------------------------------
+# Flat timing per port group
+# ----------------------------------------------------------------------------
+.PHONY: check-flat check-flat-bad
+check-flat: check-flat-bad check-flat-views
+	$(FLAT_ENV) $(CHECK_STA) scripts/flat_timing.tcl
+
+flat_REASON := ^FAIL  flat  top to slice hold -
+check-flat-bad: check-flat-bad-views
+	$(call bad_case,flat,$(CHECK_BUILD)/bad/flat.log,\
+	  $(FLAT_BAD_ENV) $(CHECK_STA) scripts/flat_timing.tcl)
