@@ -89,12 +89,16 @@ def spef_bus_ports(text):
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: flat_timing.py NETLIST|SPEF OUTPUT")
-    with open(sys.argv[1]) as source:
-        text = source.read()
-    if re.search(r"^\*SPEF", text, re.M):
-        text = spef_bus_ports(text)
-    else:
-        text = bus_ports(drop_physical(text))
+    try:
+        with open(sys.argv[1]) as source:
+            text = source.read()
+        if re.search(r"^\*SPEF", text, re.M):
+            text = spef_bus_ports(text)
+        else:
+            text = bus_ports(drop_physical(text))
+    except (OSError, ValueError) as problem:
+        print(f"FAIL  views  {sys.argv[1]}: {problem}")
+        sys.exit(1)
     with open(sys.argv[2], "w") as target:
         target.write(text)
 

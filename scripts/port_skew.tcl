@@ -7,11 +7,10 @@
 # CHECK_SPEF_SS|FF="top.spef u_slice0=block.spef ..." sta -no_init -exit
 # scripts/port_skew.tcl
 #
-# The netlists are linked flat with the parasitics of each level, and the
-# clock is propagated. A port register is a flop on a timed path through a
-# data pin of a block instance, on either side of the pin. The spread of the
-# clock arrivals over all of them, in every instance, is held to the limit,
-# for the late and the early arrivals alike.
+# A port register is a flop on a timed path through a data pin of a block
+# instance, on either side of the pin. The spread of the propagated clock
+# arrivals over all of them, in every instance, is held to the limit, for
+# the late and the early arrivals alike.
 set flat_procedures_only 1
 set check_name skew
 source [file dirname [info script]]/flat_timing.tcl
@@ -32,11 +31,12 @@ proc clock_pin {inst} {
   return ""
 }
 
-# Flops at both ends of the timed paths through the given pins
+# Flops at both ends of the timed paths through the given pins. Several
+# paths are kept per endpoint, so that every launching flop is seen.
 proc path_registers {pins} {
   global registers
   set ends [find_timing_paths -through $pins -path_delay max -group_path_count 1000000 \
-    -endpoint_path_count 4 -unique_paths_to_endpoint]
+    -endpoint_path_count 32 -unique_paths_to_endpoint]
   foreach end $ends {
     foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
       if {[get_property $point is_port]} {

@@ -4,11 +4,9 @@
 # ----------------------------------------------------------------------------
 # Usage: scan_shift.py --build DIR --top MODULE [--clock PORT]... NETLIST...
 #
-# Each chain is first traced in the netlist, from scan_in[i] through scan
-# flops, buffers, inverters and hardened blocks to scan_out[i], which gives
-# its length and its inversion. Icarus then shifts a random pattern through
-# every chain at once with scan_en at 1, and each chain must deliver it at
-# scan_out after exactly its length, inverted where the trace says so.
+# The length and inversion that each chain must show in simulation are
+# taken from a trace of the netlist, through hardened blocks too. Every SDFH
+# inverts, since the next flop's SI takes its QN.
 
 import argparse
 import os
