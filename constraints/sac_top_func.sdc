@@ -70,4 +70,4 @@ set_output_delay {*}$apb_clock   0.0 [get_ports {scan_out[41]}]
 # Slice chain inputs, static here, bounded to one check period
 set_max_delay 888.8 -from [get_ports {scan_in*}] -to [get_pins {u_slice*/scan_in*}]
 # Slice chain outputs, static here, bounded to one check period
-set_max_delay 888.8 -from [get_pins {u_slice*/scan_out*}] -to [get_ports {scan_out*}]
+set_max_delay 888.8 -through [get_pins {u_slice*/scan_out*}] -to [get_ports {scan_out*}]

@@ -9,6 +9,8 @@ set build build/sac_top
 set log_macro fakeram_256x64
 
 read_libraries [list $log_macro]
+read_liberty -corner SS $::env(SLICE_LIB_SS)
+read_liberty -corner FF $::env(SLICE_LIB_FF)
 read_physical [list $log_macro]
 read_lef $::env(SLICE_LEF)
 read_verilog $build/1_synth.v
@@ -127,6 +129,11 @@ set slice_sites [dict create \
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sac_slice"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        error "[$inst getName] pin [[$iterm getMTerm] getName] is not connected: do the slice views name bus bits?"
+      }
+    }
     regexp {(\d+)$} [$inst getName] -> port
     lassign [dict get $slice_sites $port] x y orientation
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -302,7 +309,7 @@ foreach inst [$block getInsts] {
   }
 }
 set band_height [expr {$strip_top - $macro_halo - $core_y0}]
-set band_width  [snap_up [expr {$writer_area / 0.5 / $band_height}] $site_width]
+set band_width  [snap_up [expr {$writer_area / 0.3 / $band_height}] $site_width]
 set centre_x    [expr {$die_width / 2}]
 guide writer_band [expr {$centre_x - $band_width / 2}] $core_y0 \
   [expr {$centre_x + $band_width / 2}] [expr {$strip_top - $macro_halo}] u_writer.*

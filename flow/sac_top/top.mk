@@ -9,10 +9,20 @@ TOP_FLOW    := flow/sac_top
 TOP_LOGS    := $(TOP_BUILD)/logs
 TOP_CPUS    ?= 7-14
 
-# Hardened slice views, from the slice flow
-SLICE_LEF   ?= build/sac_slice/sac_slice.lef
-SLICE_LIB_SS ?= build/sac_slice/sac_slice_SS.lib
-SLICE_LIB_FF ?= build/sac_slice/sac_slice_FF.lib
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
+# The slice flow's abstract and Liberty, rewritten with bus-bit pin names so
+# that they link to the top netlist and to each other.
+SLICE_VIEWS  ?= build/sac_slice
+TOP_VIEWS    := $(TOP_BUILD)/views
+SLICE_LEF    := $(TOP_VIEWS)/sac_slice.lef
+SLICE_LIB_SS := $(TOP_VIEWS)/sac_slice_SS.lib
+SLICE_LIB_FF := $(TOP_VIEWS)/sac_slice_FF.lib
+
+$(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) &: $(TOP_FLOW)/slice_views.py \
+    $(SLICE_VIEWS)/sac_slice.lef $(SLICE_VIEWS)/sac_slice_SS.lib $(SLICE_VIEWS)/sac_slice_FF.lib
+	python3 $(TOP_FLOW)/slice_views.py $(SLICE_VIEWS) $(TOP_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -66,7 +76,7 @@ synth-top: $(TOP_BUILD)/1_synth.v
 # ----------------------------------------------------------------------------
 # Floorplan and power grid
 # ----------------------------------------------------------------------------
-$(eval $(call top_stamp,2_floorplan,$(TOP_BUILD)/1_synth.v $(TOP_FLOW)/2_floorplan.tcl $(TOP_COMMON) flow/common/scan.tcl $(TOP_SDC) $(SLICE_LEF)))
+$(eval $(call top_stamp,2_floorplan,$(TOP_BUILD)/1_synth.v $(TOP_FLOW)/2_floorplan.tcl $(TOP_COMMON) flow/common/scan.tcl $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/2_floorplan.sha256
 	$(call TOP_OPENROAD,2_floorplan)
@@ -82,22 +92,22 @@ floorplan-top: $(TOP_BUILD)/2_pdn.odb
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-TOP_TIMING := $(TOP_COMMON) $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+TOP_TIMING := $(TOP_COMMON) $(TOP_FLOW)/top_stage.tcl $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
 
-$(eval $(call top_stamp,3_gplace,$(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/3_gplace.tcl flow/common/scan.tcl $(TOP_TIMING)))
+$(eval $(call top_stamp,3_1_global_place,$(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/3_1_global_place.tcl flow/common/scan.tcl $(TOP_TIMING)))
 
-$(TOP_BUILD)/3_gplace.odb: $(TOP_BUILD)/stamps/3_gplace.sha256
-	$(call TOP_OPENROAD,3_gplace)
+$(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/stamps/3_1_global_place.sha256
+	$(call TOP_OPENROAD,3_1_global_place)
 
-$(eval $(call top_stamp,3_repair,$(TOP_BUILD)/3_gplace.odb $(TOP_FLOW)/3_repair.tcl $(TOP_TIMING)))
+$(eval $(call top_stamp,3_2_repair_design,$(TOP_BUILD)/3_1_global_place.odb $(TOP_FLOW)/3_2_repair_design.tcl $(TOP_TIMING)))
 
-$(TOP_BUILD)/3_repair.odb: $(TOP_BUILD)/stamps/3_repair.sha256
-	$(call TOP_OPENROAD,3_repair)
+$(TOP_BUILD)/3_2_repair_design.odb: $(TOP_BUILD)/stamps/3_2_repair_design.sha256
+	$(call TOP_OPENROAD,3_2_repair_design)
 
-$(eval $(call top_stamp,3_place,$(TOP_BUILD)/3_repair.odb $(TOP_FLOW)/3_place.tcl $(TOP_TIMING)))
+$(eval $(call top_stamp,3_3_detail_place,$(TOP_BUILD)/3_2_repair_design.odb $(TOP_FLOW)/3_3_detail_place.tcl $(TOP_TIMING)))
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/3_place.sha256
-	$(call TOP_OPENROAD,3_place)
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/3_3_detail_place.sha256
+	$(call TOP_OPENROAD,3_3_detail_place)
 
 .PHONY: place-top
 place-top: $(TOP_BUILD)/3_place.odb
@@ -105,10 +115,15 @@ place-top: $(TOP_BUILD)/3_place.odb
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-$(eval $(call top_stamp,5_groute,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/5_groute.tcl $(TOP_TIMING)))
+$(eval $(call top_stamp,5_1_global_route,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/5_1_global_route.tcl $(TOP_TIMING)))
 
-$(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/stamps/5_groute.sha256
-	$(call TOP_OPENROAD,5_groute)
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/stamps/5_1_global_route.sha256
+	$(call TOP_OPENROAD,5_1_global_route)
+
+# The pictures need the GUI, drawn off screen.
+$(TOP_BUILD)/reports/5_1_congestion.png: $(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/5_2_images.tcl
+	QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) openroad -gui -no_init -no_splash $(TOP_FLOW)/5_2_images.tcl \
+	  > $(TOP_LOGS)/5_2_images.log 2>&1
 
 .PHONY: groute-top
-groute-top: $(TOP_BUILD)/5_groute.odb
+groute-top: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/reports/5_1_congestion.png

@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------------
+# 3_3_detail_place.tcl
+# Legal placement of the top's own cells
+# ----------------------------------------------------------------------------
+source flow/sac_top/top_stage.tcl
+
+open_top_stage 3_2_repair_design.odb
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing 3_place
+report_design_area
+
+save_stage $build/3_place.odb

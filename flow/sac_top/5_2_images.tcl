@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# 5_2_images.tcl
+# Placement and congestion pictures of the top
+# ----------------------------------------------------------------------------
+# Run with openroad -gui, off screen.
+set build build/sac_top
+set width 760
+
+# ----------------------------------------------------------------------------
+# Placed top
+# ----------------------------------------------------------------------------
+read_db $build/3_place.odb
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -area $area -width $width $build/reports/3_place.png
+
+# ----------------------------------------------------------------------------
+# Global route congestion
+# ----------------------------------------------------------------------------
+ord::close_db
+read_db $build/5_1_global_route.odb
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
+save_image -area $area -width $width $build/reports/5_1_congestion.png
+
+exit

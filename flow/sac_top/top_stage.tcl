@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------------
+# top_stage.tcl
+# Opening a top stage with slice views and constraints
+# ----------------------------------------------------------------------------
+source flow/common/session.tcl
+
+set build      build/sac_top
+set log_macro  fakeram_256x64
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# The slice's SS and FF views join the corners of the same names, and the
+# functional constraints are read as a whole, so that every port budget
+# counts from the mean clock arrival.
+proc open_top_stage {odb} {
+  global build log_macro dont_use_cells signal_layers clock_layers
+  read_libraries [list $log_macro]
+  read_liberty -corner SS $::env(SLICE_LIB_SS)
+  read_liberty -corner FF $::env(SLICE_LIB_FF)
+  read_db [file join $build $odb]
+  set ::env(SAC_MODE) func
+  read_constraints constraints/sac_top.sdc
+  read_constraints constraints/sac_top_func.sdc
+  set_parasitics
+  set_dont_use $dont_use_cells
+  set_global_routing_layer_adjustment $signal_layers 0.25
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Worst paths and totals, setup at SS and hold at FF, into one report file
+proc report_stage_timing {name} {
+  global build
+  set file $build/reports/$name.timing.txt
+  file mkdir $build/reports
+  close [open $file w]
+  foreach command {
+    {report_tns -digits 1}
+    {report_wns -digits 1}
+    {report_worst_slack -min -digits 1}
+    {report_checks -path_delay max -scenes SS -group_path_count 5 -format end}
+    {report_checks -path_delay max -scenes SS -fields {slew capacitance fanout} -digits 1}
+    {report_checks -path_delay min -scenes FF -group_path_count 5 -format end}
+  } {
+    tee -file $file -append $command
+  }
+}
