@@ -123,8 +123,11 @@ module sac_port
           clear_next = CLEAR_DRAIN;
         end
       end
+      // A clear that arrives during the sweep after reset waits for that
+      // sweep to end. Sent earlier, it would meet the sweep's last cycles and
+      // ready would rise for one cycle between the two sweeps.
       CLEAR_DRAIN: begin
-        if (drain_count == 3'(DRAIN_LAST)) begin
+        if (drain_count == 3'(DRAIN_LAST) && slice_ready_q) begin
           clear_next = CLEAR_WAIT_LOW;
         end
       end
@@ -149,10 +152,10 @@ module sac_port
     end else begin
       clear_state <= clear_next;
       cfg_clear   <= (clear_state == CLEAR_DRAIN) && (clear_next == CLEAR_WAIT_LOW);
-      if (clear_state == CLEAR_DRAIN) begin
-        drain_count <= drain_count + 3'd1;
-      end else begin
+      if (clear_state != CLEAR_DRAIN) begin
         drain_count <= 3'd0;
+      end else if (drain_count != 3'(DRAIN_LAST)) begin
+        drain_count <= drain_count + 3'd1;
       end
     end
   end
