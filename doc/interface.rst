@@ -91,7 +91,11 @@ The APB4 slave runs on ``pclk``. It has ``apb_paddr[11:0]``, ``apb_psel``,
 ``apb_pprot[2:0]`` (ignored), ``apb_pready``, ``apb_prdata[31:0]`` and
 ``apb_pslverr``. Every transfer has at least one wait state, because each
 access crosses into the ``clk`` domain through a four-phase request and
-acknowledge handshake. ``apb_pslverr`` is 1 for an address that no register
+acknowledge handshake. ``apb_pready`` rises at most 10 ``pclk`` cycles after
+the setup phase, or after the end of a check reset that the transfer meets,
+provided the ``clk`` side performs the access within 24 ``clk`` cycles (a
+LOG_WORD read waits longer only while the log writer keeps the macro busy).
+``apb_pslverr`` is 1 for an address that no register
 decodes, and for a write whose ``apb_pstrb`` is not 4'b1111. Such a write
 changes nothing, and such a read returns 0.
 
@@ -195,7 +199,9 @@ A store checked with the new map and matching it sets S[a][s] to its value.
   rows. The first transfer after the reset may be taken at the first edge at
   which ready is high.
 - From the edge after a CLEAR write for port k reaches the ``clk`` domain until
-  the clear has ended (section 4.5).
+  the clear has ended (section 4.5). A clear requested while the sweep after
+  reset still runs is sent when that sweep ends, so ready stays low until both
+  sweeps have ended.
 
 4.5 Clear
 ---------
@@ -334,7 +340,10 @@ queues are empty. Each port then zeroes its rows with ready low, as in section
 An APB transfer that meets a check reset waits with ``apb_pready`` low until the
 reset ends, and is then performed. A transfer that the ``clk`` side had already
 performed before the reset completes with the value read then. Because every
-access can be repeated, a transfer may be performed twice.
+access can be repeated, a transfer is performed once, and once more for every
+check reset that meets it. A write (MAP, LOG_INDEX or CONTROL) can therefore
+take effect after the reset, so a register written by a transfer that met a
+check reset holds either its reset value or the written value.
 
 7.2 APB reset
 -------------
