@@ -36,10 +36,12 @@ $(SLICE_BUILD)/stamps/$(1).sha256: $(2) slice-force
 endef
 
 # Each stage logs its run time and peak memory beside its log, which is
-# named after the script unless a second argument names it.
+# named after the script unless a second argument names it. Stages run on
+# eight cores of their own, set by SLICE_CPUS.
+SLICE_CPUS ?= 0-7
 SLICE_OPENROAD = mkdir -p $(SLICE_LOGS) && \
   /usr/bin/time -v -o $(SLICE_LOGS)/$(or $(2),$(1)).time \
-  openroad -no_init -no_splash -exit $(SLICE_FLOW)/$(1).tcl \
+  taskset -c $(SLICE_CPUS) openroad -no_init -no_splash -exit $(SLICE_FLOW)/$(1).tcl \
   > $(SLICE_LOGS)/$(or $(2),$(1)).log 2>&1 || (tail -n 30 $(SLICE_LOGS)/$(or $(2),$(1)).log; exit 1)
 
 # ----------------------------------------------------------------------------
@@ -97,22 +99,106 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/stamps/3_3_detail_place.sha256
 # ----------------------------------------------------------------------------
 # Reports and views of the placed slice
 # ----------------------------------------------------------------------------
-$(eval $(call slice_stamp,3_4_report,$(SLICE_BUILD)/3_place.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/3_4_report.tcl,openroad -version))
+$(eval $(call slice_stamp,3_4_report,$(SLICE_BUILD)/3_place.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/3_4_report.tcl $(SLICE_FLOW)/report.tcl,openroad -version))
 
 $(SLICE_BUILD)/reports/3_place.txt: $(SLICE_BUILD)/stamps/3_4_report.sha256
 	$(call SLICE_OPENROAD,3_4_report)
 
+
+.PHONY: place-slice
+place-slice: $(SLICE_BUILD)/3_place.odb $(SLICE_BUILD)/reports/3_place.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+$(eval $(call slice_stamp,4_1_cts,$(SLICE_BUILD)/3_place.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/4_1_cts.tcl $(SLICE_FLOW)/clock_report.tcl,openroad -version))
+
+$(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/stamps/4_1_cts.sha256
+	$(call SLICE_OPENROAD,4_1_cts)
+
+$(eval $(call slice_stamp,4_2_repair_timing,$(SLICE_BUILD)/4_1_cts.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/4_2_repair_timing.tcl $(SLICE_FLOW)/clock_report.tcl,openroad -version))
+
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/stamps/4_2_repair_timing.sha256
+	$(call SLICE_OPENROAD,4_2_repair_timing)
+
+.PHONY: cts-slice
+cts-slice: $(SLICE_BUILD)/4_cts.odb
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+$(eval $(call slice_stamp,5_1_global_route,$(SLICE_BUILD)/4_cts.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/5_1_global_route.tcl,openroad -version))
+
+$(SLICE_BUILD)/5_1_global_route.odb: $(SLICE_BUILD)/stamps/5_1_global_route.sha256
+	$(call SLICE_OPENROAD,5_1_global_route)
+
+$(eval $(call slice_stamp,5_2_detail_route,$(SLICE_BUILD)/5_1_global_route.odb $(SLICE_TCL) $(SLICE_FLOW)/5_2_detail_route.tcl,openroad -version))
+
+$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/stamps/5_2_detail_route.sha256
+	$(call SLICE_OPENROAD,5_2_detail_route)
+
+.PHONY: route-slice
+route-slice: $(SLICE_BUILD)/5_2_route.odb
+
+# ----------------------------------------------------------------------------
+# Final database, GDS and views
+# ----------------------------------------------------------------------------
+SLICE_FINAL := $(addprefix $(SLICE_BUILD)/6_final.,odb def v spef sdc)
+
+$(eval $(call slice_stamp,6_final,$(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/6_final.tcl,openroad -version))
+
+$(SLICE_FINAL) &: $(SLICE_BUILD)/stamps/6_final.sha256
+	$(call SLICE_OPENROAD,6_final)
+
+$(eval $(call slice_stamp,6_report,$(SLICE_FINAL) $(SLICE_TCL) $(addprefix $(SLICE_FLOW)/,6_report.tcl report.tcl clock_report.tcl),openroad -version))
+
+$(SLICE_BUILD)/reports/6_final.txt: $(SLICE_BUILD)/stamps/6_report.sha256
+	$(call SLICE_OPENROAD,6_report)
+
+# The GDS is streamed by the kit's KLayout technology and layer map with the
+# cells kept as instances. The technology file names its LEFs relative to
+# the DEF's folder, so it is generated there. The matrix macro has no
+# layout of its own and stays an empty cell.
+ASAP7_DIR   := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+SLICE_GDS_CELLS := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_BUILD)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_BUILD)
+
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY=fakeregfile_128x64 /usr/bin/time -v -o $(SLICE_LOGS)/6_gds.time \
+	klayout -zz -rd design_name=sac_slice -rd in_def=$< -rd in_files="$(SLICE_GDS_CELLS)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@.partial -rd tech_file=$(SLICE_BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_LOGS)/6_gds.log 2>&1 || (tail -n 30 $(SLICE_LOGS)/6_gds.log; exit 1)
+	mv $@.partial $@
+
 # write_timing_model is run in one session per corner, so that the fast view
 # never carries the slow clock-to-output.
-$(eval $(call slice_stamp,views,$(SLICE_BUILD)/3_place.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/views.tcl,openroad -version))
+SLICE_VIEWS := $(SLICE_BUILD)/sac_slice.lef $(foreach corner,SS TT FF,$(SLICE_BUILD)/sac_slice_$(corner).lib)
 
-$(SLICE_BUILD)/sac_slice.lef $(SLICE_BUILD)/sac_slice_SS.lib $(SLICE_BUILD)/sac_slice_FF.lib &: $(SLICE_BUILD)/stamps/views.sha256
+$(eval $(call slice_stamp,views,$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/views.tcl,openroad -version))
+
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/stamps/views.sha256
 	export VIEW_CORNER=SS && $(call SLICE_OPENROAD,views,views_SS)
+	export VIEW_CORNER=TT && $(call SLICE_OPENROAD,views,views_TT)
 	export VIEW_CORNER=FF && $(call SLICE_OPENROAD,views,views_FF)
 
-.PHONY: place-slice views-slice
-place-slice: $(SLICE_BUILD)/3_place.odb $(SLICE_BUILD)/reports/3_place.txt views-slice
-views-slice: $(SLICE_BUILD)/sac_slice.lef $(SLICE_BUILD)/sac_slice_SS.lib $(SLICE_BUILD)/sac_slice_FF.lib
+.PHONY: final-slice views-slice
+final-slice: $(SLICE_FINAL) $(SLICE_BUILD)/6_final.gds $(SLICE_VIEWS) $(SLICE_BUILD)/reports/6_final.txt $(SLICE_BUILD)/sac_slice_route.png
+views-slice: $(SLICE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# A full run of every check on the final database and GDS. It takes a while,
+# and its verdict is the command's own.
+.PHONY: signoff-slice
+signoff-slice: $(SLICE_FINAL) $(SLICE_BUILD)/6_final.gds
+	taskset -c $(SLICE_CPUS) signoff run signoff/sac_slice.toml -j 8 --out build/signoff/sac_slice
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -144,8 +230,11 @@ check-floorplan-bad:
 $(SLICE_BUILD)/sac_slice_place.png: $(SLICE_BUILD)/3_place.odb $(SLICE_FLOW)/image.py
 	openroad -python -exit $(SLICE_FLOW)/image.py $< $@ > $(SLICE_LOGS)/image.log 2>&1 || (tail -n 30 $(SLICE_LOGS)/image.log; exit 1)
 
+$(SLICE_BUILD)/sac_slice_route.png: $(SLICE_BUILD)/6_final.odb $(SLICE_FLOW)/image.py
+	openroad -python -exit $(SLICE_FLOW)/image.py $< $@ > $(SLICE_LOGS)/image_route.log 2>&1 || (tail -n 30 $(SLICE_LOGS)/image_route.log; exit 1)
+
 .PHONY: image-slice clean-slice
-image-slice: $(SLICE_BUILD)/sac_slice_place.png
+image-slice: $(SLICE_BUILD)/sac_slice_place.png $(SLICE_BUILD)/sac_slice_route.png
 
 clean-slice:
 	rm -rf $(SLICE_BUILD)

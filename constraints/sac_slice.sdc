@@ -39,6 +39,12 @@ if {$sdc_mode eq "shift"} {
   # SI at every flop.
   set_case_analysis 1 [get_ports scan_en]
 }
+if {$sdc_mode eq "flow"} {
+  # The flow leaves scan_en free for hold repair of the chains, but it only
+  # changes between shift cycles of 10 ns, so its setup paths get that time.
+  set_multicycle_path -setup 11 -from [get_ports scan_en]
+  set_multicycle_path -hold 10 -from [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Boundary loads and drivers

@@ -63,6 +63,22 @@ proc open_stage {odb macros sdc} {
   set_dont_use $dont_use_cells
 }
 
+# After the tree, the constraints are read with ::clock_tree_built set and
+# the parasitics in place, so that the port delays count from the mean clock
+# arrival at the registers. parasitics is placement, global_routing or none.
+proc open_clocked_stage {odb macros sdc parasitics} {
+  global dont_use_cells
+  set ::clock_tree_built 1
+  read_libraries $macros
+  read_db $odb
+  set_parasitics
+  if {$parasitics ne "none"} {
+    estimate_parasitics -$parasitics
+  }
+  read_constraints $sdc
+  set_dont_use $dont_use_cells
+}
+
 # Bus bits are stored with escaped brackets (in_data\[0\]).
 proc bterm_name {bterm} {
   return [string map {\\ {}} [$bterm getName]]

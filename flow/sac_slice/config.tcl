@@ -55,7 +55,32 @@ set scan_chains   8
 set scan_length   500
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# A BUFx12 tree in LVT, the flops' flavour, estimated on M5.
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx12_ASAP7_75t_L}
+set clock_buffer_pins      {A Y}
+set clock_buffer_macro     BUFx16f_ASAP7_75t_L
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+
+# Hold keeps 10 ps over the fast corner, since hold inside the slice reads
+# a few ps worse in flat timing of the assembly than alone.
+set setup_margin 0.0
+set hold_margin  10.0
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set signal_layers M2-M6
 set clock_layers  M4-M6
+
+set route_adjustment 0.25
+set route_iterations 64
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rcx_rules  $platform_dir/rcx_patterns.rules

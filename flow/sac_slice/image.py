@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # image.py
-# Placement picture of the slice as PNG
+# Placement and routing picture of the slice as PNG
 # ----------------------------------------------------------------------------
 # Run with: openroad -python -exit flow/sac_slice/image.py DB PNG
 # The GUI's save_image fails in the headless session on this machine, so the
@@ -22,6 +22,7 @@ COLOURS = {
     "tap": (215, 215, 215),
     "logic": (150, 150, 150),
     "pin": (200, 30, 30),
+    "clock": (20, 20, 20),
     "core": (245, 245, 245),
     "die": (255, 255, 255),
 }
@@ -31,6 +32,8 @@ def kind(master):
     name = master.getName()
     if master.isBlock():
         return "macro"
+    if name.startswith("FILLER"):
+        return "fill"
     if name.startswith("TAPCELL"):
         return "tap"
     if name.startswith(("SDFH", "DFF")):
@@ -77,9 +80,22 @@ def main():
     fill(block.getCoreArea(), COLOURS["core"])
     # small cells first, so that macros and gates stay visible on top
     order = ("tap", "logic", "buffer", "flop", "gate", "macro")
-    instances = sorted(block.getInsts(), key=lambda inst: order.index(kind(inst.getMaster())))
+    instances = [inst for inst in block.getInsts() if kind(inst.getMaster()) != "fill"]
+    instances.sort(key=lambda inst: order.index(kind(inst.getMaster())))
     for inst in instances:
         fill(inst.getBBox(), COLOURS[kind(inst.getMaster())])
+    # clock wires of a routed database, over the cells
+    for net in block.getNets():
+        if net.getSigType() != "CLOCK" or net.getWire() is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                if not shape.shape.isVia():
+                    fill(shape.shape.getBox(), COLOURS["clock"])
     # signal pins only, drawn a few pixels deep so that the port edge shows
     depth = int(3 / scale)
     for bterm in block.getBTerms():

@@ -1,13 +1,15 @@
 # ----------------------------------------------------------------------------
 # views.tcl
-# Abstract LEF and one-corner Liberty of the placed slice
+# Abstract LEF and one-corner Liberty of the routed slice
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/config.tcl
 
 # One corner per session: with two loaded, the fast view would carry the
-# slow clock-to-output. The constraints leave out the boundary drivers.
+# slow clock-to-output. The constraints leave out the boundary drivers,
+# which write_timing_model would fold into every arc.
 set corner $::env(VIEW_CORNER)
 set ::env(SAC_VIEWS) 1
+set ::clock_tree_built 1
 
 foreach lib [liberty_files $corner] {
   read_liberty $lib
@@ -15,10 +17,12 @@ foreach lib [liberty_files $corner] {
 foreach macro $macros {
   read_liberty [macro_liberty $macro]
 }
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
 read_constraints $sdc_file
-set_parasitics
-estimate_parasitics -placement
+read_spef $build_dir/6_final.spef
+
+# The model must hold the slice's own insertion delay and nothing ahead of
+# the clock pin.
 set_clock_latency -source 0 [all_clocks]
 
 set liberty $build_dir/${design}_$corner.lib
@@ -33,6 +37,7 @@ close $handle
 set handle [open $liberty w]
 puts -nonewline $handle [string map {\\\[ \[ \\\] \]} $text]
 close $handle
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }

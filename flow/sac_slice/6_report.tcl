@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# 6_report.tcl
+# Timing, clock, area and route figures of the final slice
+# ----------------------------------------------------------------------------
+source [file dirname [info script]]/config.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+set ::clock_tree_built 1
+read_libraries $macros
+read_db $build_dir/6_final.odb
+read_constraints $sdc_file
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+
+start_report $build_dir/reports/6_final.txt
+note "Parasitics extracted from the routed slice, clocks propagated."
+report_timing_sections
+
+section "Clock tree"
+record {report_clock_skew -setup -scenes SS -digits 1}
+record {report_clock_skew -hold -scenes FF -digits 1}
+record {report_clock_min_period}
+record report_register_clocks
+
+report_cell_sections
+
+section "Route"
+record {report_wire_length -summary}
+note "router violations: [detailed_route_num_drvs]"
+
+finish_report
