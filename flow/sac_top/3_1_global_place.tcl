@@ -14,7 +14,10 @@ set scan_enable_pin [[[ord::get_db_block] findBTerm scan_en] getBBox]
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_buffer \
   -location [list [ord::dbu_to_microns [$scan_enable_pin xMin]] [ord::dbu_to_microns [$scan_enable_pin yMin]]]
 
-global_placement -timing_driven -routability_driven -density 0.60
+# Routability mode is left off. The strip's cells fill about a fifth of it,
+# and the mode's cell inflation overfilled the writer band until the
+# placer diverged (GPL-0305).
+global_placement -timing_driven -density 0.60
 
 # ----------------------------------------------------------------------------
 # Scan flops

@@ -12,6 +12,11 @@ open_top_stage 3_place.odb
 set_routing_layers -signal M2-M8 -clock $clock_layers
 set_global_routing_layer_adjustment M8 1.0
 
+# Over a slice M7 meets the block's M6 obstruction, so the router counts it
+# as a via-transition layer and halves it there. M7 holds no supply strap,
+# only pads that the router sees, so it takes no further allowance.
+set_global_routing_layer_adjustment M7 0.0
+
 # Congestion is allowed through so that its place and size are reported.
 # Any overflow still fails the stage once the reports are written.
 set congestion_file $build/reports/5_1_congestion.rpt

@@ -23,8 +23,13 @@ save_image -area $area -width $width $build/reports/3_place.png
 # ----------------------------------------------------------------------------
 # Global route congestion
 # ----------------------------------------------------------------------------
+# A route that left overflow is saved under its own name, and drawn from there.
 ord::close_db
-read_db $build/5_1_global_route.odb
+if {[file exists $build/5_1_global_route.odb]} {
+  read_db $build/5_1_global_route.odb
+} else {
+  read_db $build/5_1_global_route.congested.odb
+}
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
