@@ -141,35 +141,6 @@ proc data_pins {instance direction} {
   return $pins
 }
 
-if {[info exists flat_procedures_only]} {
-  return
-}
-
-# ============================================================================
-# Port groups
-# ============================================================================
-set check_name flat
-read_flat_design {SS FF}
-
-set block_inputs {}
-set block_outputs {}
-foreach instance [block_instances] {
-  lappend block_inputs {*}[data_pins $instance input]
-  lappend block_outputs {*}[data_pins $instance output]
-}
-
-set fabric_inputs  [get_ports -quiet {obs*_valid obs*_kind obs*_agent* obs*_line* obs*_field* obs*_data*}]
-set fabric_outputs [get_ports -quiet {obs*_ready trigger}]
-set apb_inputs     [get_ports -quiet -filter "direction == input" apb_*]
-set apb_outputs    [get_ports -quiet -filter "direction == output" apb_*]
-
-set groups [list \
-  "top inputs"   [list [list -from $fabric_inputs]] \
-  "top to slice" [list [list -through $block_inputs]] \
-  "slice to top" [list [list -through $block_outputs]] \
-  "outputs"      [list [list -to $fabric_outputs]] \
-  "APB"          [list [list -from $apb_inputs] [list -to $apb_outputs]]]
-
 # Worst slack over the corners of every path that one of the selections names
 proc worst_slack {delay selections} {
   set worst ""
@@ -189,37 +160,70 @@ proc worst_slack {delay selections} {
   return [list $worst $endpoint]
 }
 
-puts [format "%-14s %10s %10s   %s" group "setup ps" "hold ps" "worst endpoints, setup then hold"]
-set problems {}
-set setup_worst ""
-set hold_worst ""
-foreach {group selections} $groups {
-  lassign [worst_slack max $selections] setup setup_end
-  lassign [worst_slack min $selections] hold hold_end
-  if {$setup eq "" || $hold eq ""} {
-    lappend problems "$group has no timed path"
-    puts [format "%-14s %10s %10s" $group - -]
-    continue
+if {[info exists flat_procedures_only]} {
+  return
+}
+
+# ============================================================================
+# Port groups
+# ============================================================================
+set check_name flat
+if {[catch {
+  read_flat_design {SS FF}
+
+  set block_inputs {}
+  set block_outputs {}
+  foreach instance [block_instances] {
+    lappend block_inputs {*}[data_pins $instance input]
+    lappend block_outputs {*}[data_pins $instance output]
   }
-  puts [format "%-14s %10.1f %10.1f   %s, %s" $group $setup $hold $setup_end $hold_end]
-  if {$setup < 0} {
-    lappend problems [format "%s setup %.1f ps" $group $setup]
+
+  set fabric_inputs  [get_ports -quiet {obs*_valid obs*_kind obs*_agent* obs*_line* obs*_field* obs*_data*}]
+  set fabric_outputs [get_ports -quiet {obs*_ready trigger}]
+  set apb_inputs     [get_ports -quiet -filter "direction == input" apb_*]
+  set apb_outputs    [get_ports -quiet -filter "direction == output" apb_*]
+
+  set groups [list \
+    "top inputs"   [list [list -from $fabric_inputs]] \
+    "top to slice" [list [list -through $block_inputs]] \
+    "slice to top" [list [list -through $block_outputs]] \
+    "outputs"      [list [list -to $fabric_outputs]] \
+    "APB"          [list [list -from $apb_inputs] [list -to $apb_outputs]]]
+
+  puts [format "%-14s %10s %10s   %s" group "setup ps" "hold ps" "worst endpoints, setup then hold"]
+  set problems {}
+  set setup_worst ""
+  set hold_worst ""
+  foreach {group selections} $groups {
+    lassign [worst_slack max $selections] setup setup_end
+    lassign [worst_slack min $selections] hold hold_end
+    if {$setup eq "" || $hold eq ""} {
+      lappend problems "$group has no timed path"
+      puts [format "%-14s %10s %10s" $group - -]
+      continue
+    }
+    puts [format "%-14s %10.1f %10.1f   %s, %s" $group $setup $hold $setup_end $hold_end]
+    if {$setup < 0} {
+      lappend problems [format "%s setup %.1f ps" $group $setup]
+    }
+    if {$hold < 0} {
+      lappend problems [format "%s hold %.1f ps" $group $hold]
+    }
+    if {$setup_worst eq "" || $setup < $setup_worst} {
+      set setup_worst $setup
+    }
+    if {$hold_worst eq "" || $hold < $hold_worst} {
+      set hold_worst $hold
+    }
   }
-  if {$hold < 0} {
-    lappend problems [format "%s hold %.1f ps" $group $hold]
-  }
-  if {$setup_worst eq "" || $setup < $setup_worst} {
-    set setup_worst $setup
-  }
-  if {$hold_worst eq "" || $hold < $hold_worst} {
-    set hold_worst $hold
-  }
+} message]} {
+  fail $message
 }
 
 # ============================================================================
 # Verdict
 # ============================================================================
 if {[llength $problems]} {
-  fail "[join $problems {, }] (setup at SS and FF, hold at SS and FF)"
+  fail "[join $problems {, }], worst of SS and FF"
 }
 puts [format "PASS  flat  setup %.1f ps, hold %.1f ps, worst of 5 port groups at SS and FF" $setup_worst $hold_worst]

@@ -17,7 +17,9 @@ source [file dirname [info script]]/flat_timing.tcl
 
 set limit_ps 100.0
 set corner [setting CHECK_CORNER]
-read_flat_design [list $corner]
+if {[catch {read_flat_design [list $corner]} message]} {
+  fail $message
+}
 
 # ============================================================================
 # Port registers
@@ -55,41 +57,49 @@ proc path_registers {pins} {
   return [llength $ends]
 }
 
-set instances [block_instances]
-set registers {}
-foreach instance $instances {
-  set name [get_full_name $instance]
-  set pins [concat [data_pins $instance input] [data_pins $instance output]]
-  set paths [path_registers $pins]
-  if {$paths == 0} {
-    fail "no timed path passes a data pin of $name"
+if {[catch {
+  set instances [block_instances]
+  set registers {}
+  foreach instance $instances {
+    set name [get_full_name $instance]
+    set pins [concat [data_pins $instance input] [data_pins $instance output]]
+    set paths [path_registers $pins]
+    if {$paths == 0} {
+      fail "no timed path passes a data pin of $name"
+    }
+    puts [format "%-10s %5d data pins  %6d paths" $name [llength $pins] $paths]
   }
-  puts [format "%-10s %5d data pins  %6d paths" $name [llength $pins] $paths]
-}
 
-# ============================================================================
-# Arrivals
-# ============================================================================
-set spreads {}
-foreach {kind property} {late arrival_max_rise early arrival_min_rise} {
-  set earliest {}
-  set latest {}
-  dict for {name pin} $registers {
-    set arrival [get_property $pin $property]
-    if {![string is double -strict $arrival]} {
-      fail "no $kind clock arrival at $name"
-    }
-    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
-      set earliest [list $arrival $name]
-    }
-    if {$latest eq "" || $arrival > [lindex $latest 0]} {
-      set latest [list $arrival $name]
-    }
+  # ============================================================================
+  # Arrivals
+  # ============================================================================
+  if {![dict size $registers]} {
+    fail "no flop lies on a path through a block data pin"
   }
-  set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-  lappend spreads $spread
-  puts [format "%-5s  earliest %8.1f ps  %s" $kind {*}$earliest]
-  puts [format "%-5s  latest   %8.1f ps  %s" $kind {*}$latest]
+
+  set spreads {}
+  foreach {kind property} {late arrival_max_rise early arrival_min_rise} {
+    set earliest {}
+    set latest {}
+    dict for {name pin} $registers {
+      set arrival [get_property $pin $property]
+      if {![string is double -strict $arrival]} {
+        fail "no $kind clock arrival at $name"
+      }
+      if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+        set earliest [list $arrival $name]
+      }
+      if {$latest eq "" || $arrival > [lindex $latest 0]} {
+        set latest [list $arrival $name]
+      }
+    }
+    set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    lappend spreads $spread
+    puts [format "%-5s  earliest %8.1f ps  %s" $kind {*}$earliest]
+    puts [format "%-5s  latest   %8.1f ps  %s" $kind {*}$latest]
+  }
+} message]} {
+  fail $message
 }
 
 # ============================================================================

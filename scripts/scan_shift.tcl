@@ -16,6 +16,11 @@ if {![file exists $::env(CHECK_DESIGN)]} {
   exit 1
 }
 
-read_db $::env(CHECK_DESIGN)
-write_verilog $::env(CHECK_NETLIST).partial
-file rename -force $::env(CHECK_NETLIST).partial $::env(CHECK_NETLIST)
+if {[catch {
+  read_db $::env(CHECK_DESIGN)
+  write_verilog $::env(CHECK_NETLIST).partial
+  file rename -force $::env(CHECK_NETLIST).partial $::env(CHECK_NETLIST)
+} message]} {
+  puts "FAIL  scan  $message"
+  exit 1
+}
