@@ -14,15 +14,15 @@ TOP_CPUS    ?= 7-14
 # ----------------------------------------------------------------------------
 # The slice flow's abstract and Liberty, rewritten with bus-bit pin names so
 # that they link to the top netlist and to each other.
-SLICE_VIEWS  ?= build/sac_slice
-TOP_VIEWS    := $(TOP_BUILD)/views
-SLICE_LEF    := $(TOP_VIEWS)/sac_slice.lef
-SLICE_LIB_SS := $(TOP_VIEWS)/sac_slice_SS.lib
-SLICE_LIB_FF := $(TOP_VIEWS)/sac_slice_FF.lib
+TOP_SLICE_DIR    ?= build/sac_slice
+TOP_VIEWS        := $(TOP_BUILD)/views
+TOP_SLICE_LEF    := $(TOP_VIEWS)/sac_slice.lef
+TOP_SLICE_LIB_SS := $(TOP_VIEWS)/sac_slice_SS.lib
+TOP_SLICE_LIB_FF := $(TOP_VIEWS)/sac_slice_FF.lib
 
-$(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF) &: $(TOP_FLOW)/slice_views.py \
-    $(SLICE_VIEWS)/sac_slice.lef $(SLICE_VIEWS)/sac_slice_SS.lib $(SLICE_VIEWS)/sac_slice_FF.lib
-	python3 $(TOP_FLOW)/slice_views.py $(SLICE_VIEWS) $(TOP_VIEWS)
+$(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF) &: $(TOP_FLOW)/slice_views.py \
+    $(TOP_SLICE_DIR)/sac_slice.lef $(TOP_SLICE_DIR)/sac_slice_SS.lib $(TOP_SLICE_DIR)/sac_slice_FF.lib
+	python3 $(TOP_FLOW)/slice_views.py $(TOP_SLICE_DIR) $(TOP_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -44,7 +44,7 @@ TOP_SDC     := constraints/sac_top.sdc constraints/sac_top_func.sdc
 
 # Each stage runs on its own eight cores, with time and peak memory logged.
 TOP_OPENROAD = mkdir -p $(TOP_LOGS) && \
-  SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_LIB_SS) SLICE_LIB_FF=$(SLICE_LIB_FF) \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) \
   /usr/bin/time -v -o $(TOP_LOGS)/$(1).time \
   taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit $(TOP_FLOW)/$(1).tcl \
   > $(TOP_LOGS)/$(1).log 2>&1 || (tail -n 30 $(TOP_LOGS)/$(1).log; exit 1)
@@ -76,7 +76,7 @@ synth-top: $(TOP_BUILD)/1_synth.v
 # ----------------------------------------------------------------------------
 # Floorplan and power grid
 # ----------------------------------------------------------------------------
-$(eval $(call top_stamp,2_floorplan,$(TOP_BUILD)/1_synth.v $(TOP_FLOW)/2_floorplan.tcl $(TOP_COMMON) flow/common/scan.tcl $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_FF)))
+$(eval $(call top_stamp,2_floorplan,$(TOP_BUILD)/1_synth.v $(TOP_FLOW)/2_floorplan.tcl $(TOP_COMMON) flow/common/scan.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF)))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/2_floorplan.sha256
 	$(call TOP_OPENROAD,2_floorplan)
@@ -92,7 +92,7 @@ floorplan-top: $(TOP_BUILD)/2_pdn.odb
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-TOP_TIMING := $(TOP_COMMON) $(TOP_FLOW)/top_stage.tcl $(TOP_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+TOP_TIMING := $(TOP_COMMON) $(TOP_FLOW)/top_stage.tcl $(TOP_SDC) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF)
 
 $(eval $(call top_stamp,3_1_global_place,$(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/3_1_global_place.tcl flow/common/scan.tcl $(TOP_TIMING)))
 
