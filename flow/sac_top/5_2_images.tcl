@@ -13,12 +13,18 @@ read_db $build/3_place.odb
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 
+# At this width single cells are not drawn, so the top's cells show as their
+# placement density around the slices and log macros.
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Heat Maps/Placement Density" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_heatmap Placement ShowLegend 1
 save_image -area $area -width $width $build/reports/3_place.png
+gui::set_display_controls "Heat Maps/Placement Density" visible false
 
 # ----------------------------------------------------------------------------
 # Global route congestion

@@ -88,9 +88,8 @@ def main():
     target.mkdir(parents=True, exist_ok=True)
     lef = (source / "sac_slice.lef").read_text()
     (target / "sac_slice.lef").write_text(ESCAPED_BIT.sub(r"[\1]", lef))
-    for corner in ("SS", "FF"):
-        liberty = (source / f"sac_slice_{corner}.lib").read_text()
-        (target / f"sac_slice_{corner}.lib").write_text(bus_liberty(liberty))
+    for view in sorted(source.glob("sac_slice_*.lib")):
+        (target / view.name).write_text(bus_liberty(view.read_text()))
 
 
 if __name__ == "__main__":
