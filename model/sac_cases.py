@@ -676,6 +676,103 @@ def case_review():
     return case
 
 
+# ============================================================================
+# Model cases
+# ============================================================================
+
+def zeros(**changes):
+    return flat(0, **changes)
+
+
+def case_apb():
+    case = Case("apb", 20, "APB handshake cases of the models")
+
+    # A4: bursts of eight flagged loads on port 0, which fill the log in
+    # about the time of 100 back-to-back reads
+    items = [(load(case, 6, 6, flat(100)), 0)]
+    for burst in range(32):
+        for number in range(8):
+            value = 17 + (number + 8 * burst) % 80
+            items.append((load(case, 6, 6, flat(100, **{f"f{2 * number}": value})), 222 if number == 0 else 0))
+    done = case.segment(1, 0, items)
+    assert not done[0].flagged
+    assert done[1].record == model.Record(6, 6, 0, 1, 17, 100), done[1].record
+    return case
+
+
+def case_port():
+    case = Case("port", 21, "Port cases of the models")
+    expected_p1 = model.Record(3, 2, 0, 1 << 4, 0, 2)
+
+    # P2: a store between two loads on one row, agent 3 with no slot
+    for port in range(model.PORTS):
+        done = case.segment(1, port, [(load(case, 5, 2, zeros(f4=2)), 0),
+                                      (store(case, 3, 2, 0, 7), 0),
+                                      (load(case, 3, 2, zeros(f4=1)), 0)])
+        assert not any(observation.flagged for observation in done) and done[1].unmapped
+
+    # P1: the second load one, two and three edges after the first
+    for spacing in (1, 2, 3):
+        for port in range(model.PORTS):
+            done = case.segment(1 + spacing, port, [(load(case, 3, 2, zeros(f4=2)), 0),
+                                                    (load(case, 3, 2, zeros()), spacing - 1)])
+            assert not done[0].flagged and done[1].record == expected_p1, done[1].record
+
+    # P6: stores of 9 alternate with loads whose field 4 is 2, then 0
+    case.map_write(5, 0, 3, 0, model.map_value(True, 2, 0))
+    saved = case.snapshot()
+    items = []
+    for number in range(150):
+        items.append((store(case, 3, 2, 0, 9), 0))
+        items.append((load(case, 3, 2, zeros(f0=9, f4=2 if number % 2 == 0 else 0)), 0))
+    done = case.segment(5, 0, items)
+    for observation in done:
+        if not observation.kind:
+            expected = expected_p1 if observation.data[4] == 0 else None
+            assert observation.record == expected, observation.record
+    case.restore(saved)
+    case.clear(0)
+    done = case.segment(6, 0, [(load(case, 3, 2, zeros(f0=1)), 0)])
+    assert not done[0].flagged
+
+    # P6 again with back-to-back loads on row (0, 0). Each load falls below
+    # the one before it in one field, so every flag rests on the forward
+    # register, and the last load before the clear writes the row that the
+    # sweep zeroes first.
+    saved = case.snapshot()
+    items = []
+    for number in range(300):
+        value = 10 + number
+        items.append((load(case, 0, 0, flat(value, **{f"f{number % 16}": value - 2})), 0))
+    done = case.segment(11, 0, items)
+    assert not done[0].flagged
+    assert all(observation.record == model.Record(0, 0, 0, 1 << (number % 16), 8 + number, 9 + number)
+               for number, observation in enumerate(done) if number > 0)
+    case.restore(saved)
+    case.clear(0)
+    done = case.segment(12, 0, [(load(case, 0, 0, zeros()), 0)])
+    assert not done[0].flagged
+
+    # P7: loads of a zero row, held valid through a clear
+    case.segment(7, 0, [(load(case, 7, 5, zeros()), 0) for _ in range(4)])
+    case.clear(0)
+
+    # P3: after a store of 1 through slot (2, 1), loads of zero until the slot
+    # moves to (2, 0). The testbench finds the first load with the new map.
+    case.map_write(9, 0, 3, 0, model.map_value(True, 2, 1))
+    items = [(store(case, 3, 2, 1, 1), 0)] + [(load(case, 3, 2, zeros()), 0) for _ in range(300)]
+    done = case.segment(10, 0, items)
+    assert not done[0].unmapped
+    assert all(observation.record == model.Record(3, 2, 1, 1 << 1, 0, 1) for observation in done[1:])
+    return case
+
+
+def case_sweep():
+    case = Case("sweep", 22, "Clear at the end of the sweep after reset")
+    case.segment(1, 0, [(load(case, 7, 5, zeros()), 0) for _ in range(4)])
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "order": case_order,
@@ -686,6 +783,9 @@ CASES = {
     "trigger": case_trigger,
     "registers": case_registers,
     "review": case_review,
+    "apb": case_apb,
+    "port": case_port,
+    "sweep": case_sweep,
 }
 
 
