@@ -48,7 +48,10 @@
       "+test=reset",
       "+test=trigger",
       "+test=registers",
-      "+test=review"
+      "+test=review",
+      "+test=apb",
+      "+test=port",
+      "+test=sweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -49,7 +49,10 @@
       "+test=reset",
       "+test=trigger",
       "+test=registers",
-      "+test=review"
+      "+test=review",
+      "+test=apb",
+      "+test=port",
+      "+test=sweep"
     ]
   },
   "spec": "doc/interface.rst",

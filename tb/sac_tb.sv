@@ -399,6 +399,7 @@ module sac_tb;
   int          clear_low_edges  [PORTS];
   int          ready_changes    [PORTS];
   logic        ready_previous   [PORTS];
+  bit          ready_by_test    [PORTS];
 
   function automatic void check_ready(longint number);
     for (int k = 0; k < PORTS; k++) begin
@@ -406,6 +407,10 @@ module sac_tb;
       if (trace && obs_ready[k] !== ready_previous[k]) $display("edge %0d: obs%0d_ready %b", number, k, obs_ready[k]);
       if (obs_ready[k] !== 1'b0 && obs_ready[k] !== 1'b1)
         fail($sformatf("obs%0d_ready is unknown", k));
+      if (ready_by_test[k]) begin
+        ready_previous[k] = obs_ready[k];
+        continue;
+      end
       case (ready_mode[k])
         READY_RUN: begin
           if (obs_ready[k] !== 1'b1) fail($sformatf("obs%0d_ready low after edge %0d with no reset or clear", k, number));
@@ -475,6 +480,8 @@ module sac_tb;
   // Trigger expectations
   // ==========================================================================
   logic   trigger_previous;
+  longint trigger_rise_edge;
+  bit     trigger_free;
   bit     trigger_window;
   bit     trigger_window_fell;
   bit     trigger_window_due;
@@ -492,6 +499,11 @@ module sac_tb;
       return;
     end
     if (trigger !== 1'b0 && trigger !== 1'b1) fail("trigger is unknown");
+    if (trigger === 1'b1 && trigger_previous !== 1'b1) trigger_rise_edge = number;
+    if (trigger_free) begin
+      trigger_previous = trigger;
+      return;
+    end
     if (due && trigger !== 1'b1)
       fail($sformatf("trigger low after edge %0d, four edges after a flagged load was taken", number));
     if (!due && trigger === 1'b1 && trigger_previous !== 1'b1)
@@ -531,6 +543,14 @@ module sac_tb;
   bit      presenting     [PORTS];
   int      presented      [PORTS];
 
+  // In free-flag mode the test judges the loads of a port from the log.
+  bit      flags_free     [PORTS];
+  longint  free_take      [PORTS][512];
+  int      free_count     [PORTS];
+  longint  latest_take    [PORTS];
+  longint  previous_take  [PORTS];
+  longint  flag_take_edge;
+
   // window and first-take bookkeeping
   longint  segment_first_take [SEGMENTS];
   longint  segment_last_take  [SEGMENTS];
@@ -569,13 +589,20 @@ module sac_tb;
     if (segment_first_take[segment] < 0 || number < segment_first_take[segment]) segment_first_take[segment] = number;
     if (number > segment_last_take[segment]) segment_last_take[segment] = number;
     last_activity_edge = number;
+    previous_take[port] = latest_take[port];
+    latest_take[port] = number;
     if (word[602]) begin
       model_stores[port]++;
       if (word[601]) model_unmapped[port]++;
+    end else if (flags_free[port]) begin
+      model_loads[port]++;
+      if (free_count[port] < 512) free_take[port][free_count[port]] = number;
+      free_count[port]++;
     end else begin
       model_loads[port]++;
       segment_loads[segment]++;
       if (word[600]) begin
+        flag_take_edge = number;
         model_violations[port]++;
         schedule_record(port, word[599:512], number);
         trigger_due[(number + TRIGGER_DELAY) % 16] = 1;
@@ -646,11 +673,24 @@ module sac_tb;
   longint apb_end_edge;
   int     apb_timeout_cycles;
   int     transfers;
-  bit     apb_first_after_reset;
+  bit     apb_start_now;
+  bit     apb_keep_select;
+  real    apb_setup_begin;
+  real    apb_ready_time;
+  int     apb_most_cycles;
+  int     pready_rises;
+  logic   pready_previous;
 
   always @(posedge pclk) begin
     if (presetn === 1'b0) prst_low_edges <= prst_low_edges + 1;
     else prst_low_edges <= 0;
+  end
+
+  // pready rises, counted just before each pclk edge
+  always @(negedge pclk) begin
+    #(pclk_period * 0.45);
+    if (apb_pready === 1'b1 && pready_previous !== 1'b1) pready_rises++;
+    pready_previous = apb_pready;
   end
 
   // outputs while the APB reset acts, sampled just before each pclk edge
@@ -690,7 +730,7 @@ module sac_tb;
     completed = 0;
     rdata = 'x;
     error = 'x;
-    if (apb_first_after_reset) apb_first_after_reset = 0;
+    if (apb_start_now) apb_start_now = 0;
     else @(negedge pclk);
     while (presetn !== 1'b1) @(negedge pclk);
     apb_active = 1;
@@ -702,6 +742,7 @@ module sac_tb;
     apb_pstrb   = write ? strobe : 4'h0;
     apb_pprot   = 3'($urandom);
     apb_setup_time = $realtime + pclk_period / 2.0;
+    apb_setup_begin = $realtime - pclk_period / 2.0;
     apb_start_edge = edge_count;
     wait_for_reset = (rst_n === 1'b0 && $realtime - rst_fall_time > 4 * clk_period);
     @(negedge pclk);
@@ -715,6 +756,7 @@ module sac_tb;
 
       if (apb_pready === 1'b1) begin
         if (waited == 0) fail($sformatf("APB transfer to %h completed with no wait state", address));
+        apb_ready_time = $realtime - pclk_period * 0.9;
         completed = 1;
         rdata = apb_prdata;
         error = apb_pslverr;
@@ -730,9 +772,11 @@ module sac_tb;
       @(negedge pclk);
     end
     @(negedge pclk);
-    apb_idle();
+    if (apb_keep_select && completed) apb_start_now = 1;
+    else apb_idle();
     apb_active = 0;
     transfers++;
+    if (completed) check_completion_time(address);
     if (completed) begin
       if (wait_for_reset && rst_rise_time < apb_setup_time)
         fail($sformatf("APB transfer to %h completed during a check reset", address));
@@ -743,6 +787,24 @@ module sac_tb;
       if (!write && ^rdata === 1'bx) fail($sformatf("read of %h returned unknown bits %h", address, rdata));
     end
   endtask
+
+  // A transfer completes within ten pclk cycles of the start of its setup
+  // cycle, or of the end of a check reset at the logic that it met. A
+  // LOG_WORD access may wait longer for the log writer.
+  function automatic void check_completion_time(logic [11:0] address);
+    real from;
+    real reset_end;
+    int  cycles;
+    if (address >= ADDR_LOG_WORD && address <= ADDR_LOG_WORD + 12) return;
+    if (in_check_reset || rst_n !== 1'b1) return;
+    from = apb_setup_begin;
+    reset_end = edge_time(rst_rise_edge + RESET_LATENCY);
+    if (reset_end > from) from = reset_end;
+    cycles = int'($ceil((apb_ready_time + pclk_period - from) / pclk_period - 0.01));
+    if (cycles > apb_most_cycles) apb_most_cycles = cycles;
+    if (cycles > 10)
+      fail($sformatf("APB transfer to %h completed %0d pclk cycles after its setup or the end of a check reset", address, cycles));
+  endfunction
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     logic error;
@@ -1232,7 +1294,7 @@ module sac_tb;
   // the APB reset pulse ends just earlier a pclk edge, which takes the setup
   task automatic first_access_after_apb_reset();
     while (apb_active) @(negedge pclk);
-    apb_first_after_reset = 1;
+    apb_start_now = 1;
     reg_expect(ADDR_ID, ID_VALUE, "ID in the first cycle after the APB reset");
   endtask
 
@@ -1533,6 +1595,474 @@ module sac_tb;
     check_cycle();
   endtask
 
+  // --------------------------------------------------------------------------
+  // apb: handshake cases of the APB model
+  // --------------------------------------------------------------------------
+  // MAP slot 0 of global agent 3, and its entry for valid, line 0, field 10
+  localparam logic [11:0] ADDR_CASE_SLOT = 12'h418;
+  localparam logic [31:0] CASE_ENTRY     = 32'h0000_008A;
+
+  // pready rose after the edge at which the check reset started to act, and
+  // no later than the edge at which it stopped
+  function automatic bit ready_rose_in_reset();
+    real acting;
+    real released;
+    acting = edge_time(rst_fall_edge + RESET_LATENCY);
+    released = edge_time(rst_rise_edge + RESET_LATENCY);
+    return rst_rise_edge > rst_fall_edge && apb_ready_time > acting && apb_ready_time <= released;
+  endfunction
+
+  // cycles from the start of the setup cycle to the completing pclk edge
+  task automatic slot_transfer_cycles(bit write, output int cycles);
+    logic [31:0] data;
+    logic error;
+    bit   completed;
+    apb_transfer(write, ADDR_CASE_SLOT, CASE_ENTRY, 4'hF, data, error, completed);
+    cycles = int'($ceil((apb_ready_time + pclk_period - apb_setup_begin) / pclk_period - 0.01));
+  endtask
+
+  // model cases A1 and A2: rst_n falls a whole number of clk periods after
+  // the start of the setup cycle and stays low for exactly 40 ns
+  task automatic slot_across_check_reset(bit write, int step);
+    logic [31:0] data;
+    logic [31:0] slot;
+    logic error;
+    bit   completed;
+    bit   in_reset;
+    bit   reset_later;
+    int   rises;
+    reg_write(ADDR_CASE_SLOT, write ? 32'h0 : CASE_ENTRY);
+    rises = pready_rises;
+    @(posedge pclk);
+    fork
+      apb_transfer(write, ADDR_CASE_SLOT, CASE_ENTRY, 4'hF, data, error, completed);
+      begin
+        #(step * clk_period);
+        rst_n = 0;
+        #40.0;
+        rst_n = 1;
+      end
+    join
+    wait_ready_all();
+    idle_cycles(4);
+    in_reset = ready_rose_in_reset();
+    reset_later = rst_fall_time > apb_ready_time + pclk_period;
+    if (!completed) fail($sformatf("model case A1/A2: transfer abandoned with the reset at step %0d", step));
+    if (pready_rises != rises + 1)
+      fail($sformatf("model case A1/A2: apb_pready rose %0d times for one transfer, reset at step %0d", pready_rises - rises, step));
+    if (!write) begin
+      // model case A1
+      if (data !== CASE_ENTRY && data !== 32'h0)
+        fail($sformatf("model case A1: read %h with the reset at step %0d, expected %h or 0", data, step, CASE_ENTRY));
+      if ((in_reset || reset_later) && data !== CASE_ENTRY)
+        fail($sformatf("model case A1: read %h with pready %s the check reset, step %0d", data, in_reset ? "inside" : "before", step));
+    end else begin
+      // model case A2
+      reg_read(ADDR_CASE_SLOT, slot);
+      if (slot !== CASE_ENTRY && slot !== 32'h0)
+        fail($sformatf("model case A2: slot reads %h with the reset at step %0d, expected %h or 0", slot, step, CASE_ENTRY));
+      if ((in_reset || reset_later) && slot !== 32'h0)
+        fail($sformatf("model case A2: slot reads %h with pready %s the check reset, step %0d", slot, in_reset ? "inside" : "before", step));
+    end
+    if (trace) $display("step %0d: pready %s reset, data %h", step, in_reset ? "in" : reset_later ? "before" : "near", write ? slot : data);
+  endtask
+
+  // model case A3: presetn falls in each cycle of an ID read in turn
+  task automatic id_across_apb_reset(int cycle);
+    logic [31:0] data;
+    logic error;
+    bit   completed;
+    int   rises;
+    @(posedge pclk);
+    fork
+      begin
+        apb_transfer(0, ADDR_ID, 32'h0, 4'h0, data, error, completed);
+        if (completed && data !== ID_VALUE) fail($sformatf("model case A3: ID read %h", data));
+      end
+      begin
+        #(cycle * pclk_period + pclk_period / 2.0 + 1.3);
+        presetn = 0;
+        #40.0;
+        presetn = 1;
+        while (apb_active) @(negedge pclk);
+        rises = pready_rises;
+        apb_start_now = 1;
+        apb_transfer(0, ADDR_CASE_SLOT, 32'h0, 4'h0, data, error, completed);
+        if (!completed || data !== CASE_ENTRY)
+          fail($sformatf("model case A3: first read after the APB reset in cycle %0d returned %h, expected %h", cycle, data, CASE_ENTRY));
+        if (pready_rises != rises + 1) fail("model case A3: apb_pready rose more than once");
+      end
+    join
+  endtask
+
+  // model case A4: reads alternate with apb_psel held high, each setup in
+  // the cycle after the last pready
+  task automatic alternate_reads(logic [11:0] address, logic [31:0] value, int pairs);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic error;
+    bit   completed;
+    int   rises;
+    rises = pready_rises;
+    apb_keep_select = 1;
+    for (int n = 0; n < 2 * pairs; n++) begin
+      if (n == 2 * pairs - 1) apb_keep_select = 0;
+      expected = n % 2 ? CASE_ENTRY : value;
+      apb_transfer(0, n % 2 ? ADDR_CASE_SLOT : address, 32'h0, 4'h0, data, error, completed);
+      if (!completed || data !== expected)
+        fail($sformatf("model case A4: read %0d of %h returned %h, expected %h", n, n % 2 ? ADDR_CASE_SLOT : address, data, expected));
+    end
+    if (pready_rises != rises + 2 * pairs)
+      fail($sformatf("model case A4: %0d pready rises for %0d transfers", pready_rises - rises, 2 * pairs));
+  endtask
+
+  task automatic test_apb();
+    int read_cycles;
+    int write_cycles;
+    int steps;
+    startup();
+    reg_write(ADDR_CASE_SLOT, CASE_ENTRY);
+    slot_transfer_cycles(0, read_cycles);
+    slot_transfer_cycles(1, write_cycles);
+    $display("slot read takes %0d pclk cycles, write %0d", read_cycles, write_cycles);
+
+    // A1 and A2: from the setup cycle to two cycles after pready
+    steps = int'($ceil((read_cycles + 2) * pclk_period / clk_period));
+    for (int step = 0; step <= steps; step++) slot_across_check_reset(0, step);
+    steps = int'($ceil((write_cycles + 2) * pclk_period / clk_period));
+    for (int step = 0; step <= steps; step++) slot_across_check_reset(1, step);
+
+    // A3
+    reg_write(ADDR_CASE_SLOT, CASE_ENTRY);
+    for (int cycle = 0; cycle < read_cycles; cycle++) id_across_apb_reset(cycle);
+
+    // A4: ID, then LOG_WORD0 of entry 0 while port 0 flags in bursts
+    alternate_reads(ADDR_ID, ID_VALUE, 50);
+    reg_write(ADDR_LOG_INDEX, 32'h0);
+    start(1, 4'h1);
+    while (log_count == 0 || edge_count < log_written[0] + 16) @(negedge clk);
+    alternate_reads(ADDR_LOG_WORD, log_record[0][31:0], 50);
+    if (stream_done(0)) fail("model case A4: the flagging traffic ended before the reads");
+    wait_streams(4'h1);
+    wait_quiet();
+    check_all_counters();
+    check_status_idle();
+    for (int i = 0; i < 8; i++) check_entry(i);
+    check_entry(log_count - 1);
+    $display("slowest transfer: %0d pclk cycles", apb_most_cycles);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // port: port cases of the pipeline model
+  // --------------------------------------------------------------------------
+  task automatic read_entry(int index, output logic [127:0] entry);
+    logic [31:0] word [4];
+    reg_write(ADDR_LOG_INDEX, 32'(index));
+    for (int w = 0; w < 4; w++) reg_read(ADDR_LOG_WORD + 12'(4 * w), word[w]);
+    entry = {word[3], word[2], word[1], word[0]};
+  endtask
+
+  // Reads entries first to first + count - 1 and checks their record fields
+  // against one expected record. Returns the ports that the entries name.
+  task automatic expect_records(int first, int count, logic [87:0] expected, string label, output logic [3:0] ports);
+    logic [127:0] entry;
+    ports = 4'h0;
+    for (int i = first; i < first + count; i++) begin
+      read_entry(i, entry);
+      if (entry[87:0] !== expected)
+        fail($sformatf("%s: log entry %0d holds record %h, expected %h", label, i, entry[87:0], expected));
+      ports[entry[89:88]] = 1'b1;
+    end
+  endtask
+
+  function automatic logic [87:0] record_of(int agent, int line, bit kind, logic [15:0] mask,
+                                            logic [31:0] value, logic [31:0] bound);
+    return {4'(agent), 3'(line), kind, mask, bound, value};
+  endfunction
+
+  task automatic test_port();
+    logic [31:0] data;
+    logic [3:0]  ports;
+    int          first;
+    int          reads_low;
+    int          changes;
+    bit          low;
+    longint      request_first;
+    longint      request_last;
+    startup();
+
+    // model case P2: a store between two loads on one row flags nothing
+    play(1);
+    wait_quiet();
+    if (trigger !== 1'b0) fail("model case P2: a load was flagged");
+    for (int k = 0; k < PORTS; k++) reg_expect(ADDR_COUNTERS + 12'(32 * k + 16), 32'h1, "model case P2: UNMAPPED");
+    check_all_counters();
+
+    // model case P1: the second load 1, 2 and 3 edges after the first
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      first = log_count;
+      play(1 + spacing);
+      wait_quiet();
+      if (latest_take[0] - previous_take[0] != spacing)
+        fail($sformatf("model case P1: loads taken %0d edges apart, expected %0d", latest_take[0] - previous_take[0], spacing));
+      if (trigger_rise_edge != flag_take_edge + TRIGGER_DELAY)
+        fail($sformatf("model case P1: trigger rose at edge %0d for the load taken at edge %0d", trigger_rise_edge, flag_take_edge));
+      expect_records(first, 4, record_of(3, 2, 0, 16'h0010, 32'd0, 32'd2), "model case P1", ports);
+      if (ports !== 4'hF) fail($sformatf("model case P1: entries came from ports %b", ports));
+      reg_write(ADDR_TRIGGER, 32'h1);
+    end
+    check_all_counters();
+    check_log();
+
+    // model case P6: clear in mid-traffic, every load with field 4 = 0
+    // taken up to the ready fall is flagged, and nothing after it
+    program_maps(5);
+    first = log_count;
+    start(5, 4'h1, 6);
+    idle_cycles(10);
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_streams(4'h1);
+    wait_quiet();
+    if (!stream_jumped[0]) fail("model case P6: traffic ended before the clear");
+    if (log_count - first < 2) fail("model case P6: fewer than two flagged loads before the clear");
+    expect_records(first, log_count - first, record_of(3, 2, 0, 16'h0010, 32'd0, 32'd2), "model case P6", ports);
+    if (ports !== 4'h1) fail($sformatf("model case P6: entries came from ports %b", ports));
+    check_all_counters();
+    check_log();
+
+    // model case P6 with back-to-back loads, each flag resting on the forward
+    // register, and a zero load of the same row after the clear
+    reg_write(ADDR_CONTROL, 32'h100);
+    start(11, 4'h1, 12);
+    idle_cycles(10);
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_streams(4'h1);
+    wait_quiet();
+    if (!stream_jumped[0]) fail("model case P6: traffic ended before the clear");
+    check_all_counters();
+    check_status_idle();
+    for (int i = log_count - 4; i < log_count; i++) if (i >= 0) check_entry(i);
+
+    // model case P7: ready falls inside the CLEAR write and stays low for
+    // 128 cycles with valid held high, and CLEAR[0] reads 1 meanwhile
+    start(7, 4'h1, -1, 1);
+    idle_cycles(10);
+    reg_write(ADDR_CONTROL, 32'h1);
+    request_first = apb_start_edge;
+    request_last = apb_end_edge;
+    if (!ready_clearing[0] || ready_fell_edge[0] <= request_first || ready_fell_edge[0] > request_last)
+      fail($sformatf("model case P7: ready fell at edge %0d, outside the write at edges %0d to %0d",
+                     ready_fell_edge[0], request_first, request_last));
+    reads_low = 0;
+    do begin
+      changes = ready_changes[0];
+      low = (obs_ready[0] === 1'b0);
+      reg_read(ADDR_CONTROL, data);
+      if (ready_changes[0] == changes) begin
+        if (low && data[0] !== 1'b1) fail("model case P7: CONTROL.CLEAR[0] read 0 while ready was low");
+        if (!low && data[0] !== 1'b0) fail("model case P7: CONTROL.CLEAR[0] read 1 after ready rose");
+        if (low) reads_low++;
+      end
+    end while (!(ready_changes[0] == changes && !low) && edge_count < ready_fell_edge[0] + 1000);
+    if (reads_low == 0) fail("model case P7: no CONTROL read fell inside the clear");
+    stop_loops();
+    wait_streams(4'h1);
+    wait_quiet();
+    check_all_counters();
+
+    // model case P3: the slot moves while agent 3 loads zeros. A prefix of
+    // the loads is flagged on field 1 through the old slot, the rest not.
+    program_maps(9);
+    reg_write(ADDR_TRIGGER, 32'h1);
+    first = log_count;
+    flags_free[0] = 1;
+    free_count[0] = 0;
+    trigger_free = 1;
+    start(10, 4'h1);
+    idle_cycles(20);
+    reg_write(ADDR_CASE_SLOT, 32'hA0);
+    request_first = apb_start_edge;
+    request_last = apb_end_edge;
+    if (stream_done(0)) fail("model case P3: traffic ended before the map write");
+    wait_streams(4'h1);
+    wait_quiet();
+    idle_cycles(20);
+    begin
+      int flagged;
+      int least;
+      int most;
+      logic [127:0] entry;
+      reg_read(ADDR_STATUS, data);
+      flagged = int'(data[16:8]) - first;
+      least = 0;
+      most = 0;
+      for (int i = 0; i < free_count[0]; i++) begin
+        if (free_take[0][i] <= request_first) least++;
+        if (free_take[0][i] <= request_last) most++;
+      end
+      $display("model case P3: %0d of %0d loads flagged, %0d taken before the write, %0d by its end",
+               flagged, free_count[0], least, most);
+      if (flagged < least || flagged > most)
+        fail($sformatf("model case P3: %0d loads flagged, expected %0d to %0d", flagged, least, most));
+      for (int i = 0; i < flagged && i < free_count[0]; i++) begin
+        read_entry(first + i, entry);
+        if (entry !== {expected_stamp(free_take[0][i]), 2'd0, record_of(3, 2, 1, 16'h0002, 32'd0, 32'd1)})
+          fail($sformatf("model case P3: log entry %0d reads %h for the load taken at edge %0d", first + i, entry, free_take[0][i]));
+      end
+      if (flagged > 0 && trigger_rise_edge != free_take[0][0] + TRIGGER_DELAY)
+        fail($sformatf("model case P3: trigger rose at edge %0d, first load taken at edge %0d", trigger_rise_edge, free_take[0][0]));
+      if (flagged == 0 && trigger !== 1'b0) fail("model case P3: trigger high with no load flagged");
+      model_violations[0] += flagged;
+      log_count = first + flagged;
+    end
+    flags_free[0] = 0;
+    check_all_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // sweep: a clear that meets the end of the sweep after reset
+  // --------------------------------------------------------------------------
+  // The CLEAR request reaches the port at the first clk edge after a fixed
+  // delay from the pclk negedge that starts the write. The delay is bounded
+  // by clears on a running port, which show the edge as the ready fall, and
+  // the write is then placed where the bounds give one edge.
+  real clear_delay_low;
+  real clear_delay_high;
+
+  function automatic longint first_edge_after(real moment);
+    return longint'($floor(moment / clk_period + 0.5)) + 1;
+  endfunction
+
+  task automatic wait_ready_level(int port, logic level, int limit, output longint seen);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (obs_ready[port] !== level && waited < limit);
+    seen = edge_count;
+    if (obs_ready[port] !== level) fail($sformatf("obs%0d_ready not %b after %0d edges", port, level, limit));
+  endtask
+
+  task automatic measure_clear_delay(int spacing);
+    real    write_time;
+    longint fell;
+    longint rose;
+    idle_cycles(spacing);
+    @(negedge pclk);
+    write_time = $realtime;
+    fork
+      begin
+        apb_start_now = 1;
+        reg_write(ADDR_CONTROL, 32'h1);
+      end
+      wait_ready_level(0, 1'b0, 200, fell);
+    join
+    if (edge_time(fell - 1) - write_time > clear_delay_low) clear_delay_low = edge_time(fell - 1) - write_time;
+    if (edge_time(fell) - write_time < clear_delay_high) clear_delay_high = edge_time(fell) - write_time;
+    wait_ready_level(0, 1'b1, CLEAR_LOW + 5 + RISE_SLACK, rose);
+    if (rose - fell < CLEAR_LOW) fail($sformatf("obs0_ready low for %0d edges for a clear", rose - fell));
+  endtask
+
+  // model case P8: the request reaches the port a given number of edges after
+  // the check reset ends at the logic, with obs0_valid held high
+  task automatic clear_after_reset(int distance);
+    real    write_time;
+    real    rise_time;
+    real    fall_time;
+    longint request;
+    longint reset_end;
+    longint first_high;
+    longint fell;
+    longint rose;
+    longint again;
+    longint most;
+    int     high_run;
+    start(1, 4'h1, -1, 1);
+    @(negedge pclk);
+    write_time = $realtime + 30.0 * pclk_period;
+    while (first_edge_after(write_time + clear_delay_low - 0.001) != first_edge_after(write_time + clear_delay_high + 0.001))
+      write_time += pclk_period;
+    request = first_edge_after(write_time + clear_delay_low);
+    reset_end = request - distance;
+    rise_time = edge_time(reset_end - RESET_LATENCY) - clk_period / 2.0 + 0.1;
+    fall_time = rise_time - 50.0;
+    first_high = -1;
+    fell = -1;
+    rose = -1;
+    again = -1;
+    fork
+      begin
+        #(fall_time - $realtime);
+        rst_n = 0;
+        #(rise_time - fall_time);
+        rst_n = 1;
+      end
+      begin
+        #(write_time - $realtime - 1.0);
+        @(negedge pclk);
+        apb_start_now = 1;
+        reg_write(ADDR_CONTROL, 32'h1);
+      end
+      begin
+        // ready after the reset: first high, a fall, a second rise
+        most = reset_end + SWEEP_EDGES + RISE_SLACK + 5 + CLEAR_LOW + RISE_SLACK;
+        high_run = 0;
+        while (edge_count < reset_end) @(negedge clk);
+        while (edge_count < most && !(high_run >= 16 && edge_count > request + 16)) begin
+          @(negedge clk);
+          if (obs_ready[0] === 1'b1) begin
+            if (first_high < 0) first_high = edge_count;
+            else if (fell >= 0 && rose < 0) rose = edge_count;
+            high_run++;
+          end else begin
+            if (first_high >= 0 && fell < 0) fell = edge_count;
+            else if (rose >= 0 && again < 0) again = edge_count;
+            high_run = 0;
+          end
+        end
+      end
+    join
+    if (rst_rise_edge + RESET_LATENCY != reset_end)
+      fail($sformatf("model case P8: reset ended at edge %0d, placed at %0d", rst_rise_edge + RESET_LATENCY, reset_end));
+    if (first_high < 0) begin
+      fail($sformatf("model case P8: obs0_ready still low %0d edges after the reset", most - reset_end));
+    end else if (first_high < request) begin
+      // ready rose before the request, so this is a clear on a running port
+      if (fell != request) fail($sformatf("model case P8: ready fell at edge %0d for a request at edge %0d", fell, request));
+      if (rose >= 0 && rose - fell < CLEAR_LOW) fail($sformatf("model case P8: ready low for %0d edges", rose - fell));
+      if (rose < 0) fail("model case P8: ready did not rise after the clear");
+      if (again >= 0) fail($sformatf("model case P8: ready fell again at edge %0d", again));
+    end else begin
+      if (first_high < reset_end + 2 * SWEEP_EDGES)
+        fail($sformatf("model case P8: request %0d edges after the reset, ready rose %0d edges after it, before both sweeps",
+                       distance, first_high - reset_end));
+      if (fell >= 0) fail($sformatf("model case P8: ready fell at edge %0d after rising at %0d", fell, first_high));
+    end
+    if (trace) $display("distance %0d: ready high at %0d, fell %0d, rose %0d edges after the reset", distance,
+                        first_high - reset_end, fell < 0 ? -1 : fell - reset_end, rose < 0 ? -1 : rose - reset_end);
+    stop_loops();
+    wait_streams(4'h1);
+    wait_quiet();
+    check_counters(0);
+  endtask
+
+  task automatic test_sweep();
+    startup();
+    ready_by_test[0] = 1;
+    clear_delay_low = -1.0e9;
+    clear_delay_high = 1.0e9;
+    start(1, 4'h1, -1, 1);
+    for (int n = 0; n < 16; n++) measure_clear_delay(3 + 5 * n);
+    $display("clear request %0.3f to %0.3f ns after the write starts", clear_delay_low, clear_delay_high);
+    if (clear_delay_high - clear_delay_low > clk_period / 2.0)
+      fail("the clear request delay is not bounded to half a clk period");
+    stop_loops();
+    wait_streams(4'h1);
+    wait_quiet();
+    for (int distance = 100; distance <= 140; distance++) clear_after_reset(distance);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1570,14 +2100,26 @@ module sac_tb;
     trigger_window = 0;
     prst_low_edges = 0;
     apb_active = 0;
-    apb_first_after_reset = 0;
+    apb_start_now = 0;
+    apb_keep_select = 0;
+    apb_most_cycles = 0;
+    pready_rises = 0;
+    pready_previous = 0;
     transfers = 0;
     last_activity_edge = 0;
     scan_en = 0;
     scan_in = '0;
     model_reset();
+    trigger_rise_edge = -1;
+    trigger_free = 0;
+    flag_take_edge = -1;
     for (int k = 0; k < PORTS; k++) begin
       ready_mode[k] = READY_FREE;
+      ready_by_test[k] = 0;
+      flags_free[k] = 0;
+      free_count[k] = 0;
+      latest_take[k] = -1;
+      previous_take[k] = -1;
       ready_changes[k] = 0;
       ready_previous[k] = 0;
       clear_low_edges[k] = 0;
@@ -1611,6 +2153,9 @@ module sac_tb;
       "trigger":   test_trigger();
       "registers": test_registers();
       "review":    test_review();
+      "apb":       test_apb();
+      "port":      test_port();
+      "sweep":     test_sweep();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d APB transfers, %0d clk edges", transfers, edge_count);
