@@ -17,7 +17,15 @@ insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_b
 # Routability mode is left off. The strip's cells fill about a fifth of it,
 # and the mode's cell inflation overfilled the writer band until the
 # placer diverged (GPL-0305).
+source flow/sac_top/boundary_registers.tcl
+set boundary_registers [place_boundary_registers]
+
 global_placement -timing_driven -density 0.60
+
+# The columns were only a start, so legalization may still move them.
+foreach flop $boundary_registers {
+  $flop setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan flops

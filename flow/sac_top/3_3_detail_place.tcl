@@ -6,7 +6,9 @@ source flow/sac_top/top_stage.tcl
 
 open_top_stage 3_2_repair_design.odb
 
-detailed_placement
+# The boundary registers start stacked in their columns, up to 35 um from a
+# free site.
+detailed_placement -max_displacement {40 8}
 optimize_mirroring
 check_placement -verbose
 

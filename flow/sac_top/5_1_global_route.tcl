@@ -18,9 +18,11 @@ set_global_routing_layer_adjustment M8 1.0
 set_global_routing_layer_adjustment M7 0.0
 
 # Congestion is allowed through so that its place and size are reported.
+# Ten rounds of rip-up are enough to judge a floorplan. The default fifty
+# took over 80 minutes on the first floorplan.
 # Any overflow still fails the stage once the reports are written.
 set congestion_file $build/reports/5_1_congestion.rpt
-tee -variable route_log [list global_route -congestion_report_file $congestion_file -allow_congestion -verbose]
+tee -variable route_log [list global_route -congestion_iterations 10 -congestion_report_file $congestion_file -allow_congestion -verbose]
 
 estimate_parasitics -global_routing
 report_stage_timing 5_1_global_route

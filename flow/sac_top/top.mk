@@ -94,7 +94,7 @@ floorplan-top: $(TOP_BUILD)/2_pdn.odb
 # ----------------------------------------------------------------------------
 TOP_TIMING := $(TOP_COMMON) $(TOP_FLOW)/top_stage.tcl $(TOP_SDC) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF)
 
-$(eval $(call top_stamp,3_1_global_place,$(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/3_1_global_place.tcl flow/common/scan.tcl $(TOP_TIMING)))
+$(eval $(call top_stamp,3_1_global_place,$(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/3_1_global_place.tcl $(TOP_FLOW)/boundary_registers.tcl flow/common/scan.tcl $(TOP_TIMING)))
 
 $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/stamps/3_1_global_place.sha256
 	$(call TOP_OPENROAD,3_1_global_place)
@@ -122,8 +122,10 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/stamps/5_1_global_route.sha256
 
 # The pictures need the GUI, drawn off screen.
 $(TOP_BUILD)/reports/5_1_congestion.png: $(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/5_2_images.tcl
-	QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) openroad -gui -no_init -no_splash $(TOP_FLOW)/5_2_images.tcl \
-	  > $(TOP_LOGS)/5_2_images.log 2>&1
+	for image in place congestion; do \
+	  IMAGE=$$image QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) openroad -gui -no_init -no_splash $(TOP_FLOW)/5_2_images.tcl \
+	    > $(TOP_LOGS)/5_2_images_$$image.log 2>&1 || exit 1; \
+	done
 
 .PHONY: groute-top
 groute-top: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/reports/5_1_congestion.png
