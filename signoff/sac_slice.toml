@@ -18,6 +18,17 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
 # ============================================================================
+# Bench of the slice alone
+# ============================================================================
+# The slice-boundary cases drive a map write in the P0 cycle of a chosen
+# observation, which the top's own bench cannot place from its pins.
+[[extra_bench]]
+top = "sac_slice_tb"
+files = ["tb/sac_slice_tb.sv"]
+timescale = "1ns/100fs"
+plusargs = ["+test=boundary"]
+
+# ============================================================================
 # Power workload
 # ============================================================================
 [power]
