@@ -172,9 +172,9 @@ $(SLICE_BUILD)/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY=fakeregfile_128x64 /usr/bin/time -v -o $(SLICE_LOGS)/6_gds.time \
 	klayout -zz -rd design_name=sac_slice -rd in_def=$< -rd in_files="$(SLICE_GDS_CELLS)" \
-	  -rd seal_file="" -rd layer_map="" -rd out_file=$@.partial -rd tech_file=$(SLICE_BUILD)/klayout.lyt \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(SLICE_BUILD)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_LOGS)/6_gds.log 2>&1 || (tail -n 30 $(SLICE_LOGS)/6_gds.log; exit 1)
-	mv $@.partial $@
+	mv $(@:.gds=.partial.gds) $@
 
 # write_timing_model is run in one session per corner, so that the fast view
 # never carries the slow clock-to-output.
@@ -247,4 +247,7 @@ include flow/sac_top/top.mk
 endif
 ifneq ($(wildcard model/murphi/model.mk),)
 include model/murphi/model.mk
+endif
+ifneq ($(wildcard scripts/checks.mk),)
+include scripts/checks.mk
 endif

@@ -33,11 +33,12 @@ signoff_step() {
 
 # function at both levels
 signoff_step top-function signoff/sac_top.toml --only lock,design,bench,mutants
-signoff_step slice-function signoff/sac_slice.toml --only lock,design,bench
+signoff_step slice-function signoff/sac_slice.toml --only lock,design,bench,mutants
 
 # slice through global placement, then the floorplan rules
 step slice-place make ci-slice
 step floorplan-rules make check-floorplan
+step reset-x make check-reset-x
 
 # constraints and taps before routing
 step top-synth make synth-top
