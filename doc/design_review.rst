@@ -23,16 +23,17 @@ findings are added to the table below.
 2. Findings
 ===========
 
-The findings are listed below with the test or run that covers each. At this
-revision none of these tests or runs exists yet, so each is marked planned.
+The findings are listed below with the test or run that covers each, marked
+passing where it passes at this revision, planned where it has not been made,
+and with its record where it is a flow run.
 
 ====  ========  ====================================  ==================================  ============================
 No.   Severity  Failing case                          Fix                                 Test or run
 ====  ========  ====================================  ==================================  ============================
 S1    Serious   A clear arrives in mid-traffic.       The top lowers ready and waits      Testbench runs clear and
-                Ready is registered, so transfers at  five cycles, until every accepted   review (planned). Pipeline
+                Ready is registered, so transfers at  five cycles, until every accepted   review (passing). Pipeline
                 the clear edge and the next are       observation has passed the write    model with the clear
-                still taken, and the four             stage, before it sends the clear.   sequence (planned).
+                still taken, and the four             stage, before it sends the clear.   sequence (passing).
                 observations in the pipeline write    The clear empties the forward
                 the matrix and the last-store table   register and the last-store table
                 during the sweep. A store of 1,000    and starts the sweep
@@ -43,24 +44,24 @@ S1    Serious   A clear arrives in mid-traffic.       The top lowers ready and w
 S2    Serious   A transfer arrives at the edge where  The ready pin is the ready          Testbench runs reset and
                 reset acts. The ready register was    register ANDed with the inverse of  review, with valid held high
                 loaded in the cycle before, so a      the reset register.                 through each reset alone and
-                valid observation is taken into a                                         both together (planned).
+                valid observation is taken into a                                         both together (passing).
                 port register that the same edge
                 clears, and it is lost.
 
 S3    Serious   A slot is remapped during traffic.    A map write zeroes the slot's       Testbench runs map and
-                Agent 3's slot 0 moves from a field   last-store entry in the same        review (planned). Pipeline
+                Agent 3's slot 0 moves from a field   last-store entry in the same        review (passing). Pipeline
                 whose last store was 1,000 to a       cycle, and P0 in that cycle uses    model with map writes
-                field now at 5, and the next load is  the new map.                        (planned).
+                field now at 5, and the next load is  the new map.                        (passing).
                 flagged as an own regression. An
                 observation in P0 in the cycle of
                 the map write has no defined map.
 
 S4    Serious   An APB read meets a check reset. The  The ``clk``-side read-data          APB handshake model with
-                ``clk`` side has acknowledged the     register has no reset, and a        both resets (planned).
+                ``clk`` side has acknowledged the     register has no reset, and a        both resets (passing).
                 read when reset clears the            transfer acknowledged before the    Testbench run reset with
                 acknowledge and the read-data         reset completes with the value      ``rst_n`` at its minimum
                 register. The ``pclk`` side may       read then. ``rst_n`` lasts at       length in each cycle of an
-                catch the short acknowledge and       least four ``pclk`` periods.        APB transfer (planned).
+                catch the short acknowledge and       least four ``pclk`` periods.        APB transfer (passing).
                 return 0, or miss it and repeat the
                 read while the word is rewritten.
 
@@ -76,14 +77,14 @@ S6    Serious   With both slice rows facing the       Slice pins are spread over
                 middle channel, about 2,600 slice     whole port edge at four M5 tracks   first global route on the
                 nets cross the near pair on M7,       or more, which gives three M7       trial netlist, with M7 usage
                 where power straps take further       tracks to each pin column. M8       over the near pair and
-                tracks. A near and a far pin at one   reaches the slices' M6 through      overflow (planned).
+                tracks. A near and a far pin at one   reaches the slices' M6 through      overflow (run 003).
                 x would each need a track in the      short M7 pads, not full straps.
                 same column.                          The top is global-routed on its
                                                       first floorplan before the slice
                                                       pin order is frozen.
 
 M1    Minor     The log has one port, so an APB log   The log keeps the first 256         Testbench run flood
-                read and the writer cannot share a    records that reach the writer, the  (planned).
+                read and the writer cannot share a    records that reach the writer, the  (passing).
                 cycle. With four slices flagging for  writer has the port first, and
                 three cycles, some records are        every drop is counted (Interface,
                 dropped while the log still has       section 5).
@@ -91,10 +92,10 @@ M1    Minor     The log has one port, so an APB log   The log keeps the first 25
 
 M2    Minor     A 90-bit record with its port number  The entry holds a 38-bit stamp of   Testbench run flood, which
                 and a 48-bit time do not fit a        the cycle in which the load was     checks every stamp
-                128-bit entry.                        taken.                              (planned).
+                128-bit entry.                        taken.                              (passing).
 
 M3    Minor     The top counts stores to unmapped     The slice has a registered one-bit  Testbench runs map and
-                fields, but only the slice holds the  ``unmapped`` output.                review (planned).
+                fields, but only the slice holds the  ``unmapped`` output.                review (passing).
                 map.
 
 M4    Minor     The first boundary budget has no      The slice constraint set bounds     Flat timing script at the FF
@@ -107,12 +108,12 @@ M4    Minor     The first boundary budget has no      The slice constraint set b
 M5    Minor     The 12 um middle channel cannot       The untangling is done in the       Record in runs/ of the top's
                 carry the untangling of the pin       south strip on M2, M4 and M6, with  first global route, with the
                 order, since about 1,300 nets cross   the flag queues and the log writer  strip's congestion
-                the centre line.                      on the centre line.                 (planned).
+                the centre line.                      on the centre line.                 (run 003).
 
 M6    Minor     A data register clock-gated by valid  Only control flops are reset. The   Four-state simulation in
                 never sees reset, so a rule that      registers without reset are listed  which no control output is
                 every flop resets cannot hold, and    in Interface, section 7.3.          unknown after reset
-                resetting data registers wastes                                           (planned).
+                resetting data registers wastes                                           (passing).
                 cells.
 ====  ========  ====================================  ==================================  ============================
 
