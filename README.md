@@ -54,7 +54,9 @@ placed abstract and the macros' typical views, so it is an estimate.
   cycle (run 002). Registering those inputs in the slice is an RTL change
   that waits for the report of the slice's sign-off run.
 - The top's own scan chains (32 to 41) are not stitched yet, so the top's
-  scan shift and chain checks fail.
+  scan shift and chain checks fail. The top has 4,523 `clk` flops against
+  nine chains of at most 500, so either the RTL loses flops or the scan plan
+  gains a chain and a port pair.
 - Flat timing, port skew, IR drop, DRC and LVS have not been run at the top,
   and the full sign-off run of the slice is still to be recorded.
 - Eight top mutants survive. Six change no output the testbench can see,
