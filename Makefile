@@ -145,14 +145,19 @@ route-slice: $(SLICE_BUILD)/5_2_route.odb
 # ----------------------------------------------------------------------------
 SLICE_FINAL := $(addprefix $(SLICE_BUILD)/6_final.,odb def v spef sdc)
 
-$(eval $(call slice_stamp,6_final,$(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/6_final.tcl,openroad -version))
+$(eval $(call slice_stamp,5_3_ports,$(SLICE_BUILD)/5_2_route.odb $(SLICE_TCL) $(SLICE_FLOW)/5_3_ports.tcl,openroad -version))
+
+$(SLICE_BUILD)/5_3_ports.odb: $(SLICE_BUILD)/stamps/5_3_ports.sha256
+	$(call SLICE_OPENROAD,5_3_ports)
+
+$(eval $(call slice_stamp,6_final,$(SLICE_BUILD)/5_3_ports.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/6_final.tcl,openroad -version))
 
 $(SLICE_FINAL) &: $(SLICE_BUILD)/stamps/6_final.sha256
 	$(call SLICE_OPENROAD,6_final)
 
 $(eval $(call slice_stamp,6_report,$(SLICE_FINAL) $(SLICE_TCL) $(addprefix $(SLICE_FLOW)/,6_report.tcl report.tcl clock_report.tcl),openroad -version))
 
-$(SLICE_BUILD)/reports/6_final.txt: $(SLICE_BUILD)/stamps/6_report.sha256
+$(SLICE_BUILD)/reports/final.txt: $(SLICE_BUILD)/stamps/6_report.sha256
 	$(call SLICE_OPENROAD,6_report)
 
 # The GDS is streamed by the kit's KLayout technology and layer map with the
@@ -188,7 +193,7 @@ $(SLICE_VIEWS) &: $(SLICE_BUILD)/stamps/views.sha256
 	export VIEW_CORNER=FF && $(call SLICE_OPENROAD,views,views_FF)
 
 .PHONY: final-slice views-slice
-final-slice: $(SLICE_FINAL) $(SLICE_BUILD)/6_final.gds $(SLICE_VIEWS) $(SLICE_BUILD)/reports/6_final.txt $(SLICE_BUILD)/sac_slice_route.png
+final-slice: $(SLICE_FINAL) $(SLICE_BUILD)/6_final.gds $(SLICE_VIEWS) $(SLICE_BUILD)/reports/final.txt $(SLICE_BUILD)/sac_slice_route.png
 views-slice: $(SLICE_VIEWS)
 
 # ----------------------------------------------------------------------------

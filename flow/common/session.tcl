@@ -84,6 +84,28 @@ proc bterm_name {bterm} {
   return [string map {\\ {}} [$bterm getName]]
 }
 
+# A netlist with split ports names each bit as an escaped scalar, which
+# every view written from the database then keeps. Renamed to plain bus
+# bits, the ports are written back as buses. Returns the count renamed.
+proc plain_port_names {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string first "\\" $name] < 0} {
+      continue
+    }
+    set plain [bterm_name $bterm]
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getName] eq $name} {
+      $net rename $plain
+    }
+    $bterm rename $plain
+    incr count
+  }
+  return $count
+}
+
 proc find_port {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]

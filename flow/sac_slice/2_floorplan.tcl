@@ -89,4 +89,6 @@ source [file dirname [info script]]/pdn.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Renamed last, since this session's timing network keeps the old names.
+puts "ports renamed to bus bits: [plain_port_names]"
 save_stage $build_dir/2_floorplan.odb

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/config.tcl
 
 read_libraries $macros
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_ports.odb
 
 # ----------------------------------------------------------------------------
 # Fill

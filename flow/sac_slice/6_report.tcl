@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # 6_report.tcl
-# Timing, clock, area and route figures of the final slice
+# Timing, clock, area and route figures of the hand-off slice
 # ----------------------------------------------------------------------------
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/report.tcl
@@ -14,7 +14,7 @@ foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
 
-start_report $build_dir/reports/6_final.txt
+start_report $build_dir/reports/final.txt
 note "Parasitics extracted from the routed slice, clocks propagated."
 report_timing_sections
 
@@ -26,8 +26,7 @@ record report_register_clocks
 
 report_cell_sections
 
-section "Route"
+section "Wire length"
 record {report_wire_length -summary}
-note "router violations: [detailed_route_num_drvs]"
 
 finish_report

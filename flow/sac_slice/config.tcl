@@ -82,5 +82,9 @@ set route_iterations 64
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers of each flavour, since a gap takes the implant of its neighbours.
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 set rcx_rules  $platform_dir/rcx_patterns.rules

@@ -25,18 +25,9 @@ read_spef $build_dir/6_final.spef
 # the clock pin.
 set_clock_latency -source 0 [all_clocks]
 
-set liberty $build_dir/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
-
-# write_timing_model escapes the brackets of bus bits (in_data\[0\]), and
-# OpenROAD then finds none of them against the abstract's pins. The model is
-# rewritten with plain brackets, which match.
-set handle [open $liberty]
-set text [read $handle]
-close $handle
-set handle [open $liberty w]
-puts -nonewline $handle [string map {\\\[ \[ \\\] \]} $text]
-close $handle
+# The ports are plain bus bits since the floorplan stage, so the model
+# holds bus groups and the abstract's pins match them.
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
