@@ -63,7 +63,7 @@ the middle of its flops and put the saved time back ahead of the gate. The
 gate moved only 23 ps later, because an ICGx1 and one buffer over 72 um of
 flops are nearly as slow as the subtree they replace. It was dropped. The
 enable paths need the map and reset ports registered in the slice, which is
-an RTL change (see the sign-off run).
+an RTL change (see run 004).
 
 The flow's own constraints also timed ``scan_en`` at the functional period
 into every clock gate (-138 ps). It changes only between 10 ns shift cycles,

@@ -4,3 +4,9 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 001c,sac_slice,f843307,place,-2.2,-8.4,-19.4,0,,4746,RTL b40c4cc with shorter paths after the macro read and from the map port
 003a,sac_top,97209e8,groute,-19.6,-77.4,3.1,278770,,39823,free placement; router on M2-M7 closed M7 over the slices; port registers drifted into the middle channel
 003b,sac_top,8f064a8,groute,0.0,0.0,-3.8,14134,,39823,slice boundary registers placed in columns under their pins first
+002a,sac_slice,fec13ef,cts,,,,,,,macro clock pins on the nearest ungated flop leaf; macros 90 to 110 ps after the flop mean
+002b,sac_slice,fec13ef,cts,,,,,,,macros on the tree builder's own macro tree; 120 ps slew at the macro clock pins
+002c,sac_slice,fec13ef,cts,-80.3,-4642,6.1,,,5248,one BUFx16f per macro ahead of the tree; setup and hold repair at SS and FF
+002d,sac_slice,fec13ef,cts,,,,,,,small gated branches on one buffer each; gates only 23 ps later; dropped
+004a,sac_slice,fec13ef,groute,-94.2,-3248,9.4,0,,5270,global route with repair on its parasitics
+004b,sac_slice,7b9c50c,final,-82.7,-3790,5.4,0,0,5270,sign-off figures after detailed route and the port rename; gate enables of the last-store table miss setup
