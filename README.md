@@ -17,10 +17,12 @@ its west end and the slice boundary registers in a band under the slices.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size, the
-slice is routed to GDS in its own flow, and the top has been taken through
-global route, where 14,134 track segments still overflow. The figures below
-come from commit `8f064a8` and the runs recorded in `runs/`. Every figure
+The design is **not signed off**. Both levels are placed at full size. The
+slice is routed to zero DRC and its first full sign-off run gave SIGNOFF FAIL
+(setup, slew and the synthesised netlist's gate simulation, listed in
+`signoff/pending`). The top has been taken through global route, where 14,134
+track segments still overflow. The figures below come from commits `8f064a8`
+(top) and `fc62871` (slice) and the runs recorded in `runs/`. Every figure
 from placement or global route rests on estimated parasitics, the slice's
 placed abstract and the macros' typical views, so it is an estimate.
 
@@ -30,6 +32,9 @@ placed abstract and the macros' typical views, so it is an estimate.
 | Slice cells at synthesis                | about 22,000      | 13,906 (3,282 flops, 8 macros)        | `make synth-slice`               |
 | Top cells at synthesis (own)            | about 14,000      | 12,440 (4,589 flops, 2 macros)        | `make synth-top`, run 003        |
 | Slice setup at SS after placement       | WNS >= 0          | -12.6 ps (TNS -138 ps), ideal clocks  | `make place-slice`, run 002      |
+| Slice setup at SS, routed, sign-off     | WNS >= 0          | -82.7 ps (TNS -3.79 ns), hold +5.4 ps | `signoff run`, run 004           |
+| Slice DRC after routing                 | 0                 | 0                                     | run 004                          |
+| Slice static IR drop                    | <= 1.0%           | 0.84% (79.4 mW)                       | `signoff run` ir, run 004        |
 | Top setup at SS after placement         | WNS >= 0          | 0.0 ps, ideal clocks                  | run 003b                         |
 | Top global route overflow               | 0                 | 14,134 (M7 over the near pair 41.9%)  | run 003b                         |
 | Sustained throughput                    | >= 2,300 Gb/s     | 2,302.3 Gb/s                          | testbench run workload           |
@@ -40,8 +45,8 @@ placed abstract and the macros' typical views, so it is an estimate.
 | Mutants (all / control)                 | 26 of 30 / 14 of 20 | top 26 / 16, slice 30 / 20          | `signoff ... --only mutants`     |
 | Control outputs known after reset       | none unknown      | 0 unknown of 2,452 samples            | `make check-reset-x`             |
 | Setup and hold, flat across levels      | >= 0              | not run: the top is not routed        | `make check-flat`                |
-| Skew at slice port registers            | <= 100 ps         | not run: the top has no clock tree    | `make check-skew`                |
-| Static IR drop (slice 1.0%, top 2.0%)   | per rail          | not run                               | `signoff run` ir                 |
+| Skew at slice port registers            | <= 100 ps         | slice alone: within 31.1 ps of its mean; across the hierarchy not run | run 004, `make check-skew` |
+| Top static IR drop                      | <= 2.0%           | not run                               | `signoff run` ir                 |
 
 ## Open items
 
@@ -49,16 +54,16 @@ placed abstract and the macros' typical views, so it is an estimate.
   the strip's centre-line crossing, the writer band and the inner ends of
   the port edges meet (run 003b). The next floorplan must clear it before
   detailed routing.
-- The slice misses setup after its clock tree on the clock-gate enables of
-  the last-store table, which the map port and `rst` reach in the same
-  cycle (run 002). Registering those inputs in the slice is an RTL change
-  that waits for the report of the slice's sign-off run.
+- The routed slice misses setup by 82.7 ps on the clock-gate enables of the
+  last-store table, which the map port and `rst` reach in the same cycle
+  (runs 002 and 004). Registering those inputs in the slice is the RTL
+  change that the sign-off report calls for. 38 pins, mostly on the
+  `scan_en` fan-out, exceed the slew limit after extraction.
 - The top's own scan chains (32 to 41) are not stitched yet, so the top's
   scan shift and chain checks fail. The top has 4,523 `clk` flops against
   nine chains of at most 500, so either the RTL loses flops or the scan plan
   gains a chain and a port pair.
-- Flat timing, port skew, IR drop, DRC and LVS have not been run at the top,
-  and the full sign-off run of the slice is still to be recorded.
+- Flat timing, port skew, IR drop, DRC and LVS have not been run at the top.
 - Eight top mutants survive. Six change no output the testbench can see,
   and two are counter bits 31 and 17 that no short test reaches.
 
