@@ -151,7 +151,7 @@ $(eval $(call slice_stamp,5_3_ports,$(SLICE_BUILD)/5_2_route.odb $(SLICE_TCL) $(
 $(SLICE_BUILD)/5_3_ports.odb: $(SLICE_BUILD)/stamps/5_3_ports.sha256
 	$(call SLICE_OPENROAD,5_3_ports)
 
-$(eval $(call slice_stamp,5_4_eco,$(SLICE_BUILD)/5_3_ports.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/5_4_extract.tcl $(SLICE_FLOW)/5_4_eco.tcl,openroad -version))
+$(eval $(call slice_stamp,5_4_eco,$(SLICE_BUILD)/5_3_ports.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/5_4_extract.tcl $(SLICE_FLOW)/5_4_eco.tcl flow/common/eco.tcl,openroad -version))
 
 $(SLICE_BUILD)/5_4_eco.odb: $(SLICE_BUILD)/stamps/5_4_eco.sha256
 	$(call SLICE_OPENROAD,5_4_extract)
