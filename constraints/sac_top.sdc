@@ -32,7 +32,11 @@ set_clock_uncertainty -hold  8.0  [get_clocks pclk]
 # ----------------------------------------------------------------------------
 # Drivers
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without them (SAC_VIEWS set), since
+# write_timing_model would fold the clock driver's delay into every arc.
+if {!([info exists ::env(SAC_VIEWS)] && $::env(SAC_VIEWS))} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # ----------------------------------------------------------------------------
 # APB crossing, pclk to clk

@@ -6,7 +6,7 @@ source flow/common/session.tcl
 set_thread_count $::env(TOP_THREADS)
 source flow/common/scan.tcl
 
-set build build/sac_top
+set build $::env(TOP_BUILD)
 set log_macro fakeram_256x64
 
 read_libraries [list $log_macro]

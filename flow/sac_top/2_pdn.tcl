@@ -5,7 +5,7 @@
 source flow/common/session.tcl
 set_thread_count $::env(TOP_THREADS)
 
-set build build/sac_top
+set build $::env(TOP_BUILD)
 read_db $build/2_floorplan.odb
 
 set block [ord::get_db_block]

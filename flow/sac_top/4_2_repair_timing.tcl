@@ -25,8 +25,52 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 # more hold uncertainty for this repair alone. It is set back to the
 # clock's 8 ps afterwards and lives in this session only.
 set_clock_uncertainty -hold [expr {8.0 + 25.0}] [get_pins {u_log.u_ram_*.u_macro/clk}]
+
+# The platform's *xp* pattern bars the HB delay cells. Hold repair takes
+# them in this session alone: each gives several buffers' delay in one
+# cell, and the two modes' repairs took 5,150 buffers without them.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+if {![llength $hold_cells]} {
+  error "no HB delay cells in the libraries"
+}
+unset_dont_use $hold_cells
+
+# Hold repair would put its cells between the input ports and their input
+# buffers, along the south edge where a thousand input buffers already stand,
+# and 18 of them then found no legal site (run 007). The port nets are
+# kept from repair, so that the delay goes after the input buffer, near the
+# register.
+set port_nets [get_nets [lmap port [all_inputs -no_clocks] {get_full_name $port}]]
+set_dont_touch $port_nets
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_clock_uncertainty -hold 8.0 [get_pins {u_log.u_ram_*.u_macro/clk}]
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold
+# ----------------------------------------------------------------------------
+# Mode shift gives every port a minimum delay of 0 from the mean clock
+# arrival, so the port data registers behind the clock gates, which are
+# clocked later than the mean, miss hold there (-57.3 ps in the sign-off
+# trial of run 005) while func, with its 360 ps minimum, does not see them.
+# Sign-off holds scan_en at 1 in shift, but OpenSTA then passes no rising
+# edge through an ICG whose SE is held at 1, which would leave the gated
+# registers unclocked in this session. scan_en is therefore left free here,
+# and kept out of the repair by a false path: it is static in shift, where
+# sign-off holds it by case analysis, and it has no paths in func. Both
+# settings live in this session only.
+read_mode_constraints shift
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+puts "shift: worst hold before repair"
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_worst_slack -min -digits 1
+set_dont_use $hold_cells
+unset_dont_touch $port_nets
+read_mode_constraints func
+report_worst_slack -max -digits 1
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+
 
 detailed_placement
 optimize_mirroring
@@ -37,6 +81,15 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_stage_timing 4_cts
+
+# Shift-mode hold after the func repairs, for the record
+read_mode_constraints shift
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+puts "shift: worst hold after all repairs"
+report_worst_slack -min -digits 1
+report_tns -digits 1
+read_mode_constraints func
 report_hierarchy_clocks
 report_design_area
 

@@ -5,7 +5,20 @@
 source flow/sac_top/top_stage.tcl
 source flow/sac_top/clock_report.tcl
 
-open_clocked_top_stage 4_cts.odb placement
+# Two passes: the first routes the clocked top for the repair stage
+# (5_1_repair.tcl) and may leave overflow; the second routes the repaired
+# top and must leave none. ROUTE_PASS is first or final.
+set route_pass $::env(ROUTE_PASS)
+if {$route_pass eq "first"} {
+  set route_input  4_cts.odb
+  set route_output 5_1_first_route.odb
+} elseif {$route_pass eq "final"} {
+  set route_input  5_1_repair.odb
+  set route_output 5_1_global_route.odb
+} else {
+  error "ROUTE_PASS is $route_pass, expected first or final"
+}
+open_clocked_top_stage $route_input placement
 set report_dir $build/reports
 file mkdir $report_dir
 
@@ -23,12 +36,14 @@ set_global_routing_layer_adjustment M7 0.0
 # The strip is filled to about a quarter, and its crossing nets and the
 # slice nets need more of the tracks than the quarter that open_top_stage
 # keeps back for the detailed router: M2 and M3 keep a sixth, M4 to M6 a
-# twentieth (run 005).
+# twentieth (run 005). M6 keeps none: one gcell beside the log macros
+# overflowed by one track at a twentieth (run 007), where the router
+# itself advised none.
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.05
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 0.0
 
 # ----------------------------------------------------------------------------
 # Routing twin of the slices
@@ -149,7 +164,7 @@ report_tns -digits 1
 # at the clock tree keep their margins for this step instead.
 global_connect
 
-report_stage_timing 5_1_global_route
+report_stage_timing [file rootname $route_output]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_hierarchy_clocks
 report_design_area
@@ -307,8 +322,13 @@ puts [exec cat $build/reports/5_1_review_records.txt]
 # Overflow
 # ----------------------------------------------------------------------------
 restore_slices
+if {$route_pass eq "first"} {
+  puts "groute: first pass saved with $overflow overflowing track segments"
+  save_stage $build/$route_output
+  exit
+}
 if {$overflow > 0} {
   save_stage $build/5_1_global_route.congested.odb
   error "global route leaves $overflow overflowing track segments"
 }
-save_stage $build/5_1_global_route.odb
+save_stage $build/$route_output

@@ -5,7 +5,7 @@
 # Run with openroad -gui, off screen, once for each picture: the GUI holds
 # one database a session. IMAGE is place or congestion.
 set_thread_count $::env(TOP_THREADS)
-set build build/sac_top
+set build $::env(TOP_BUILD)
 set width 760
 
 # ----------------------------------------------------------------------------

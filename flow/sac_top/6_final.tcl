@@ -7,7 +7,7 @@ source flow/sac_top/top_stage.tcl
 read_libraries [list $log_macro]
 read_liberty -corner SS $::env(SLICE_LIB_SS)
 read_liberty -corner FF $::env(SLICE_LIB_FF)
-read_db $build/5_3_ports.odb
+read_db $build/5_4_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 # Included by the Makefile, and run from the repository root.
 
-TOP_BUILD   := build/sac_top
+TOP_BUILD   ?= build/sac_top
 TOP_FLOW    := flow/sac_top
 TOP_LOGS    := $(TOP_BUILD)/logs
 TOP_CPUS    ?= 8-11
@@ -21,9 +21,10 @@ TOP_VIEWS        := $(TOP_BUILD)/views
 TOP_SLICE_LEF    := $(TOP_VIEWS)/sac_slice.lef
 TOP_SLICE_LIB_SS := $(TOP_VIEWS)/sac_slice_SS.lib
 TOP_SLICE_LIB_FF := $(TOP_VIEWS)/sac_slice_FF.lib
+TOP_SLICE_LIB_TT := $(TOP_VIEWS)/sac_slice_TT.lib
 TOP_TWIN         := $(addprefix $(TOP_VIEWS)/sac_slice_route,.lef _SS.lib _FF.lib)
 
-$(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF) $(TOP_TWIN) &: $(TOP_FLOW)/slice_views.py \
+$(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF) $(TOP_SLICE_LIB_TT) $(TOP_TWIN) &: $(TOP_FLOW)/slice_views.py \
     $(TOP_SLICE_DIR)/sac_slice.lef $(TOP_SLICE_DIR)/sac_slice_SS.lib $(TOP_SLICE_DIR)/sac_slice_FF.lib
 	python3 $(TOP_FLOW)/slice_views.py $(TOP_SLICE_DIR) $(TOP_VIEWS)
 
@@ -46,13 +47,14 @@ TOP_COMMON  := flow/common/platform.tcl flow/common/session.tcl
 TOP_SDC     := constraints/sac_top.sdc constraints/sac_top_func.sdc
 
 # Each stage runs on its own cores with a fixed thread count, with time and
-# peak memory logged.
-TOP_OPENROAD = mkdir -p $(TOP_LOGS) && TOP_THREADS=$(TOP_THREADS) \
-  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) \
+# peak memory logged, under the script's name or the second argument. The
+# third sets more of the stage's environment.
+TOP_OPENROAD = mkdir -p $(TOP_LOGS) && $(3) TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) SLICE_LIB_TT=$(TOP_SLICE_LIB_TT) \
   SLICE_ROUTE_VIEWS="$(TOP_TWIN)" \
-  /usr/bin/time -v -o $(TOP_LOGS)/$(1).time \
+  /usr/bin/time -v -o $(TOP_LOGS)/$(or $(2),$(1)).time \
   taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit $(TOP_FLOW)/$(1).tcl \
-  > $(TOP_LOGS)/$(1).log 2>&1 || (tail -n 30 $(TOP_LOGS)/$(1).log; exit 1)
+  > $(TOP_LOGS)/$(or $(2),$(1)).log 2>&1 || (tail -n 30 $(TOP_LOGS)/$(or $(2),$(1)).log; exit 1)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -138,15 +140,28 @@ cts-top: $(TOP_BUILD)/4_cts.odb
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-$(eval $(call top_stamp,5_1_global_route,$(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/5_1_global_route.tcl $(TOP_CLOCK) $(TOP_TIMING) $(TOP_TWIN)))
+# A first pass routes the clocked top, the repair stage works on its
+# parasitics, and a final pass routes the repaired top, which must leave
+# no overflow.
+$(eval $(call top_stamp,5_1_first_route,$(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/5_1_global_route.tcl $(TOP_CLOCK) $(TOP_TIMING) $(TOP_TWIN)))
+
+$(TOP_BUILD)/5_1_first_route.odb: $(TOP_BUILD)/stamps/5_1_first_route.sha256
+	$(call TOP_OPENROAD,5_1_global_route,5_1_first_route,ROUTE_PASS=first)
+
+$(eval $(call top_stamp,5_1_repair,$(TOP_BUILD)/5_1_first_route.odb $(TOP_FLOW)/5_1_repair.tcl $(TOP_CLOCK) $(TOP_TIMING)))
+
+$(TOP_BUILD)/5_1_repair.odb: $(TOP_BUILD)/stamps/5_1_repair.sha256
+	$(call TOP_OPENROAD,5_1_repair)
+
+$(eval $(call top_stamp,5_1_global_route,$(TOP_BUILD)/5_1_repair.odb $(TOP_FLOW)/5_1_global_route.tcl $(TOP_CLOCK) $(TOP_TIMING) $(TOP_TWIN)))
 
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/stamps/5_1_global_route.sha256
-	$(call TOP_OPENROAD,5_1_global_route)
+	$(call TOP_OPENROAD,5_1_global_route,,ROUTE_PASS=final)
 
 # The pictures need the GUI, drawn off screen.
 $(TOP_BUILD)/reports/5_1_congestion.png: $(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/5_2_images.tcl
 	for image in place congestion; do \
-	  IMAGE=$$image TOP_THREADS=$(TOP_THREADS) QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) openroad -gui -no_init -no_splash $(TOP_FLOW)/5_2_images.tcl \
+	  IMAGE=$$image TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) openroad -gui -no_init -no_splash $(TOP_FLOW)/5_2_images.tcl \
 	    > $(TOP_LOGS)/5_2_images_$$image.log 2>&1 || exit 1; \
 	done
 
@@ -158,6 +173,12 @@ groute-top: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/reports/5_1_congestio
 # ----------------------------------------------------------------------------
 $(eval $(call top_stamp,5_2_detail_route,$(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/5_2_detail_route.tcl $(TOP_TIMING)))
 
+# Detailed route is most of the top's run time, so it runs on eight cores
+# with a thread count of its own, fixed like the others; private keeps it
+# from the stages that it depends on.
+TOP_ROUTE_CPUS ?= 4-11
+$(TOP_BUILD)/5_2_route.odb: private TOP_CPUS := $(TOP_ROUTE_CPUS)
+$(TOP_BUILD)/5_2_route.odb: private TOP_THREADS := 8
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/5_2_detail_route.sha256
 	$(call TOP_OPENROAD,5_2_detail_route)
 
@@ -175,7 +196,17 @@ route-top: $(TOP_BUILD)/5_3_ports.odb
 TOP_FINAL := $(addprefix $(TOP_BUILD)/6_final.,odb def v spef sdc) \
   $(TOP_BUILD)/6_final_SS.spef $(TOP_BUILD)/6_final_FF.spef $(TOP_BUILD)/sac_top.lef
 
-$(eval $(call top_stamp,6_final,$(TOP_BUILD)/5_3_ports.odb $(TOP_FLOW)/6_final.tcl $(TOP_TIMING)))
+# Flavour-swap ECO on the routed top, on its own extraction
+$(eval $(call top_stamp,5_4_eco,$(TOP_BUILD)/5_3_ports.odb $(TOP_FLOW)/5_4_extract.tcl $(TOP_FLOW)/5_4_eco.tcl flow/common/eco.tcl $(TOP_TIMING)))
+
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco.sha256
+	$(call TOP_OPENROAD,5_4_extract)
+	$(call TOP_OPENROAD,5_4_eco)
+
+.PHONY: eco-top
+eco-top: $(TOP_BUILD)/5_4_eco.odb
+
+$(eval $(call top_stamp,6_final,$(TOP_BUILD)/5_4_eco.odb $(TOP_FLOW)/6_final.tcl $(TOP_TIMING)))
 
 $(TOP_FINAL) &: $(TOP_BUILD)/stamps/6_final.sha256
 	$(call TOP_OPENROAD,6_final)
@@ -203,5 +234,14 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TO
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/6_gds.log 2>&1 || (tail -n 30 $(TOP_LOGS)/6_gds.log; exit 1)
 	mv $(@:.gds=.partial.gds) $@
 
-.PHONY: final-top
-final-top: $(TOP_FINAL) $(TOP_BUILD)/6_final.gds
+# Liberty of the routed top, one corner a session
+TOP_LIBS := $(foreach corner,SS TT FF,$(TOP_BUILD)/sac_top_$(corner).lib)
+
+$(eval $(call top_stamp,views,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_FLOW)/views.tcl $(TOP_TIMING) $(TOP_SLICE_LIB_TT)))
+
+$(TOP_LIBS) &: $(TOP_BUILD)/stamps/views.sha256
+	$(foreach corner,SS TT FF,$(call TOP_OPENROAD,views,views_$(corner),VIEW_CORNER=$(corner)) &&) true
+
+.PHONY: final-top views-top
+views-top: $(TOP_LIBS)
+final-top: $(TOP_FINAL) $(TOP_BUILD)/6_final.gds $(TOP_LIBS)

@@ -5,7 +5,7 @@
 source flow/common/session.tcl
 set_thread_count $::env(TOP_THREADS)
 
-set build      build/sac_top
+set build      $::env(TOP_BUILD)
 set log_macro  fakeram_256x64
 set signal_layers M2-M7
 set clock_layers  M4-M7
@@ -44,10 +44,18 @@ proc open_clocked_top_stage {odb parasitics} {
   if {$parasitics ne "none"} {
     estimate_parasitics -$parasitics
   }
-  set ::env(SAC_MODE) func
-  read_constraints constraints/sac_top.sdc
-  read_constraints constraints/sac_top_func.sdc
+  read_mode_constraints func
   set_dont_use $dont_use_cells
+}
+
+# The constraints of mode func or shift. Read over the other mode's, they
+# replace its clocks, port delays and case analysis: shift's file sets
+# nothing that func's leaves standing, and func's bounds on the scan ports
+# and slice chains are maximum delays, which no hold check reads.
+proc read_mode_constraints {mode} {
+  set ::env(SAC_MODE) $mode
+  read_constraints constraints/sac_top.sdc
+  read_constraints constraints/sac_top_$mode.sdc
 }
 
 # Worst paths and totals, setup at SS and hold at FF, into one report file

@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# 5_4_eco.tcl
+# Threshold-voltage ECO on the routed top, in both modes
+# ----------------------------------------------------------------------------
+# Flavour swaps only (flow/common/eco.tcl): no cell moves and no wire
+# changes. Setup and hold are mended in mode func, then hold in mode shift,
+# where a swap may not touch a cell on a func path near its setup margin.
+source flow/sac_top/top_stage.tcl
+source flow/common/eco.tcl
+
+# A few ps of margin on the extracted slack, as on the slice, whose
+# sign-off extraction read within 0.1 ps of the flow's (run 006).
+set eco_setup_margin 5.0
+set eco_hold_margin  5.0
+set eco_rounds       20
+
+read_libraries [list $log_macro]
+read_liberty -corner SS $::env(SLICE_LIB_SS)
+read_liberty -corner FF $::env(SLICE_LIB_FF)
+read_db $build/5_3_ports.odb
+set_parasitics
+
+# The parasitics come from 5_4_extract.tcl, run just before on the same
+# database.
+set ::clock_tree_built 1
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/5_4_eco.spef
+}
+read_mode_constraints func
+puts "eco: func before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set swaps [eco_setup_swaps $eco_setup_margin $eco_rounds]
+incr swaps [eco_hold_swaps $eco_hold_margin $eco_setup_margin $eco_rounds]
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold
+# ----------------------------------------------------------------------------
+# Cells on func paths within 30 ps of the setup margin stay as they are,
+# since the shift session cannot see func setup.
+set func_critical [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max [expr {$eco_setup_margin + 30.0}]] {
+  foreach inst [eco_data_cells $path_end] {
+    dict set func_critical [$inst getName] 1
+  }
+}
+puts "eco: [dict size $func_critical] cells near the func setup margin are kept"
+
+# As in the tree stage, scan_en is left free so that the gated registers are
+# clocked, and its own paths are false.
+read_mode_constraints shift
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+puts "eco: shift before"
+report_worst_slack -min -digits 1
+
+proc shift_setup_check {} {
+  return 1000000.0
+}
+rename eco_data_cells eco_all_data_cells
+proc eco_data_cells {path_end} {
+  global func_critical
+  return [lmap inst [eco_all_data_cells $path_end] {
+    if {[dict exists $func_critical [$inst getName]]} continue
+    set inst
+  }]
+}
+incr swaps [eco_hold_swaps $eco_hold_margin $eco_setup_margin $eco_rounds shift_setup_check]
+puts "eco: shift after"
+report_worst_slack -min -digits 1
+report_tns -digits 1
+rename eco_data_cells {}
+rename eco_all_data_cells eco_data_cells
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+read_mode_constraints func
+puts "eco: $swaps flavour swaps"
+puts "eco: func after"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -scenes SS -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes FF -format full_clock_expanded -digits 1
+
+save_stage $build/5_4_eco.odb

@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------------
+# 5_4_extract.tcl
+# Parasitics of the routed top for the ECO
+# ----------------------------------------------------------------------------
+# A session of its own, because extraction drops the router's patch wires
+# from the database in memory, which must not be saved afterwards.
+source flow/sac_top/top_stage.tcl
+
+read_libraries [list $log_macro]
+read_liberty -corner SS $::env(SLICE_LIB_SS)
+read_liberty -corner FF $::env(SLICE_LIB_FF)
+read_db $build/5_3_ports.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_4_eco.spef
