@@ -140,17 +140,19 @@ check-flat-views:
 	@mkdir -p $(FLAT_BUILD)
 	$(BUS_PORTS) $(FLAT_SLICE_NETLIST) $(FLAT_BUILD)/sac_slice.v
 	$(BUS_PORTS) $(FLAT_TOP_NETLIST) $(FLAT_BUILD)/sac_top.v
-	$(foreach corner,SS FF,\
+	$(foreach corner,SS TT FF,\
 	  $(BUS_PORTS) $(subst CORNER,$(corner),$(FLAT_SLICE_SPEF)) $(FLAT_BUILD)/sac_slice_$(corner).spef && \
 	  $(BUS_PORTS) $(subst CORNER,$(corner),$(FLAT_TOP_SPEF)) $(FLAT_BUILD)/sac_top_$(corner).spef &&) true
 
 flat_spef = $(FLAT_BUILD)/sac_top_$(1).spef $(foreach instance,$(FLAT_INSTANCES),$(instance)=$(FLAT_BUILD)/sac_slice_$(1).spef)
 
-FLAT_ENV := SAC_MODE=func \
+# flat_env MODE
+flat_env = SAC_MODE=$(1) \
   CHECK_NETLISTS="$(FLAT_BUILD)/sac_slice.v $(FLAT_BUILD)/sac_top.v" \
-  CHECK_TOP=sac_top CHECK_BLOCK=sac_slice \
-  CHECK_SDC="constraints/sac_top.sdc constraints/sac_top_func.sdc" \
-  CHECK_SPEF_SS="$(call flat_spef,SS)" CHECK_SPEF_FF="$(call flat_spef,FF)"
+  CHECK_TOP=sac_top CHECK_BLOCK=sac_slice CHECK_CORNERS="SS TT FF" \
+  CHECK_SDC="constraints/sac_top.sdc constraints/sac_top_$(1).sdc" \
+  CHECK_SPEF_SS="$(call flat_spef,SS)" CHECK_SPEF_TT="$(call flat_spef,TT)" CHECK_SPEF_FF="$(call flat_spef,FF)"
+FLAT_ENV := $(call flat_env,func)
 
 # The bad assembly: a block whose registers are clocked 190 ps late
 FLAT_BAD := $(CHECK_BUILD)/bad/flat
@@ -165,7 +167,7 @@ check-flat-bad-views:
 FLAT_BAD_SPEF := $(FLAT_BAD)/flat_timing_bad_top.spef u_slice0=$(FLAT_BAD)/flat_timing_bad_slice.spef
 FLAT_BAD_ENV := CHECK_NETLISTS="$(FLAT_BAD)/flat_timing_bad_slice.v $(FLAT_BAD)/flat_timing_bad_top.v" \
   CHECK_TOP=flat_timing_bad_top CHECK_BLOCK=flat_timing_bad_slice \
-  CHECK_SDC=tests/cases/flat_timing_bad.sdc \
+  CHECK_SDC=tests/cases/flat_timing_bad.sdc CHECK_CORNERS="SS FF" \
   CHECK_SPEF_SS="$(FLAT_BAD_SPEF)" CHECK_SPEF_FF="$(FLAT_BAD_SPEF)"
 
 # ----------------------------------------------------------------------------
@@ -174,6 +176,7 @@ FLAT_BAD_ENV := CHECK_NETLISTS="$(FLAT_BAD)/flat_timing_bad_slice.v $(FLAT_BAD)/
 .PHONY: check-skew check-skew-bad
 check-skew: check-skew-bad check-flat-views
 	$(FLAT_ENV) CHECK_CORNER=SS $(CHECK_STA) scripts/port_skew.tcl
+	$(FLAT_ENV) CHECK_CORNER=TT $(CHECK_STA) scripts/port_skew.tcl
 	$(FLAT_ENV) CHECK_CORNER=FF $(CHECK_STA) scripts/port_skew.tcl
 
 skew_REASON := ^FAIL  skew  1[0-9][0-9]\.[0-9] ps spread
@@ -186,7 +189,8 @@ check-skew-bad: check-flat-bad-views
 # ----------------------------------------------------------------------------
 .PHONY: check-flat check-flat-bad
 check-flat: check-flat-bad check-flat-views
-	$(FLAT_ENV) $(CHECK_STA) scripts/flat_timing.tcl
+	$(call flat_env,func) $(CHECK_STA) scripts/flat_timing.tcl
+	$(call flat_env,shift) $(CHECK_STA) scripts/flat_timing.tcl
 
 flat_REASON := ^FAIL  flat  top to slice hold -
 check-flat-bad: check-flat-bad-views

@@ -3,8 +3,9 @@
 # Flat setup and hold slack per port group
 # ----------------------------------------------------------------------------
 # Run with: CHECK_NETLISTS="block.v top.v" CHECK_TOP=sac_top
-# CHECK_BLOCK=sac_slice CHECK_SDC="..." CHECK_SPEF_SS="top.spef u_slice0=block.spef ..."
-# CHECK_SPEF_FF="..." sta -no_init -exit scripts/flat_timing.tcl
+# CHECK_BLOCK=sac_slice CHECK_SDC="..." CHECK_CORNERS="SS TT FF"
+# CHECK_SPEF_SS="top.spef u_slice0=block.spef ..." (and one for each corner)
+# SAC_MODE=func|shift sta -no_init -exit scripts/flat_timing.tcl
 #
 # The netlists carry bus ports (flat_timing.py) and are linked flat, with
 # each level's parasitics read at its own instance path. port_skew.tcl
@@ -95,6 +96,19 @@ proc read_flat_design {corners} {
     puts "note: [llength $sdc_warnings] constraint warnings, the first: [lindex $sdc_warnings 0]"
   }
 
+  # Mode shift holds scan_en at 1, and OpenSTA passes no rising edge through
+  # a clock gate whose SE is held at 1, which would leave every gated
+  # register unclocked here. scan_en is left free instead and its own paths
+  # are set false: it is static during shift.
+  if {[info exists ::env(SAC_MODE)] && $::env(SAC_MODE) eq "shift"} {
+    set scan_enable [get_ports -quiet scan_en]
+    if {[llength $scan_enable]} {
+      unset_case_analysis $scan_enable
+      set_false_path -from $scan_enable
+      puts "note: mode shift with scan_en free and its paths false, so that gated registers are clocked"
+    }
+  }
+
   # The slice's matrix macros have a typical view only and keep the 10%
   # derate of the slice constraints, which the top constraints do not carry.
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
@@ -169,7 +183,8 @@ if {[info exists flat_procedures_only]} {
 # ============================================================================
 set check_name flat
 if {[catch {
-  read_flat_design {SS FF}
+  set corners [setting CHECK_CORNERS]
+  read_flat_design $corners
 
   set block_inputs {}
   set block_outputs {}
@@ -224,6 +239,6 @@ if {[catch {
 # Verdict
 # ============================================================================
 if {[llength $problems]} {
-  fail "[join $problems {, }], worst of SS and FF"
+  fail "[join $problems {, }], worst of [join $corners {, }]"
 }
-puts [format "PASS  flat  setup %.1f ps, hold %.1f ps, worst of 5 port groups at SS and FF" $setup_worst $hold_worst]
+puts [format "PASS  flat  setup %.1f ps, hold %.1f ps, worst of 5 port groups at %s" $setup_worst $hold_worst [join $corners {, }]]

@@ -3,8 +3,8 @@
 # Clock skew at block port registers across levels
 # ----------------------------------------------------------------------------
 # Run with: CHECK_NETLISTS="block.v top.v" CHECK_TOP=sac_top
-# CHECK_BLOCK=sac_slice CHECK_SDC="..." CHECK_CORNER=SS|FF
-# CHECK_SPEF_SS|FF="top.spef u_slice0=block.spef ..." sta -no_init -exit
+# CHECK_BLOCK=sac_slice CHECK_SDC="..." CHECK_CORNER=SS|TT|FF
+# CHECK_SPEF_SS|TT|FF="top.spef u_slice0=block.spef ..." sta -no_init -exit
 # scripts/port_skew.tcl
 #
 # A port register is a flop on a timed path through a data pin of a block
