@@ -67,8 +67,8 @@ def main():
     new = head + block(feed_points(bumps)) + tail
     if check:
         if new != text:
-            sys.exit(f"{toml}: bump sources differ from {bumps}; rerun scripts/bump_sources.py")
-        print(f"{toml}: bump sources match {bumps}")
+            sys.exit(f"FAIL  bumps  {toml}: bump sources differ from {bumps}; rerun scripts/bump_sources.py")
+        print(f"PASS  bumps  {toml}: bump sources match {bumps}")
         return
     Path(toml).write_text(new)
     print(f"{toml}: {sum(len(p) for p in feed_points(bumps).values())} feed points written")

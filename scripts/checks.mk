@@ -27,8 +27,8 @@ define bad_case
 endef
 
 .PHONY: checks checks-bad
-checks: check-scan check-reset-x check-slvt check-chains check-skew check-flat check-m7-cover
-checks-bad: check-scan-bad check-reset-x-bad check-slvt-bad check-chains-bad check-skew-bad check-flat-bad check-m7-cover-bad
+checks: check-scan check-reset-x check-slvt check-chains check-skew check-flat check-m7-cover check-bumps
+checks-bad: check-scan-bad check-reset-x-bad check-slvt-bad check-chains-bad check-skew-bad check-flat-bad check-m7-cover-bad check-bumps-bad
 
 # ============================================================================
 # Netlists from the databases
@@ -218,3 +218,19 @@ check-m7-cover-bad:
 	$(call bad_case,m7_cover,$(CHECK_BUILD)/bad/m7_cover.log,\
 	  SAC_MODE=func CHECK_DB=build/sac_slice/6_final.odb CHECK_SDC=tests/cases/m7_cover_bad.sdc \
 	  CHECK_SPEF=$(CHECK_BUILD)/bad/m7_cover.spef CHECK_DENSITY=$(M7_DENSITY) $(M7_COVER))
+
+# ----------------------------------------------------------------------------
+# Sign-off feed points against the power grid's bumps
+# ----------------------------------------------------------------------------
+# The feed points in signoff/sac_top.toml are generated from the bump list
+# of the top's power grid stage, and must match the one that was built.
+BUMP_SOURCES := python3 scripts/bump_sources.py
+
+.PHONY: check-bumps check-bumps-bad
+check-bumps: check-bumps-bad
+	$(BUMP_SOURCES) build/sac_top/reports/bumps.txt signoff/sac_top.toml --check
+
+bumps_REASON := ^FAIL  bumps  .*bump sources differ from tests/cases/bumps_bad.txt
+check-bumps-bad:
+	$(call bad_case,bumps,$(CHECK_BUILD)/bad/bumps.log,\
+	  $(BUMP_SOURCES) tests/cases/bumps_bad.txt signoff/sac_top.toml --check)
