@@ -114,6 +114,50 @@ clock_tree_synthesis \
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Far sinks
+# ----------------------------------------------------------------------------
+# A register far from its leaf buffer sees the slew of the whole leaf wire:
+# the trigger register, held at its pin on the south edge, had 99.9 ps at
+# TT against sign-off's 60 (run 005g), at the end of a leaf with eight sinks
+# and 41 fF. Each register more than far_sink_um from its clock driver gets
+# a buffer of its own beside it. The tree's own buffers are left as built,
+# which keeps its balance.
+set far_sink_um 25.0
+set far_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok sx sy
+    set distance [um [expr {abs($sx - $dx) + abs($sy - $dy)}]]
+    if {$distance <= $far_sink_um} {
+      continue
+    }
+    set sink [$iterm getInst]
+    puts [format "far sink: %s at %.1f um from %s" [$sink getName] $distance [[$driver getInst] getName]]
+    set box [$sink getBBox]
+    set local [clock_buffer far_[incr far_sinks] $delay_buffer $net [um [$box xMin]] [um [$box yMin]]]
+    $iterm connect $local
+  }
+}
+puts "far sinks: $far_sinks clock sinks given a buffer of their own"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Balance against the slices
 # ----------------------------------------------------------------------------
 # The slice port registers are clocked at the slice pin plus the slice's own

@@ -15,9 +15,11 @@ report_tns -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 # Both corners are loaded, so setup is repaired at SS and hold at FF in one
-# pass each. The margins cover the step from estimated to routed wire.
+# pass each. The margins cover the step from estimated to routed wire:
+# with 10 ps of hold margin, scan hops between the writer queues' gated
+# groups read +10 ps at the repair stage and -16.7 ps routed (run 007e).
 set setup_margin 20.0
-set hold_margin  10.0
+set hold_margin  20.0
 repair_timing -setup -setup_margin $setup_margin -verbose
 
 # The log macros' data inputs lost up to 27 ps of hold from placement to

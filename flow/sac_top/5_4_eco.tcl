@@ -31,17 +31,21 @@ puts "eco: func before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Hold swaps are made in batches: timing each one alone took over 20
+# minutes for its first round here (run 007). A cell is swapped only where
+# its output has 30 ps of setup slack.
+set eco_guard 30.0
 set swaps [eco_setup_swaps $eco_setup_margin $eco_rounds]
-incr swaps [eco_hold_swaps $eco_hold_margin $eco_setup_margin $eco_rounds]
+incr swaps [eco_hold_swaps_batch $eco_hold_margin $eco_setup_margin $eco_guard $eco_rounds]
 
 # ----------------------------------------------------------------------------
 # Shift-mode hold
 # ----------------------------------------------------------------------------
-# Cells on func paths within 30 ps of the setup margin stay as they are,
-# since the shift session cannot see func setup.
+# Cells on func paths within the guard of the setup margin stay as they
+# are, since the shift session cannot see func setup.
 set func_critical [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max [expr {$eco_setup_margin + 30.0}]] {
+    -slack_max [expr {$eco_setup_margin + $eco_guard}]] {
   foreach inst [eco_data_cells $path_end] {
     dict set func_critical [$inst getName] 1
   }
@@ -56,23 +60,9 @@ set_false_path -from [get_ports scan_en]
 puts "eco: shift before"
 report_worst_slack -min -digits 1
 
-proc shift_setup_check {} {
-  return 1000000.0
-}
-rename eco_data_cells eco_all_data_cells
-proc eco_data_cells {path_end} {
-  global func_critical
-  return [lmap inst [eco_all_data_cells $path_end] {
-    if {[dict exists $func_critical [$inst getName]]} continue
-    set inst
-  }]
-}
-incr swaps [eco_hold_swaps $eco_hold_margin $eco_setup_margin $eco_rounds shift_setup_check]
+incr swaps [eco_hold_swaps_batch $eco_hold_margin -1000000.0 $eco_guard $eco_rounds $func_critical]
 puts "eco: shift after"
 report_worst_slack -min -digits 1
-report_tns -digits 1
-rename eco_data_cells {}
-rename eco_all_data_cells eco_data_cells
 
 # ----------------------------------------------------------------------------
 # Result
