@@ -73,6 +73,13 @@ read_mode_constraints func
 report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 
+# Slew and load after the hold repairs. Routed, 357 pins of run 007e were
+# over the 320 ps slew limit at SS, mostly scan inputs and flop outputs on
+# long hops that the hold cells now drive. Setup is repaired once more on
+# what the buffers change.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+
 
 detailed_placement
 optimize_mirroring
