@@ -74,10 +74,12 @@ report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 
 # Slew and load after the hold repairs. Routed, 357 pins of run 007e were
-# over the 320 ps slew limit at SS, mostly scan inputs and flop outputs on
-# long hops that the hold cells now drive. Setup is repaired once more on
-# what the buffers change.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# over the 320 ps slew limit at SS, mostly flop outputs that drive a scan
+# hop and a second load up to 72 um away, where the routed slew (505 ps)
+# was well above the placement estimate: a 20% margin found only 13 nets
+# here (run 007f), so the margin is half the limit. Setup is repaired once
+# more on what the buffers change.
+repair_design -slew_margin 50 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 
 
