@@ -17,6 +17,72 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
 # ============================================================================
+# Scan ports in mode func
+# ============================================================================
+# They carry no data in mode func (Interface, section 2.3). The constraints
+# give the top's own chains, 32 to 42, a delay of 0 in both directions on
+# their clock, and bound the slices' chains by maximum delays.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+# Both resets enter a two-flop synchroniser in their own domain
+# (Specification, section 5.2).
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_check_sync.stage1"]
+reason = "the check reset pin enters a two-flop synchroniser in the clk domain (Specification, section 5.2)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_sync.stage1"]
+reason = "the APB reset pin enters a two-flop synchroniser in the pclk domain (Specification, section 5.2)"
+
+# The APB bridge's four-phase handshake (Specification, section 3)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_apb_target.acknowledge"]
+reason = "the request and acknowledge of the APB bridge's four-phase handshake, each into a two-flop synchroniser (Specification, section 3)"
+
+# The request fields are held from before the request rises until it falls,
+# and the clk side captures them behind the clock gate that the synchronised
+# request opens. The read data and error are written before the acknowledge
+# rises and held until the next request, and the pclk side captures them
+# behind the gate that the synchronised acknowledge opens.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_address", "u_apb_slave.request_wdata", "u_apb_slave.request_write", "u_apb_slave.request_strobe_full"]
+to = ["u_apb_target.address", "u_apb_target.wdata", "u_apb_target.write", "u_apb_target.strobe_full"]
+reason = "request fields held across the handshake, captured when the synchronised request opens u_apb_target.u_request_gate"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_target.read_data", "u_apb_target.read_error"]
+to = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
+reason = "read data and error held across the handshake, captured when the synchronised acknowledge opens u_apb_slave.u_response_gate"
+
+# In mode func the slices' chain inputs carry nothing: scan_en is held at 0
+# and the chains' first flops take their functional input (Interface,
+# section 2.3). The constraints bound the path to one check period.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan inputs are static in mode func, where scan_en is 0 (Interface, section 2.3)"
+
+# ============================================================================
 # Inputs that the design does not read
 # ============================================================================
 # The protection type is ignored (Interface, section 2.4).

@@ -28,9 +28,14 @@ proc dbu {um} {
   return [ord::microns_to_dbu $um]
 }
 
-# Split bus ports keep their escaped brackets in the database.
+# Bus bits are plain (obs0_data[5]) in a netlist with bus ports, and keep
+# escaped brackets where the ports were split.
 proc port_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
+  set escaped [string map {[ \\[ ] \\]} $name]
+  if {[[ord::get_db_block] findBTerm $escaped] ne "NULL"} {
+    return $escaped
+  }
+  return $name
 }
 
 proc snap_down {value step} {

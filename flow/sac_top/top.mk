@@ -61,6 +61,8 @@ TOP_OPENROAD = mkdir -p $(TOP_LOGS) && $(3) TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$
 # ----------------------------------------------------------------------------
 # The slice is a black box here. Slang still resolves the modules below its
 # header, so the whole RTL is read, with the slice's macro as a black box too.
+# Bus ports stay whole, so that sign-off's gate simulation finds the RTL's
+# ports in the netlist (split ports stopped it in run 007e).
 TOP_RTL := rtl/sac_pkg.sv $(filter-out rtl/sac_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 $(eval $(call top_stamp,1_synth,$(TOP_RTL) flow/yosys/synth.tcl flow/common/platform.tcl))
@@ -71,6 +73,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth.sha256
 	SYNTH_FILES="$(TOP_RTL)" \
 	SYNTH_MACROS="fakeram_256x64 fakeregfile_128x64" \
 	SYNTH_BLACKBOXES=sac_slice \
+	SYNTH_BUS_PORTS=1 \
 	SYNTH_PERIOD_PS=862 \
 	SYNTH_NETLIST=$@ \
 	SYNTH_REPORTS=$(TOP_BUILD)/reports \
