@@ -22,3 +22,9 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 006c,sac_slice,4a1fc0d,final,1.0,0.0,5.7,0,0,5267,flavour-swap ECO on the routed database (27 swaps); SIGNOFF PASS
 005g,sac_top,1afd168,final,-99.2,-4789.0,-6.4,0,0,,run 005g routed and extracted on the early slice views; GDS with the routed slice; 21040 cells; drop counter and read data miss setup
 005h,sac_top,d658b45,groute,-63.1,-1454.7,-19.7,1,,,frozen RTL on the routed slice views of run 006b; global route stopped at one overflowing segment; worst is the log read data from the writer's pointer through a weak gate driving the wire to the west end
+007a,sac_top,0c4f24f,cts,,,,,,,hold repaired in mode shift after func at the tree; 5150 hold buffers; 18 with no legal site at the south edge; stopped
+007b,sac_top,0c4f24f,cts,,,,,,,HB delay cells freed for hold repair; 3222 hold cells; the same 18 cells with no legal site; stopped
+007c,sac_top,0c4f24f,groute,-69.0,-1152.1,-18.9,5,,,port nets kept from hold repair; one M6 gcell overflowing beside the log macros; log write data from a weak gate over a long wire
+007d,sac_top,0c4f24f,groute,-27.1,-38.5,-6.7,0,,40333,two global route passes around a repair stage; M6 unadjusted
+007e,sac_top,27ebee0,final,4.1,0.0,-16.7,0,0,,routed in 1 h 15 min on 8 threads; 197 flavour swaps; hold misses on 69 scan hops without cells; full sign-off run in section 3 of runs/007
+007f,sac_top,78c423a,groute,-17.1,-17.1,4.3,0,,40468,far registers given clock buffers; tree hold margin 20 ps; electrical repair after the hold repairs

@@ -18,71 +18,79 @@ port edge at the bottom, flops orange, buffers green and clock wires black.
 
 The design is **not signed off**. The slice is signed off: `signoff run` on
 its routed database gave **SIGNOFF PASS** (run 006c, commit `21d7734`,
-RTL `7d05ca5`). The top was placed, clock-tree built, routed to zero
-violations and streamed with the routed slice merged (run 005g, commit
-`0d5cda7`), but on the early slice views from the clocked slice and on the
-RTL before the counters' event register. Only a trial sign-off run of part
-of its checks was made on it. The flat timing of the assembly and the skew
-across the hierarchy have not been run. The RTL is frozen at commit
-`7d05ca5` (Specification, section 11.5). Every open item stands in
-`signoff/pending`.
+RTL `7d05ca5`; run again this session on the same database with the same
+verdict, 28 checks). The top was rebuilt on the frozen RTL and the routed
+slice views, routed to zero violations, mended by a flavour-swap ECO and
+run through the full sign-off command (run 007e, flow at commit `27ebee0`,
+configuration of commit `78c423a`): **SIGNOFF FAIL**, 19 checks passed
+(LVS, routing, macros, equivalence, bench, coverage, mutants and power
+among them), 10 failed (hold, electrical, clocks, IR drop, DRC, gate
+simulation, and three configuration items since mended). The RTL is frozen
+at commit `7d05ca5` (Specification, section 11.5). Every open item stands
+in `signoff/pending` and below; run 007 is in `runs/007-top-signoff.rst`.
 
-Figures marked "estimate" rest on placement or global-route parasitics, an
-early slice view, or the macros' typical-only views.
+Figures marked "estimate" rest on placement or global-route parasitics, or
+on the macros' typical-only views.
 
 | Target (the specification's)            | Limit             | Measured                                   | Run or check                     |
 |-----------------------------------------|-------------------|--------------------------------------------|----------------------------------|
 | Tracked lines (LINES)                   | 4 to 8            | 8                                          | `rtl/sac_pkg.sv`                 |
 | Slice cells at synthesis                | about 22,000      | 14,017 (8 macros)                          | `signoff run`, run 006c          |
-| Top cells at synthesis (own)            | about 14,000      | 12,562 (4,610 flops, 2 macros)             | `make synth-top`, RTL `7d05ca5`  |
-| Slice sign-off verdict                  | SIGNOFF PASS      | SIGNOFF PASS, 27 checks                    | run 006c                         |
+| Top cells at synthesis (own)            | about 14,000      | 12,556 (2 macros)                          | `signoff run`, run 007e          |
+| Slice sign-off verdict                  | SIGNOFF PASS      | SIGNOFF PASS, 28 checks                    | run 006c                         |
 | Slice setup / hold, both modes, SS-FF   | >= 0              | +1.0 ps (func SS) / +5.7 ps (FF)           | run 006c                         |
 | Slice static IR drop                    | <= 1.0%           | 0.88% (79.5 mW)                            | run 006c                         |
 | Slice port registers from their mean    | <= 44.4 ps        | 23.0 ps                                    | run 006c                         |
 | Slice setup under the top's M7 cover    | >= 0              | -0.9 ps (open)                             | `make check-m7-cover`, run 006c  |
-| Top global route overflow               | 0                 | 0                                          | run 005f, 005g                   |
-| Top setup / hold, routed, extracted     | >= 0              | -99.2 ps (drop counter, before the RTL fix) / -6.4 ps, estimate on the early slice views | run 005g |
-| Top detailed route violations           | 0                 | 0 (M2 to M7)                               | run 005g                         |
-| Top sign-off                            | SIGNOFF PASS      | not run in full; trial: placement and routing pass, slack and macros fail | run 005, section 5 |
-| Setup and hold, flat across levels      | >= 0              | not run                                    | `make check-flat`                |
-| Skew at slice port registers, flat      | <= 100 ps         | about 102 ps at SS from the tree's report, estimate; flat check not run | run 005 |
-| Top static IR drop                      | <= 2.0%           | not run                                    | `signoff run` ir                 |
+| Top sign-off verdict                    | SIGNOFF PASS      | SIGNOFF FAIL, 19 passed, 10 failed         | run 007e                         |
+| Top setup, both modes, SS-FF            | >= 0              | +4.8 ps                                    | run 007e                         |
+| Top hold, both modes, SS-FF             | >= 0              | -16.7 ps (FF, 25 scan hops)                | run 007e                         |
+| Top port registers from their mean      | <= 44.4 ps        | 46.3 ps at SS (12 of 2,124 over)           | run 007e                         |
+| Top clock slew at TT                    | <= 60 ps          | 103.8 ps at the trigger register           | run 007e                         |
+| Top slew limit (Liberty, 320 ps)        | none over         | 356 pins over at SS, worst 505.5 ps        | run 007e                         |
+| Top static IR drop                      | <= 2.0%           | 6.42% VDD, 4.75% VSS                       | run 007e                         |
+| Top DRC                                 | no marker         | M8.L.1 165 and M8.S.2 33 markers           | run 007e                         |
+| Top LVS, routing, macros                | pass              | pass                                       | run 007e                         |
+| Setup and hold, flat across levels      | >= 0              | top to slice hold +49.7 ps, slice to top hold -19.4 ps; top port groups not comparable (section 4 of run 007) | `make check-flat`, run 007e |
+| Skew at slice port registers, flat      | <= 100 ps         | 132.0 ps SS, 98.2 ps TT, 79.2 ps FF        | `make check-skew`, run 007e      |
 | Sustained throughput                    | >= 2,300 Gb/s     | 2,302.3 Gb/s                               | testbench run workload           |
 | Trigger latency                         | <= 8 cycles       | 4 cycles                                   | testbench run trigger            |
-| SLVT share                              | <= 28% per level  | slice 10.3% (routed), top 4.7% (placed)    | `make check-slvt`                |
-| Scan chain length                       | <= 500 flops      | slice 8 of 412 to 413; top 10 of 452 to 453 and one of 64 | `make check-chains-slice`, run 005 |
+| SLVT share                              | <= 28% per level  | slice 10.3%, top 3.7% (routed)             | `make check-slvt`, run 007e      |
+| Scan chain length                       | <= 500 flops      | slice 8 of 412 to 413; top 43 of 66 to 455 | `make check-chains`, run 007e    |
 | Coverage, lines and branches            | >= 90%            | 100% at both levels                        | `signoff ... --only coverage`    |
-| Mutants (all / control)                 | 85% / 70%         | top 26 of 30 / 16 of 20, slice 30 / 20     | `signoff ... --only mutants`     |
+| Mutants (all / control)                 | 85% / 70%         | pass at both levels                        | `signoff run`, runs 006c, 007e   |
+| Scan shift through every chain          | every chain shifts | slice 8, top 43 chains shift (routed)     | `make check-scan`, run 007e      |
 | Control outputs known after reset       | none unknown      | 0 unknown                                  | `make check-reset-x`             |
 
 ## Open items
 
-- The top has not been through `signoff run`, so its timing, IR drop, DRC
-  and LVS are not judged, and flat timing and skew across the hierarchy
-  (`make check-flat`, `make check-skew`) have not been run. The first slice
-  budget's "before" figure per port group is therefore not recorded, and the
-  one rebudget has not been made.
-- The top's run 005 used the RTL before the counters' event register and
-  the early slice views. Routed and extracted it missed setup by 99.2 ps at
-  the drop counter, which the counter change addresses, and by about 35 ps
-  at the APB read data. Mode shift misses hold by 57.3 ps at the port data
-  registers, since the flow repairs hold in mode func only. The routed
-  slice's clock insertion is 298.0 ps at SS against 241.4 ps in the early
-  views, so the top must be rebalanced on the routed views. A rerun of the top on the frozen RTL and the routed slice
-  views reached global route with one overflowing segment and -63.1 ps at
-  the log's read data register, from the writer's pointer through a weak
-  gate driving the wire to the west end, since the top's global route stage
-  cannot repair timing (EST-0104, and a crash in incremental routing).
+- Top hold: 25 scan hops at FF (-16.7 ps) from one writer queue's gated
+  group to another's, a flop output wired straight to the next scan input,
+  which no flavour swap can slow. The tree stage now repairs hold with
+  20 ps of margin (run 007f).
+- Top slew: 356 pins over the Liberty's 320 ps at SS, on flop outputs that
+  drive a scan hop and a load up to 72 um away. The tree stage now repairs
+  slew after its hold repairs, with half the limit as margin at HEAD.
+- Top clocks: the trigger register's clock slew (103.8 ps at TT) has a
+  buffer of its own at HEAD; twelve port input registers lie up to 46.3 ps
+  from the mean at SS, against 44.4.
+- Top IR drop 6.42% (VDD) and 4.75% (VSS) against 2.0%, in the strip at
+  the west end. The strip's grid (M5 and M6 straps, M7 pad columns) or the
+  bump pitch must change (Specification, sections 9.2 and 9.3).
+- Top DRC: 198 markers of M8.L.1 and M8.S.2 near x = 132.4 um, from the
+  power grid stage.
+- Top gate simulation could not run on a netlist with split ports; top
+  synthesis keeps bus ports at HEAD.
+- Skew at slice port registers across the hierarchy: 132.0 ps at SS.
+- Flat timing: slice to top misses hold by 19.4 ps where the top's own
+  sign-off on the slice's Liberty passes. The flat check counts the top's
+  own port groups from the mean over all registers, slices included, so it
+  is not comparable with the top's budget for those groups. No rebudget
+  was made.
 - The slice misses setup by 0.9 ps when extracted under the top's M7 at
-  64% of the tracks (Specification, section 8.4). Its worst path runs from a
-  matrix macro read to the record register, all in SLVT already.
-- Skew at slice port registers across the hierarchy reads about 102 ps at
-  SS from the top's tree report, just over the 100 ps limit, because the
-  top's clock gates sit on a tree of their own.
-- Eight top mutants survive. Six change only clock-gate or memory enables or
-  drop a reset on logic that reset leaves idle, and two are counter bits 31
-  and 17 that no short test reaches.
-- Slice detailed routing takes over two hours (2 h 14 min, 11.8 GB).
+  64% of the tracks (Specification, section 8.4).
+- Detailed routing takes over an hour at each level (slice 2 h 14 min on
+  eight threads, top 1 h 15 min on eight).
 
 ## Building and testing
 
