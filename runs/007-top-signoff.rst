@@ -164,6 +164,11 @@ one port data register and +4.3 ps of hold.
 3. Sign-off of Run 007e
 =======================
 
+.. image:: 007-top-route.png
+
+The routed top of 007e (``make image-top``): the four slices blue, the log
+macros at the west end, flops orange, buffers green and clock wires black.
+
 The sign-off command was run in full on the final database of 007e, with
 a copy of the configuration whose ``[files]`` and slice views point at that
 run's folder (the committed configuration names ``build/sac_top``, which

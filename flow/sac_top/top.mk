@@ -245,6 +245,11 @@ $(eval $(call top_stamp,views,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
 $(TOP_LIBS) &: $(TOP_BUILD)/stamps/views.sha256
 	$(foreach corner,SS TT FF,$(call TOP_OPENROAD,views,views_$(corner),VIEW_CORNER=$(corner)) &&) true
 
-.PHONY: final-top views-top
+# Picture of the routed top, drawn from the database by the slice's script
+$(TOP_BUILD)/sac_top_route.png: $(TOP_BUILD)/6_final.odb flow/sac_slice/image.py
+	openroad -python -exit flow/sac_slice/image.py $< $@ > $(TOP_LOGS)/image_route.log 2>&1 || (tail -n 30 $(TOP_LOGS)/image_route.log; exit 1)
+
+.PHONY: final-top views-top image-top
+image-top: $(TOP_BUILD)/sac_top_route.png
 views-top: $(TOP_LIBS)
 final-top: $(TOP_FINAL) $(TOP_BUILD)/6_final.gds $(TOP_LIBS)

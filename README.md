@@ -14,6 +14,12 @@ are in `doc/interface.rst`.
 The routed slice (run 006): the eight matrix macros along the far edge, the
 port edge at the bottom, flops orange, buffers green and clock wires black.
 
+![Routed top, run 007e](runs/007-top-route.png)
+
+The routed top (run 007e): the four slices, near pair below and far pair
+above the middle channel, the strip along the south edge with the log
+macros at its west end.
+
 ## Status
 
 The design is **not signed off**. The slice is signed off: `signoff run` on
