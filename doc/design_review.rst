@@ -69,9 +69,10 @@ S5    Serious   A slice runs at 3 to 4 W/mm², its     The 3% is split as 1.0% i
                 macros alone at 1.6 W/mm². Estimates  slice and 2.0% at the top. Bumps    levels in the first full
                 for ASAP7 grids at 1.6 W/mm² put the  are fed over their pad area and     sign-off run, with the bump
                 top's drop at 1.6% to 3.3% with a 50  start at a 40 um pitch for each     feed points in the top's
-                um bump pitch, above an even split    rail, and the pitch is set from     configuration (planned).
-                of 1.5% for each level, while the     the first power figure
-                slice's own drop is small.            (Specification, section 9.3).
+                um bump pitch, above an even split    rail, and the pitch is set from     configuration: slice 0.88%
+                of 1.5% for each level, while the     the first power figure              (passing, run 006c); top
+                slice's own drop is small.            (Specification, section 9.3).       6.42% VDD, 4.75% VSS
+                                                                                          (failing, run 007e).
 
 S6    Serious   With both slice rows facing the       Slice pins are spread over the      Record in runs/ of the top's
                 middle channel, about 2,600 slice     whole port edge at four M5 tracks   first global route on the
@@ -101,9 +102,12 @@ M3    Minor     The top counts stores to unmapped     The slice has a registered
 M4    Minor     The first boundary budget has no      The slice constraint set bounds     Flat timing script at the FF
                 term for clock skew or derate. A      the top's clock to within 50 ps of  corner per port group, in
                 slice clocked up to 100 ps after the  the slice's mean, and its minimum   the record in runs/ of the
-                top's registers fails hold on its     input delay subtracts that and the  budget revision (planned).
-                inputs while both levels pass alone.  5% derate (Specification, section
-                                                      8.2).
+                top's registers fails hold on its     input delay subtracts that and the  budget revision: "before"
+                inputs while both levels pass alone.  5% derate (Specification, section   figure recorded, top to
+                                                      8.2).                               slice hold +49.7 ps, slice
+                                                                                          to top hold -19.4 ps
+                                                                                          (failing, run 007e); the
+                                                                                          revision is not made.
 
 M5    Minor     The 12 um middle channel cannot       The untangling is done in the       Record in runs/ of the top's
                 carry the untangling of the pin       south strip on M2, M4 and M6, with  first global route, with the
