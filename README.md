@@ -110,13 +110,18 @@ levels. It prints one line per step and a closing count.
 |------------------------------------------|-----------------------------------------------------|
 | `make place-slice`                       | synthesis, floorplan, scan swap, grid, placement    |
 | `make final-slice`                       | clock tree, routing, ECO, GDS and views of the slice |
-| `make final-top`                         | the top to a routed database, GDS and views          |
+| `make final-top`                         | the top to a routed database, ECO, GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC |
+| `make image-top`                         | picture of the routed top                            |
 | `make signoff`                           | both levels from clean, the sign-off command, the own checks |
 | `make model`                             | the two Murphi models (outside CI)                  |
 | `make checks`                            | the project's own checks, each after its bad input  |
 
 Stages rerun when the content of their inputs changes. `build/` may be a
-link to a folder outside the checkout.
+link to a folder outside the checkout. `TOP_BUILD` selects another folder
+for the top, so that two top runs can stand side by side; the top's
+stages run on four threads (`TOP_CPUS`), its detailed route on eight
+(`TOP_ROUTE_CPUS`). The environment of a top synthesis (bus ports) is not
+in its content stamp, so a change there needs an empty `TOP_BUILD`.
 
 ## Tools
 
