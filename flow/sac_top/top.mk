@@ -62,10 +62,11 @@ TOP_OPENROAD = mkdir -p $(TOP_LOGS) && $(3) TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$
 # The slice is a black box here. Slang still resolves the modules below its
 # header, so the whole RTL is read, with the slice's macro as a black box too.
 # Bus ports stay whole, so that sign-off's gate simulation finds the RTL's
-# ports in the netlist (split ports stopped it in run 007e).
+# ports in the netlist (split ports stopped it in run 007e). The settings
+# below live in this file, which is therefore part of the stamp.
 TOP_RTL := rtl/sac_pkg.sv $(filter-out rtl/sac_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-$(eval $(call top_stamp,1_synth,$(TOP_RTL) flow/yosys/synth.tcl flow/common/platform.tcl))
+$(eval $(call top_stamp,1_synth,$(TOP_RTL) flow/yosys/synth.tcl flow/common/platform.tcl $(TOP_FLOW)/top.mk))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth.sha256
 	mkdir -p $(TOP_LOGS)

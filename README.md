@@ -120,8 +120,9 @@ Stages rerun when the content of their inputs changes. `build/` may be a
 link to a folder outside the checkout. `TOP_BUILD` selects another folder
 for the top, so that two top runs can stand side by side; the top's
 stages run on four threads (`TOP_CPUS`), its detailed route on eight
-(`TOP_ROUTE_CPUS`). The environment of a top synthesis (bus ports) is not
-in its content stamp, so a change there needs an empty `TOP_BUILD`.
+(`TOP_ROUTE_CPUS`). Top synthesis reruns when `flow/sac_top/top.mk`
+changes, since its settings live there; the later stages rerun only if its
+netlist changes.
 
 ## Tools
 
