@@ -79,11 +79,20 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 # was well above the placement estimate: a 20% margin found only 13 nets
 # here (run 007f), so the margin is half the limit. Setup is repaired once
 # more on what the buffers change.
+# The port nets stay out of it, as out of hold repair, so that no buffer
+# goes to the south edge (33 found no legal site there in run 007g).
+set_dont_touch $port_nets
 repair_design -slew_margin 50 -cap_margin 20 -verbose
+unset_dont_touch $port_nets
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 
 
-detailed_placement
+# A cell with no legal site within the default window (27 um) is moved
+# further rather than stopping the stage.
+if {[catch {detailed_placement} message]} {
+  puts "detailed_placement: $message; again with a window of 108 um by 108 um"
+  detailed_placement -max_displacement {2000 400}
+}
 optimize_mirroring
 check_placement -verbose
 
