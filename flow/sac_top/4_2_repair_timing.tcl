@@ -76,13 +76,14 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 # Slew and load after the hold repairs. Routed, 357 pins of run 007e were
 # over the 320 ps slew limit at SS, mostly flop outputs that drive a scan
 # hop and a second load up to 72 um away, where the routed slew (505 ps)
-# was well above the placement estimate: a 20% margin found only 13 nets
-# here (run 007f), so the margin is half the limit. Setup is repaired once
-# more on what the buffers change.
-# The port nets stay out of it, as out of hold repair, so that no buffer
-# goes to the south edge (33 found no legal site there in run 007g).
+# was well above the placement estimate. A 20% margin finds only 13 nets
+# here (run 007f). Half the limit as margin (run 007g) put 2,686 buffers on
+# 1,387 nets, 33 of which found no legal site within 27 um, and the final
+# global route pass then overflowed at 35 segments, so the margin stays at
+# 20% and the routed slews remain open. Setup is repaired once more on what
+# the buffers change. The port nets stay out of it, as out of hold repair.
 set_dont_touch $port_nets
-repair_design -slew_margin 50 -cap_margin 20 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 unset_dont_touch $port_nets
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 
