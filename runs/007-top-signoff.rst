@@ -28,9 +28,11 @@ Run    Change                                                            Reached
                                                                           WNS -69.0 ps
 007d   Two global route passes around a repair stage, M6 unadjusted      global route, 0 overflow,
                                                                           WNS -27.1 ps
-007e   007d routed, flavour-swap ECO, final database, GDS, views         final; setup +4.1 ps, hold
-                                                                          -16.7 ps on 69 scan hops
-007f   A clock buffer beside each far register, tree hold margin 20 ps   see section 3
+007e   007d routed, flavour-swap ECO, final database, GDS, views         final; sign-off in section 3
+007f   A clock buffer beside each far register, tree hold margin 20 ps,  see section 6
+       electrical repair after the hold repairs (20% margin)
+007g   007f with bus ports at synthesis and half the slew limit as       global route, 35 overflow,
+       electrical margin                                                 WNS -58.0 ps; stopped
 =====  ================================================================  ===============================
 
 2. Cause and Fix
@@ -207,8 +209,11 @@ Causes and what was done:
   ``g_port[0].u_port.g_data[6].group_data[52]`` at (88.1, 47.5) driving
   ``_13723_`` at (89.0, 119.3). The routed slew is far above the placement
   estimate. The tree stage now runs ``repair_design`` after the hold
-  repairs, with a 20% margin in 007f (13 nets found) and half the limit
-  as margin at HEAD (run 007g).
+  repairs, with a 20% margin (007f: 13 nets found). Half the limit as
+  margin (007g) put 2,686 buffers on 1,387 nets, 33 of which found no legal
+  site within 27 um and were legalised through a 108 um window, and the
+  global route then overflowed (46 segments in the first pass, 35 in the
+  final one, -58.0 ps); it was reverted. The routed slews stay open.
 - slack: the hold misses are the scan hops of section 2.4; 007f repairs
   hold at the tree with 20 ps of margin.
 - crossings: the top's crossings are now listed (both resets, the APB
@@ -219,7 +224,8 @@ Causes and what was done:
 - sdc: the scan ports now have a func budget of 0 in the configuration,
   which is what the constraints set.
 - ir: see section 5.
-- gatesim: top synthesis keeps bus ports at HEAD (run 007g).
+- gatesim: top synthesis keeps bus ports at HEAD (run 007g, which stopped at
+  global route, so no netlist with bus ports has been through sign-off yet).
 
 4. Flat Timing and Skew of Run 007e
 ===================================

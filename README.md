@@ -76,7 +76,9 @@ on the macros' typical-only views.
   20 ps of margin (run 007f).
 - Top slew: 356 pins over the Liberty's 320 ps at SS, on flop outputs that
   drive a scan hop and a load up to 72 um away. The tree stage now repairs
-  slew after its hold repairs, with half the limit as margin at HEAD.
+  slew after its hold repairs with a 20% margin, which finds only 13 nets
+  at placement; half the limit as margin (run 007g) overflowed global
+  route. The slews need a fix on the routed estimate.
 - Top clocks: the trigger register's clock slew (103.8 ps at TT) has a
   buffer of its own at HEAD; twelve port input registers lie up to 46.3 ps
   from the mean at SS, against 44.4.
