@@ -280,3 +280,35 @@ pads in columns every 10.8 um onto M6 straps of 0.288 um, and from M6
 through M5 straps of 0.12 um to the rails. The grid of the strip, or the
 bump pitch (Specification, section 9.3: set from the first power figure),
 must change; neither was changed in this run.
+
+6. Second Sign-Off of 007e, and Run 007f
+========================================
+
+The sign-off command was run in full once more on the final database of
+007e, with the configuration of commit ``59adad3`` (crossings, unread
+inputs and scan-port budgets listed; again a copy pointing at the run's
+folder): **SIGNOFF FAIL**, 21 checks passed (structure and crossings now
+among them), failed: gatesim, ir, drc, slack, clocks, electrical, sdc,
+record. The figures of the failing checks are those of section 3. The sdc
+check still fails on the top's own chains, 32 to 42, in func: the
+constraints give them 0 ns in both directions, and the check reads that as
+"[0, 0] ns against the mean clock arrival at SS (max above 0)" under the
+configuration's [0, 0] entry; the constraints must give them a budget with
+a positive maximum. The record check fails only because the copied
+configuration has its own name.
+
+Run 007f (far registers on clock buffers of their own, tree hold margin
+20 ps, electrical repair at 20%) was routed on eight threads in 1 h 47 min
+to no violation (more contention than 007e, and slower convergence: 958
+violations at the eighth round, against 459 at the seventh in 007e). On the
+flow's own extraction it read -85.3 ps of setup and -25.5 ps of hold before
+its ECO, and +1.6 ps and -25.5 ps after 224 flavour swaps: 39 hold paths
+had no cell to swap, again scan hops between the writer queues' gated
+groups (``u_writer.g_queue[2].u_queue.head[104]`` to
+``g_queue[3].u_queue.tail[104]``, -15.8 ps at FF in the stage's report).
+The larger margin at the tree did not hold through routing, because these
+hops gain their miss from the routed clock skew between two gated subtrees.
+Run 007f was not put through the sign-off command; its final database,
+GDS and views stand in ``build/sac_top``. The next step for these hops is
+to keep scan hops inside one gated group, or to give them hold cells in a
+routed ECO.

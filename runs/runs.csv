@@ -29,3 +29,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 007e,sac_top,27ebee0,final,4.1,0.0,-16.7,0,0,,routed in 1 h 15 min on 8 threads; 197 flavour swaps; hold misses on 69 scan hops without cells; full sign-off run in section 3 of runs/007
 007f,sac_top,78c423a,groute,-17.1,-17.1,4.3,0,,40468,far registers given clock buffers; tree hold margin 20 ps; electrical repair after the hold repairs
 007g,sac_top,7bd5de5,groute,-58.0,-402.1,-36.3,35,,40716,top synthesis with bus ports; electrical repair at half the slew limit put 2686 buffers on 1387 nets, 33 legalised through a 108 um window; first pass 46 overflow; stopped; margin reverted to 20%
+007f,sac_top,78c423a,final,1.6,,-25.5,0,0,,routed in 1 h 47 min on 8 threads; 224 flavour swaps; 39 hold paths on writer-queue scan hops without cells; not through sign-off

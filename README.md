@@ -27,11 +27,15 @@ its routed database gave **SIGNOFF PASS** (run 006c, commit `21d7734`,
 RTL `7d05ca5`; run again this session on the same database with the same
 verdict, 28 checks). The top was rebuilt on the frozen RTL and the routed
 slice views, routed to zero violations, mended by a flavour-swap ECO and
-run through the full sign-off command (run 007e, flow at commit `27ebee0`,
-configuration of commit `78c423a`): **SIGNOFF FAIL**, 19 checks passed
-(LVS, routing, macros, equivalence, bench, coverage, mutants and power
-among them), 10 failed (hold, electrical, clocks, IR drop, DRC, gate
-simulation, and three configuration items since mended). The RTL is frozen
+run through the full sign-off command (run 007e, flow at commit `27ebee0`):
+**SIGNOFF FAIL**. Under the configuration of commit `59adad3` (a copy
+pointing at the run's folder) 21 checks passed (LVS, routing, macros,
+structure, crossings, equivalence, bench, coverage, mutants and power among
+them) and 8 failed: hold, electrical, clocks, IR drop, DRC, gate
+simulation, the top chains' func port budget, and the record of the
+copied configuration. A later top run (007f) was routed and mended but
+not judged; HEAD differs from 007e's flow in the tree stage and in
+synthesis with bus ports (run 007g, stopped at global route). The RTL is frozen
 at commit `7d05ca5` (Specification, section 11.5). Every open item stands
 in `signoff/pending` and below; run 007 is in `runs/007-top-signoff.rst`.
 
@@ -48,7 +52,7 @@ on the macros' typical-only views.
 | Slice static IR drop                    | <= 1.0%           | 0.88% (79.5 mW)                            | run 006c                         |
 | Slice port registers from their mean    | <= 44.4 ps        | 23.0 ps                                    | run 006c                         |
 | Slice setup under the top's M7 cover    | >= 0              | -0.9 ps (open)                             | `make check-m7-cover`, run 006c  |
-| Top sign-off verdict                    | SIGNOFF PASS      | SIGNOFF FAIL, 19 passed, 10 failed         | run 007e                         |
+| Top sign-off verdict                    | SIGNOFF PASS      | SIGNOFF FAIL, 21 passed, 8 failed          | run 007e, configuration `59adad3` |
 | Top setup, both modes, SS-FF            | >= 0              | +4.8 ps                                    | run 007e                         |
 | Top hold, both modes, SS-FF             | >= 0              | -16.7 ps (FF, 25 scan hops)                | run 007e                         |
 | Top port registers from their mean      | <= 44.4 ps        | 46.3 ps at SS (12 of 2,124 over)           | run 007e                         |
@@ -72,8 +76,12 @@ on the macros' typical-only views.
 
 - Top hold: 25 scan hops at FF (-16.7 ps) from one writer queue's gated
   group to another's, a flop output wired straight to the next scan input,
-  which no flavour swap can slow. The tree stage now repairs hold with
-  20 ps of margin (run 007f).
+  which no flavour swap can slow. A 20 ps margin at the tree (run 007f) did
+  not help: -25.5 ps on 39 such hops after routing, from the routed skew
+  between two gated subtrees. Scan hops should stay inside one gated group,
+  or get hold cells in a routed ECO.
+- Top sdc: the top's chains 32 to 42 have 0 ns budgets in func, which the
+  check refuses; the constraints need a positive maximum for them.
 - Top slew: 356 pins over the Liberty's 320 ps at SS, on flop outputs that
   drive a scan hop and a load up to 72 um away. The tree stage now repairs
   slew after its hold repairs with a 20% margin, which finds only 13 nets
