@@ -53,19 +53,24 @@ set_input_delay {*}$apb_clock   0.0 [get_ports presetn]
 # ----------------------------------------------------------------------------
 # Scan pins
 # ----------------------------------------------------------------------------
-# They carry no data in this mode and have no budget of their own. A zero
-# delay on the clock of each chain (chain 42 holds the pclk flops) keeps
-# them constrained.
+# They carry no data in this mode and have no budget of their own. Each is
+# timed on the clock of its chain (chain 42 holds the pclk flops) with a
+# window from 0 to 100 ps, which keeps it constrained; a window of zero width
+# is not a budget that sign-off accepts.
 set scan_check_inputs  {}
 set scan_check_outputs {}
 for {set chain 0} {$chain < 42} {incr chain} {
   lappend scan_check_inputs  "scan_in\[$chain\]"
   lappend scan_check_outputs "scan_out\[$chain\]"
 }
-set_input_delay  {*}$check_clock 0.0 [get_ports $scan_check_inputs]
-set_output_delay {*}$check_clock 0.0 [get_ports $scan_check_outputs]
-set_input_delay  {*}$apb_clock   0.0 [get_ports {scan_in[42]}]
-set_output_delay {*}$apb_clock   0.0 [get_ports {scan_out[42]}]
+set_input_delay  {*}$check_clock -max 100.0 [get_ports $scan_check_inputs]
+set_input_delay  {*}$check_clock -min 0.0   [get_ports $scan_check_inputs]
+set_output_delay {*}$check_clock -max 100.0 [get_ports $scan_check_outputs]
+set_output_delay {*}$check_clock -min 0.0   [get_ports $scan_check_outputs]
+set_input_delay  {*}$apb_clock   -max 100.0 [get_ports {scan_in[42]}]
+set_input_delay  {*}$apb_clock   -min 0.0   [get_ports {scan_in[42]}]
+set_output_delay {*}$apb_clock   -max 100.0 [get_ports {scan_out[42]}]
+set_output_delay {*}$apb_clock   -min 0.0   [get_ports {scan_out[42]}]
 
 # Slice chain inputs, static here, bounded to one check period
 set_max_delay 888.8 -from [get_ports {scan_in*}] -to [get_pins {u_slice*/scan_in*}]

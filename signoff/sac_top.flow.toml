@@ -26,10 +26,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the top's chains are added by the flow after synthesis"
 
-# The hardened slice, placed four times from its routed views
+# The hardened slice, placed four times from its routed views. With no
+# netlist here it counts as a hardened block, so each copy draws its own
+# sign-off run's power in the top's power and IR-drop analysis (a netlist
+# made it a plain macro of no power in run 007e).
 [[macro]]
 name    = "sac_slice"
 lef     = "build/sac_slice/sac_slice.lef"
 gds     = "build/sac_slice/6_final.gds"
-netlist = "build/sac_slice/6_final.v"
 lib     = { SS = "build/sac_slice/sac_slice_SS.lib", TT = "build/sac_slice/sac_slice_TT.lib", FF = "build/sac_slice/sac_slice_FF.lib" }

@@ -30,27 +30,32 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# M6 and M8 straps share one pitch and centre line, VSS half a pitch above
-# VDD, so that M8 meets the strip's M6 in the via stacks of the pads below.
-# No M7 strap is drawn anywhere, because every slice net climbs over the
-# near pair on M7.
+# Each M6 strap lies under an M8 strap of its own net, so that the strip's
+# pads are via stacks alone, VDD 2.7 um above VSS. No M7 strap is drawn
+# anywhere, because every slice net climbs over the near pair on M7. The
+# four slices draw 318 mW through M8 and M9 (their own sign-off run), so
+# both carry straps close to their width and spacing rules, M8 at 1.6 um
+# every 5.4 um a net and M9 at 1.8 um every 6 um a net. The offset puts a
+# VDD strap in the rows between the strip and the near slices.
 set strap_pitch 10.8
+set rail_gap    2.7
 set m6_width    0.288
+set m6_offset   1.6
 set m8_width    1.6
-set m6_offset   1.5
+set m8_pitch    5.4
 set m8_offset   [expr {$m6_offset + $m6_width / 2 - $m8_width / 2}]
-set m9_width    1.6
-set m9_pitch    20.0
-set m9_offset   4.2
+set m9_width    1.8
+set m9_pitch    6.0
+set m9_offset   2.0
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $strap_pitch -offset $m6_offset \
-  -spacing [expr {$strap_pitch / 2 - $m6_width}]
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $strap_pitch -offset $m8_offset \
-  -spacing [expr {$strap_pitch / 2 - $m8_width}]
+  -spacing [expr {$rail_gap - $m6_width}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
+  -spacing [expr {$rail_gap - $m8_width}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset \
   -spacing [expr {$m9_pitch / 2 - $m9_width}]
 
@@ -74,11 +79,13 @@ pdngen
 # M7 pads
 # ----------------------------------------------------------------------------
 # M8 reaches each M6 strap of its own net (the slices' supply pins and the
-# strip's straps) through a short M7 pad in columns every strap pitch, VSS
-# columns half a pitch from VDD. A pad spans from the M6 strap to the nearest
+# strip's straps) through a short M7 pad in columns every 10.8 um, VSS
+# columns half that from VDD. The columns stay at fixed x for every strap,
+# so that they take the same few M7 tracks over the whole die. A pad spans from the M6 strap to the nearest
 # point of the M8 strap, with V6 and V7 arrays of two by four cuts at a
 # 0.078 um pitch, the deck's spacing for V6.
 set pad_width  0.16
+set pad_pitch  10.8
 set cut_pitch  0.078
 set reach      3.0
 set m7_pitch   0.064
@@ -164,18 +171,21 @@ proc add_cuts {wire via x y0 y1} {
 
 set die [$block getDieArea]
 set pad_count [dict create VDD 0 VSS 0]
-foreach net {VDD VSS} column_offset [list 0.0 [expr {$strap_pitch / 2}]] {
+foreach net {VDD VSS} column_offset [list 0.0 [expr {$pad_pitch / 2}]] {
   set targets [m6_boxes $net]
   set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
   set half [dbu [expr {$pad_width / 2}]]
   set via_half [dbu [expr {1.5 * $cut_pitch + 0.016}]]
+  # The V7 array's M8 enclosure reaches 0.137 um from its centre, so the
+  # array keeps 0.144 um inside the strap's edge (M8.L.1 slivers otherwise).
+  set m8_keep [expr {$via_half + [dbu 0.011]}]
 
   foreach strap [m8_boxes $net] {
     lassign $strap sx0 sy0 sx1 sy1
-    set column [expr {[um $sx0] + $column_offset + $strap_pitch / 4}]
+    set column [expr {[um $sx0] + $column_offset + $pad_pitch / 4}]
     while {$column < [um $sx1]} {
       set x [dbu [expr {round(($column - $m7_offset) / $m7_pitch) * $m7_pitch + $m7_offset}]]
-      set column [expr {$column + $strap_pitch}]
+      set column [expr {$column + $pad_pitch}]
 
       # nearest M6 box of this net under the column
       set best {}
@@ -185,7 +195,7 @@ foreach net {VDD VSS} column_offset [list 0.0 [expr {$strap_pitch / 2}]] {
         if {$x - $half < $tx0 || $x + $half > $tx1} {
           continue
         }
-        set y8 [expr {max($sy0 + $via_half, min($sy1 - $via_half, ($ty0 + $ty1) / 2))}]
+        set y8 [expr {max($sy0 + $m8_keep, min($sy1 - $m8_keep, ($ty0 + $ty1) / 2))}]
         set gap [expr {abs($y8 - ($ty0 + $ty1) / 2)}]
         if {$gap <= $best_gap} {
           set best [list $ty0 $ty1 $y8]
@@ -211,10 +221,14 @@ puts "pads: [dict get $pad_count VDD] on VDD, [dict get $pad_count VSS] on VSS"
 # ----------------------------------------------------------------------------
 # Bumps
 # ----------------------------------------------------------------------------
-# Each rail enters at bumps on every other one of its M9 straps, 40 um apart
-# in both directions, the two rails offset by half that in y. The list feeds
-# the IR-drop analysis.
-set bump_pitch 40.0
+# Bumps of 10 um stand 20 um apart in both directions on each rail, VSS
+# offset from VDD by half that in x and y. A bump feeds every M9 strap of its
+# net under it, and each such strap is listed at the bump's centre line for
+# the IR-drop analysis. The pitch follows from the slices' 79 mW each on
+# 0.0089 mm2 (Specification, section 9.3).
+set bump_pitch    20.0
+set bump_diameter 10.0
+set core [$block getCoreArea]
 set report [open $build/reports/bumps.txt w]
 foreach net {VDD VSS} shift [list 0.0 [expr {$bump_pitch / 2}]] {
   set straps {}
@@ -225,14 +239,21 @@ foreach net {VDD VSS} shift [list 0.0 [expr {$bump_pitch / 2}]] {
       }
     }
   }
-  set index 0
-  foreach strap [lsort -real -index 0 $straps] {
-    lassign $strap x y0 y1
-    if {[incr index] % 2 == 0} {
-      continue
-    }
-    for {set y [expr {$y0 + $bump_pitch / 4 + $shift}]} {$y < $y1} {set y [expr {$y + $bump_pitch}]} {
-      puts $report [format "%s M9 %.3f %.3f" $net $x $y]
+  set straps [lsort -real -index 0 $straps]
+  for {set bx [expr {[um [$core xMin]] + $bump_pitch / 2 + $shift}]} {$bx < [um [$core xMax]]} {set bx [expr {$bx + $bump_pitch}]} {
+    for {set by [expr {[um [$core yMin]] + $bump_pitch / 2 + $shift}]} {$by < [um [$core yMax]]} {set by [expr {$by + $bump_pitch}]} {
+      foreach strap $straps {
+        lassign $strap x y0 y1
+        if {abs($x - $bx) + $m9_width / 2 > $bump_diameter / 2} {
+          continue
+        }
+        # A bump over a strap's end feeds it from the end inwards.
+        set centre [expr {min(max($by, $y0 + $bump_diameter / 2), $y1 - $bump_diameter / 2)}]
+        if {abs($centre - $by) > $bump_diameter / 2} {
+          continue
+        }
+        puts $report [format "%s M9 %.3f %.3f" $net $x $centre]
+      }
     }
   }
 }

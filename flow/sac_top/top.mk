@@ -179,10 +179,11 @@ $(eval $(call top_stamp,5_2_detail_route,$(TOP_BUILD)/5_1_global_route.odb $(TOP
 
 # Detailed route is most of the top's run time, so it runs on eight cores
 # with a thread count of its own, fixed like the others; private keeps it
-# from the stages that it depends on.
+# from the stages that it depends on, and override from a TOP_CPUS on the
+# command line, which put eight threads on four cores in run 008.
 TOP_ROUTE_CPUS ?= 4-11
-$(TOP_BUILD)/5_2_route.odb: private TOP_CPUS := $(TOP_ROUTE_CPUS)
-$(TOP_BUILD)/5_2_route.odb: private TOP_THREADS := 8
+$(TOP_BUILD)/5_2_route.odb: private override TOP_CPUS := $(TOP_ROUTE_CPUS)
+$(TOP_BUILD)/5_2_route.odb: private override TOP_THREADS := 8
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/5_2_detail_route.sha256
 	$(call TOP_OPENROAD,5_2_detail_route)
 
