@@ -444,10 +444,10 @@ the extra load only slows the near slices.
 The static IR-drop analysis counts 1.8 mW for each ``fakeregfile_128x64`` and
 0.9 mW for each ``fakeram_256x64``, which is 57.6 mW for the 32 matrix macros
 and 1.8 mW for the log. In one slice the eight macros give 14.4 mW over
-8,976 um², or 1.6 W/mm². With its logic the slice is expected to run at 3 to
-4 W/mm², 27 to 36 mW. This is a planning estimate, to be replaced by the
-power figure of the first sign-off run, which takes its activity from the
-testbench's workload run.
+8,976 um², or 1.6 W/mm². With its logic the slice was expected to run at 3 to
+4 W/mm², 27 to 36 mW. The slice's sign-off run (006c) measured 79.46 mW on
+the testbench's workload, 8.9 W/mm², and the top draws 351 mW in all with
+its four slices (run 008).
 
 9.2 IR-drop split
 -----------------
@@ -473,6 +473,13 @@ Note that this estimate was made at the density of the macros alone. At 3 to
 4 W/mm² the same scaling gives 1.9% to 5.3% at 40 um. The pitch is set from
 the first power figure as p = 40 um x sqrt(2.0% / drop at 40 um), so that the
 top stays within its share.
+
+The first figure with the slices' power was 17.8% at 40 um (run 007e's
+grid), which the rule turns into 13 um. The grid was strengthened instead,
+with M8 and M9 filled close to their rules, and the pitch set to 20 um for
+each rail. The estimate for the slices' current is then 6.6% (run 008),
+which the rule turns into 11 um. Neither pitch is practical, so the top's
+share is not met by the pitch alone and remains open.
 
 10. Sizes and Targets
 =====================

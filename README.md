@@ -35,7 +35,11 @@ them) and 8 failed: hold, electrical, clocks, IR drop, DRC, gate
 simulation, the top chains' func port budget, and the record of the
 copied configuration. A later top run (007f) was routed and mended but
 not judged; HEAD differs from 007e's flow in the tree stage and in
-synthesis with bus ports (run 007g, stopped at global route). The RTL is frozen
+synthesis with bus ports (run 007g, stopped at global route). Run 007e's
+IR figure left out the slices' power; counted, as at HEAD's configuration,
+it is 17.84% on VDD (run 008, section 1). HEAD's power grid (run 008) was
+built for that current and estimates 6.6% for it, but run 008 was not
+routed when this was written and has no sign-off run. The RTL is frozen
 at commit `7d05ca5` (Specification, section 11.5). Every open item stands
 in `signoff/pending` and below; run 007 is in `runs/007-top-signoff.rst`.
 
@@ -58,8 +62,9 @@ on the macros' typical-only views.
 | Top port registers from their mean      | <= 44.4 ps        | 46.3 ps at SS (12 of 2,124 over)           | run 007e                         |
 | Top clock slew at TT                    | <= 60 ps          | 103.8 ps at the trigger register           | run 007e                         |
 | Top slew limit (Liberty, 320 ps)        | none over         | 356 pins over at SS, worst 505.5 ps        | run 007e                         |
-| Top static IR drop                      | <= 2.0%           | 6.42% VDD, 4.75% VSS                       | run 007e                         |
-| Top DRC                                 | no marker         | M8.L.1 165 and M8.S.2 33 markers           | run 007e                         |
+| Top static IR drop                      | <= 2.0%           | 17.84% VDD, 16.26% VSS with the slices' power (6.42% and 4.75% without) | run 007e, `--only levels,power,ir` in run 008 |
+| Top static IR drop, HEAD grid, estimate | <= 2.0%           | 6.61% VDD, 6.76% VSS, slices' current alone | `runs/008-ir-estimate.tcl`, run 008 |
+| Top DRC                                 | no marker         | M8.L.1 165 and M8.S.2 33 markers (cause fixed at HEAD, not judged) | run 007e |
 | Top LVS, routing, macros                | pass              | pass                                       | run 007e                         |
 | Setup and hold, flat across levels      | >= 0              | top to slice hold +49.7 ps, slice to top hold -19.4 ps; top port groups not comparable (section 4 of run 007) | `make check-flat`, run 007e |
 | Skew at slice port registers, flat      | <= 100 ps         | 132.0 ps SS, 98.2 ps TT, 79.2 ps FF        | `make check-skew`, run 007e      |
@@ -80,8 +85,9 @@ on the macros' typical-only views.
   not help: -25.5 ps on 39 such hops after routing, from the routed skew
   between two gated subtrees. Scan hops should stay inside one gated group,
   or get hold cells in a routed ECO.
-- Top sdc: the top's chains 32 to 42 have 0 ns budgets in func, which the
-  check refuses; the constraints need a positive maximum for them.
+- Top sdc: the top's chains 32 to 42 had 0 ns budgets in func, which the
+  check refuses. HEAD gives every scan port a window of 0 to 100 ps; not
+  yet judged.
 - Top slew: 356 pins over the Liberty's 320 ps at SS, on flop outputs that
   drive a scan hop and a load up to 72 um away. The tree stage now repairs
   slew after its hold repairs with a 20% margin, which finds only 13 nets
@@ -90,11 +96,17 @@ on the macros' typical-only views.
 - Top clocks: the trigger register's clock slew (103.8 ps at TT) has a
   buffer of its own at HEAD; twelve port input registers lie up to 46.3 ps
   from the mean at SS, against 44.4.
-- Top IR drop 6.42% (VDD) and 4.75% (VSS) against 2.0%, in the strip at
-  the west end. The strip's grid (M5 and M6 straps, M7 pad columns) or the
-  bump pitch must change (Specification, sections 9.2 and 9.3).
-- Top DRC: 198 markers of M8.L.1 and M8.S.2 near x = 132.4 um, from the
-  power grid stage.
+- Top IR drop 17.84% (VDD) and 16.26% (VSS) against 2.0% once the slices
+  draw their 79.46 mW each (run 007e's grid). HEAD's grid estimates 6.6%
+  for the slices' current, still three times the share; the analysis takes
+  each slice's current at one node, and the slices run at 8.9 W/mm², over
+  twice the plan (runs/008-top-power-grid.rst, Specification, section 9).
+- Top DRC: 198 markers of M8.L.1 and M8.S.2 in run 007e, the V7 arrays
+  of the M7 pads reaching past the M8 edge. HEAD keeps them inside; not
+  yet judged.
+- Run 008 (HEAD's grid and constraints) was in detailed route at 7
+  violations, not routed, when this was written. Its detailed route ran
+  on four cores, not eight; `top.mk` now holds the route stage's cores.
 - Top gate simulation could not run on a netlist with split ports; top
   synthesis keeps bus ports at HEAD.
 - Skew at slice port registers across the hierarchy: 132.0 ps at SS.
