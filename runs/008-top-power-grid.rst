@@ -97,17 +97,82 @@ Global route ended with no overflow, WNS -25.5 ps at SS and -3.6 ps of hold
 at FF on the estimate, 40,478 um² at 75% after the repair stage; the strip's
 centre line used 54.9% of its free M4 tracks and 65.2% of M6.
 
-Detailed route ran with eight threads on four cores, because a ``TOP_CPUS``
-given on make's command line overrode the stage's own cores; ``top.mk`` now
-sets them with ``override``. After 2 h 20 min it stood at 7 violations from
-its 28th iteration on, and it had not ended when these files were written.
-Run 008 has no routed database and no sign-off run yet.
+Detailed route ran twice and ended neither time. The first run was still
+at 4 violations in its 53rd iteration when it was stopped. It had eight
+threads on four cores, because a
+``TOP_CPUS`` given on make's command line overrode the stage's own cores
+(``top.mk`` now sets them with ``override``). The second (run 008b) had
+eight threads on eight cores, reached four markers of the same kinds and was
+stopped in its 43rd iteration:
 
-5. Not Done
+=========  ===========  =============================
+Iteration  Violations   Time from the start (008b)
+=========  ===========  =============================
+12         145          1 h 9 min
+22         32           1 h 51 min
+28         7            2 h 4 min
+35         4            2 h 24 min
+42         4            2 h 34 min
+=========  ===========  =============================
+
+From the 35th iteration on, the same four markers stayed (three shorts on
+M2, one spacing marker on M3), and the 43rd, a stubborn-tiles iteration,
+had taken 52 minutes to reach 90%:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4.
+   Viol/Layer          M2     M3
+   Metal Spacing        0      1
+   Short                3      0
+   [INFO DRT-0195] Start 43rd stubborn tiles iteration.
+       Completing 90% with 4 violations.
+       elapsed time = 00:52:19, memory = 17547.60 (MB).
+
+The stage saves its database only at the end, so neither run left one, and
+the markers' places are not known. The stage now stops after 39 iterations
+and, where markers remain, ``5_2_mend.tcl`` destroys the wires of the nets
+that the router's report names and routes them again (run 008c, started
+from the same global route).
+
+5. Macro Power
+==============
+
+Of each slice's 79.46 mW, 64.14 mW is macro power (sign-off run 006c,
+``power/instances.tsv``). The kit's Liberty for ``fakeregfile_128x64``
+gives 6.22 mW an instance on the workload, 6.05 mW of it internal power,
+and sign-off adds the limit's 1.8 mW to that, since ``macro_mw`` is added
+to each instance. A matrix macro thus counts 8.0 mW, while the requirements
+count 1.8 mW for it. The same holds for the top's two log macros, 3.16 mW
+from Liberty plus 0.9 mW each (run 007e).
+
+=======================  ====================  ======================
+Power                    As sign-off counts    At the requirements'
+                                               macro powers
+=======================  ====================  ======================
+One slice                79.46 mW              29.73 mW
+Slice density            8.9 W/mm²             3.3 W/mm²
+Top's own cells          33.48 mW              27.16 mW
+Die                      351.3 mW              146.1 mW
+=======================  ====================  ======================
+
+The drop of the slices' part scales with their current. At 29.73 mW a
+slice the estimate of section 3 becomes 2.47% on VDD and 2.53% on VSS on
+run 008's grid, against the top's share of 2.0%, before the top's own cells.
+This is an estimate, not a sign-off figure. The configuration keeps the
+sign-off count (each slice at its own run's power), and the limit's reading
+is listed in ``signoff/pending``.
+
+A sign-off trial of power and IR drop on run 008's global-route database
+(``--only levels,power,ir``) could not judge it: extraction found no
+routed net.
+
+6. Not Done
 ===========
 
 - No sign-off run of the new grid: IR, DRC and the port window are judged
   only when run 008 is routed.
 - The scan-hop hold misses and the routed slews of run 007e still need a
-  routed ECO with new cells; a stage for it was being written and is not in
-  the flow.
+  fix. A routed ECO with new cells was tried on run 007e (run 009) and made
+  both worse once its nets were routed again.
+- The timings in the table are sums of the router's own elapsed times.

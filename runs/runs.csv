@@ -31,3 +31,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 007g,sac_top,7bd5de5,groute,-58.0,-402.1,-36.3,35,,40716,top synthesis with bus ports; electrical repair at half the slew limit put 2686 buffers on 1387 nets, 33 legalised through a 108 um window; first pass 46 overflow; stopped; margin reverted to 20%
 007f,sac_top,78c423a,final,1.6,,-25.5,0,0,,routed in 1 h 47 min on 8 threads; 224 flavour swaps; 39 hold paths on writer-queue scan hops without cells; not through sign-off
 008,sac_top,54b46bf,groute,-25.5,-60.8,-3.6,0,,40478,grid for the slices' current (M8 5.4 um and M9 6 um a net; 20 um bumps); scan port func window 0 to 100 ps; bus ports; detailed route at 7 violations after 2 h 20 min on four cores; not routed
+008b,sac_top,4c363e0,droute,,,,0,4,,second detailed route of run 008 on eight cores; 4 markers (M2 short 3; M3 spacing 1) from iteration 35 on; iteration 43 (stubborn tiles) over 52 min; stopped; no database saved
+009,sac_top,-,eco trial,-58.6,,-29.4,,0,,routed ECO trial on run 007e (runs/009-eco-route.tcl): 37 hold cells; 111 buffers; driver swaps; 654 nets routed again; hold +2.1 and slew 107 pins by estimate; after routing setup -58.6; shift hold SS -29.4; 214 slew pins; kept out of the flow

@@ -19,11 +19,15 @@ if {![grt::have_routes]} {
 # Route
 # ----------------------------------------------------------------------------
 # M8 and M9 carry the supply mesh alone, M1 is left to the cells' own pins.
+# The route stops after 39 iterations. In run 008 it reached 4 markers by
+# the 36th (2 h 25 min on eight threads) and moved them no more, while each
+# stubborn-tiles iteration after that took up to 55 minutes. 5_2_mend.tcl
+# then routes the nets at the last markers once more.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
   -output_drc $report_dir/5_2_route_drc.rpt \
   -output_maze $build/logs/5_2_maze.log \
-  -droute_end_iter 64 \
+  -droute_end_iter 39 \
   -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing unless

@@ -175,7 +175,7 @@ groute-top: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/reports/5_1_congestio
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-$(eval $(call top_stamp,5_2_detail_route,$(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/5_2_detail_route.tcl $(TOP_TIMING)))
+$(eval $(call top_stamp,5_2_detail_route,$(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/5_2_detail_route.tcl $(TOP_FLOW)/5_2_mend.tcl $(TOP_TIMING)))
 
 # Detailed route is most of the top's run time, so it runs on eight cores
 # with a thread count of its own, fixed like the others; private keeps it
@@ -184,8 +184,12 @@ $(eval $(call top_stamp,5_2_detail_route,$(TOP_BUILD)/5_1_global_route.odb $(TOP
 TOP_ROUTE_CPUS ?= 4-11
 $(TOP_BUILD)/5_2_route.odb: private override TOP_CPUS := $(TOP_ROUTE_CPUS)
 $(TOP_BUILD)/5_2_route.odb: private override TOP_THREADS := 8
+# Where the route ends on a few markers that its last iterations no longer
+# move (4 in run 008), their nets are routed once more.
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/5_2_detail_route.sha256
-	$(call TOP_OPENROAD,5_2_detail_route)
+	rm -f $(TOP_BUILD)/5_2_route.failed.odb
+	$(call TOP_OPENROAD,5_2_detail_route) || \
+	  (test -f $(TOP_BUILD)/5_2_route.failed.odb && $(call TOP_OPENROAD,5_2_mend))
 
 $(eval $(call top_stamp,5_3_ports,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/5_3_ports.tcl $(TOP_TIMING)))
 

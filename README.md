@@ -38,8 +38,14 @@ not judged; HEAD differs from 007e's flow in the tree stage and in
 synthesis with bus ports (run 007g, stopped at global route). Run 007e's
 IR figure left out the slices' power; counted, as at HEAD's configuration,
 it is 17.84% on VDD (run 008, section 1). HEAD's power grid (run 008) was
-built for that current and estimates 6.6% for it, but run 008 was not
-routed when this was written and has no sign-off run. The RTL is frozen
+built for that current and estimates 6.6% for it. Most of that current is
+the kit Liberty's power of the slices' register files, to which sign-off
+adds the requirements' 1.8 mW a macro; at the requirements' macro powers
+the estimate is 2.5% (runs/008-top-power-grid.rst, section 5). Run 008's
+detailed route stopped twice on four markers that no later iteration
+moved; the stage now stops after 39 iterations and routes the nets at the
+markers again (run 008c, in detailed route when this was written), so the
+new grid has no sign-off run yet. The RTL is frozen
 at commit `7d05ca5` (Specification, section 11.5). Every open item stands
 in `signoff/pending` and below; run 007 is in `runs/007-top-signoff.rst`.
 
@@ -64,6 +70,7 @@ on the macros' typical-only views.
 | Top slew limit (Liberty, 320 ps)        | none over         | 356 pins over at SS, worst 505.5 ps        | run 007e                         |
 | Top static IR drop                      | <= 2.0%           | 17.84% VDD, 16.26% VSS with the slices' power (6.42% and 4.75% without) | run 007e, `--only levels,power,ir` in run 008 |
 | Top static IR drop, HEAD grid, estimate | <= 2.0%           | 6.61% VDD, 6.76% VSS, slices' current alone | `runs/008-ir-estimate.tcl`, run 008 |
+| The same at the requirements' macro powers, estimate | <= 2.0% | 2.47% VDD, 2.53% VSS (29.73 mW a slice)  | run 008, scaled from the line above |
 | Top DRC                                 | no marker         | M8.L.1 165 and M8.S.2 33 markers (cause fixed at HEAD, not judged) | run 007e |
 | Top LVS, routing, macros                | pass              | pass                                       | run 007e                         |
 | Setup and hold, flat across levels      | >= 0              | top to slice hold +49.7 ps, slice to top hold -19.4 ps; top port groups not comparable (section 4 of run 007) | `make check-flat`, run 007e |
@@ -84,7 +91,10 @@ on the macros' typical-only views.
   which no flavour swap can slow. A 20 ps margin at the tree (run 007f) did
   not help: -25.5 ps on 39 such hops after routing, from the routed skew
   between two gated subtrees. Scan hops should stay inside one gated group,
-  or get hold cells in a routed ECO.
+  or get hold cells in a routed ECO. A routed ECO with new cells (run 009,
+  a trial on run 007e) met hold by estimate, but once its 654 changed nets
+  were routed again it read -58.6 ps of setup and -29.4 ps of shift hold
+  at SS, so it is not in the flow.
 - Top sdc: the top's chains 32 to 42 had 0 ns budgets in func, which the
   check refuses. HEAD gives every scan port a window of 0 to 100 ps; not
   yet judged.
@@ -92,7 +102,8 @@ on the macros' typical-only views.
   drive a scan hop and a load up to 72 um away. The tree stage now repairs
   slew after its hold repairs with a 20% margin, which finds only 13 nets
   at placement; half the limit as margin (run 007g) overflowed global
-  route. The slews need a fix on the routed estimate.
+  route. The slews need a fix on the routed estimate. The trial ECO of
+  run 009 left 214 pins over after routing.
 - Top clocks: the trigger register's clock slew (103.8 ps at TT) has a
   buffer of its own at HEAD; twelve port input registers lie up to 46.3 ps
   from the mean at SS, against 44.4.
@@ -101,12 +112,22 @@ on the macros' typical-only views.
   for the slices' current, still three times the share; the analysis takes
   each slice's current at one node, and the slices run at 8.9 W/mm², over
   twice the plan (runs/008-top-power-grid.rst, Specification, section 9).
+  Sign-off adds the limits' macro power (1.8 mW a register file, 0.9 mW a
+  log macro) to the kit Liberty's own (6.22 and 3.16 mW on the workload),
+  so a register file counts 8.0 mW where the requirements count 1.8 mW.
+  At the requirements' figures a slice draws 29.73 mW (3.3 W/mm²) and the
+  grid's estimate is 2.47% and 2.53%, still over the share. The
+  configuration keeps sign-off's count.
 - Top DRC: 198 markers of M8.L.1 and M8.S.2 in run 007e, the V7 arrays
   of the M7 pads reaching past the M8 edge. HEAD keeps them inside; not
   yet judged.
-- Run 008 (HEAD's grid and constraints) was in detailed route at 7
-  violations, not routed, when this was written. Its detailed route ran
-  on four cores, not eight; `top.mk` now holds the route stage's cores.
+- Run 008 (HEAD's grid and constraints) is not routed. Detailed route ran
+  twice (runs 008 and 008b) and held four markers (three M2 shorts, one M3
+  spacing) from its 35th iteration on, while a stubborn-tiles iteration
+  took almost an hour; neither run saved a database. The stage now stops
+  after 39 iterations and `5_2_mend.tcl` routes the nets at the remaining
+  markers again. Run 008c, from the same global route, was in detailed
+  route when this was written.
 - Top gate simulation could not run on a netlist with split ports; top
   synthesis keeps bus ports at HEAD.
 - Skew at slice port registers across the hierarchy: 132.0 ps at SS.
@@ -117,8 +138,9 @@ on the macros' typical-only views.
   was made.
 - The slice misses setup by 0.9 ps when extracted under the top's M7 at
   64% of the tracks (Specification, section 8.4).
-- Detailed routing takes over an hour at each level (slice 2 h 14 min on
-  eight threads, top 1 h 15 min on eight).
+- Detailed routing takes hours at each level (slice 2 h 14 min on eight
+  threads; top 1 h 15 min on eight in run 007e, 2 h 34 min to its 42nd
+  iteration on HEAD's grid in run 008b).
 
 ## Building and testing
 
