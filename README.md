@@ -94,7 +94,10 @@ on the macros' typical-only views.
   or get hold cells in a routed ECO. A routed ECO with new cells (run 009,
   a trial on run 007e) met hold by estimate, but once its 654 changed nets
   were routed again it read -58.6 ps of setup and -29.4 ps of shift hold
-  at SS, so it is not in the flow.
+  at SS, so it is not in the flow. Reordering each top chain by clock
+  gate (run 010) cut the hops between gates from 2,835 to 105 and read
+  +10.8 ps of hold at global route, but left one M6 overflow segment, so
+  it is not in the flow either and was not routed.
 - Top sdc: the top's chains 32 to 42 had 0 ns budgets in func, which the
   check refuses. HEAD gives every scan port a window of 0 to 100 ps; not
   yet judged.
