@@ -34,3 +34,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 008b,sac_top,4c363e0,droute,,,,0,4,,second detailed route of run 008 on eight cores; 4 markers (M2 short 3; M3 spacing 1) from iteration 35 on; iteration 43 (stubborn tiles) over 52 min; stopped; no database saved
 009,sac_top,-,eco trial,-58.6,,-29.4,,0,,routed ECO trial on run 007e (runs/009-eco-route.tcl): 37 hold cells; 111 buffers; driver swaps; 654 nets routed again; hold +2.1 and slew 107 pins by estimate; after routing setup -58.6; shift hold SS -29.4; 214 slew pins; kept out of the flow
 010,sac_top,-,groute,-54.9,-81.8,10.8,1,,40453,run 008 with each top chain reordered by clock gate (runs/010-scan-groups.tcl): hops between gates 2835 to 105 at placement; 270 fewer hold buffers; one M6 overflow segment stopped global route; not in the flow
+011,sac_top,-,groute repair,,,,,,,repair_design with 20% slew margin added after the hold repairs of 5_1_repair.tcl on run 008's first route; 3 nets in 30 min; stopped with GRT-0232 (congestion too high); taken out
