@@ -106,7 +106,8 @@ on the macros' typical-only views.
   slew after its hold repairs with a 20% margin, which finds only 13 nets
   at placement; half the limit as margin (run 007g) overflowed global
   route. The slews need a fix on the routed estimate. The trial ECO of
-  run 009 left 214 pins over after routing.
+  run 009 left 214 pins over after routing, and a slew repair in the
+  global-route repair stage (run 011) stopped with GRT-0232.
 - Top clocks: the trigger register's clock slew (103.8 ps at TT) has a
   buffer of its own at HEAD; twelve port input registers lie up to 46.3 ps
   from the mean at SS, against 44.4.
