@@ -175,23 +175,37 @@ groute-top: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/reports/5_1_congestio
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-$(eval $(call top_stamp,5_2_detail_route,$(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/5_2_detail_route.tcl $(TOP_FLOW)/5_2_mend.tcl $(TOP_TIMING)))
+$(eval $(call top_stamp,5_2_detail_route,$(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/5_2_detail_route.tcl $(TOP_TIMING)))
 
 # Detailed route is most of the top's run time, so it runs on eight cores
 # with a thread count of its own, fixed like the others; private keeps it
 # from the stages that it depends on, and override from a TOP_CPUS on the
 # command line, which put eight threads on four cores in run 008.
+# A route that ends on markers saves 5_2_route.failed.odb and still counts
+# as done here; the hashes of what it saved mark the stage.
 TOP_ROUTE_CPUS ?= 4-11
-$(TOP_BUILD)/5_2_route.odb: private override TOP_CPUS := $(TOP_ROUTE_CPUS)
-$(TOP_BUILD)/5_2_route.odb: private override TOP_THREADS := 8
-# Where the route ends on a few markers that its last iterations no longer
-# move (4 in run 008), their nets are routed once more.
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/5_2_detail_route.sha256
-	rm -f $(TOP_BUILD)/5_2_route.failed.odb
-	$(call TOP_OPENROAD,5_2_detail_route) || \
-	  (test -f $(TOP_BUILD)/5_2_route.failed.odb && $(call TOP_OPENROAD,5_2_mend))
+$(TOP_BUILD)/5_2_route.done: private override TOP_CPUS := $(TOP_ROUTE_CPUS)
+$(TOP_BUILD)/5_2_route.done: private override TOP_THREADS := 8
+$(TOP_BUILD)/5_2_route.done: $(TOP_BUILD)/stamps/5_2_detail_route.sha256
+	rm -f $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.failed.odb
+	$(call TOP_OPENROAD,5_2_detail_route) || test -f $(TOP_BUILD)/5_2_route.failed.odb
+	sha256sum $(TOP_BUILD)/5_2_route*.odb > $@
 
-$(eval $(call top_stamp,5_3_ports,$(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/5_3_ports.tcl $(TOP_TIMING)))
+# Where the route ended on a few markers that its last iterations no longer
+# moved (4 in run 008), the nets at them are routed once more, on the same
+# cores. A clean route is taken as it is.
+$(eval $(call top_stamp,5_2_mend,$(TOP_BUILD)/5_2_route.done $(TOP_FLOW)/5_2_mend.tcl $(TOP_TIMING)))
+
+$(TOP_BUILD)/5_2_mended.odb: private override TOP_CPUS := $(TOP_ROUTE_CPUS)
+$(TOP_BUILD)/5_2_mended.odb: private override TOP_THREADS := 8
+$(TOP_BUILD)/5_2_mended.odb: $(TOP_BUILD)/stamps/5_2_mend.sha256
+	if test -f $(TOP_BUILD)/5_2_route.failed.odb; then \
+	  $(call TOP_OPENROAD,5_2_mend); \
+	else \
+	  cp $(TOP_BUILD)/5_2_route.odb $@; \
+	fi
+
+$(eval $(call top_stamp,5_3_ports,$(TOP_BUILD)/5_2_mended.odb $(TOP_FLOW)/5_3_ports.tcl $(TOP_TIMING)))
 
 $(TOP_BUILD)/5_3_ports.odb: $(TOP_BUILD)/stamps/5_3_ports.sha256
 	$(call TOP_OPENROAD,5_3_ports)
