@@ -135,6 +135,40 @@ and, where markers remain, ``5_2_mend.tcl`` destroys the wires of the nets
 that the router's report names and routes them again (run 008c, started
 from the same global route).
 
+Run 008c ran the capped stage from the same global route: 2 h 38 min on
+eight threads, 20.5 GB at most, ending on the same four markers, all within
+2 um of (100.4, 31) on M2 and M3:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:_05582_ net:net9549
+   	bbox = (100.0750, 29.0700) - (100.1750, 29.0880) on Layer M2
+   violation type: Metal Spacing
+   	srcs: net:u_writer.g_queue\[0\].u_queue.push_data\[96\] net:VDD
+   	bbox = (100.9980, 31.0330) - (101.0070, 31.0670) on Layer M3
+
+Its first mend found five of the seven nets, since the report's escaped
+names were read as a Tcl list, and the router then stopped in its first
+iteration on a scan-enable pin without access point (DRT-1231), as the
+sign-off tool's closing notes warn for a second route of a routed block.
+The mend now reads the names as words, and on DRT-1231 destroys the wires
+of that pin's net and routes again, up to five times. It is a stage of its
+own (run 008d), so that a change to it no longer reruns the route. In run
+008d two such pins (on nets net7709 and net7733, both scan-enable leaves)
+were met before the third attempt went on:
+
+.. code-block:: text
+
+   mend: wires of 7 nets destroyed: _05582_, net9549, _05729_, net10535, _01590_, ...
+   mend: DRT-1231 at g_port\[0\].u_port.g_data\[1\].group_data\[17\]$_DFF_P_/SE, wires of net7709 destroyed, route again
+   mend: DRT-1231 at u_counters.drops\[4\]$_SDFF_PP0_/SE, wires of net7733 destroyed, route again
+
+The third attempt went from 175 violations after its first iteration to 49
+after its third and 24 after its sixth and seventh, about 25 minutes in,
+where these files were written. Run 008 is therefore still not routed, and
+the mend had not ended.
+
 5. Macro Power
 ==============
 

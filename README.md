@@ -44,8 +44,8 @@ adds the requirements' 1.8 mW a macro; at the requirements' macro powers
 the estimate is 2.5% (runs/008-top-power-grid.rst, section 5). Run 008's
 detailed route stopped twice on four markers that no later iteration
 moved; the stage now stops after 39 iterations and routes the nets at the
-markers again (run 008c, in detailed route when this was written), so the
-new grid has no sign-off run yet. The RTL is frozen
+markers again (runs 008c and 008d, the mend not ended when this was
+written), so the new grid has no sign-off run yet. The RTL is frozen
 at commit `7d05ca5` (Specification, section 11.5). Every open item stands
 in `signoff/pending` and below; run 007 is in `runs/007-top-signoff.rst`.
 
@@ -129,9 +129,12 @@ on the macros' typical-only views.
   twice (runs 008 and 008b) and held four markers (three M2 shorts, one M3
   spacing) from its 35th iteration on, while a stubborn-tiles iteration
   took almost an hour; neither run saved a database. The stage now stops
-  after 39 iterations and `5_2_mend.tcl` routes the nets at the remaining
-  markers again. Run 008c, from the same global route, was in detailed
-  route when this was written.
+  after 39 iterations (run 008c: 2 h 38 min, the same four markers) and a
+  stage of its own, `5_2_mend.tcl`, routes the nets at the remaining
+  markers again, destroying the wires of any net whose pin the router
+  finds without access (DRT-1231). Run 008d's mend met two such
+  scan-enable pins and then stood at 24 violations after seven
+  iterations when this was written, so run 008 is still not routed.
 - Top gate simulation could not run on a netlist with split ports; top
   synthesis keeps bus ports at HEAD.
 - Skew at slice port registers across the hierarchy: 132.0 ps at SS.
