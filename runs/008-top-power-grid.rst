@@ -136,8 +136,8 @@ that the router's report names and routes them again (run 008c, started
 from the same global route).
 
 Run 008c ran the capped stage from the same global route: 2 h 38 min on
-eight threads, 20.5 GB at most, ending on the same four markers, all within
-2 um of (100.4, 31) on M2 and M3:
+eight threads, 20.5 GB at most, ending on four markers of the same kinds,
+all within 2 um of (100.4, 31) on M2 and M3:
 
 .. code-block:: text
 

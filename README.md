@@ -129,7 +129,7 @@ on the macros' typical-only views.
   twice (runs 008 and 008b) and held four markers (three M2 shorts, one M3
   spacing) from its 35th iteration on, while a stubborn-tiles iteration
   took almost an hour; neither run saved a database. The stage now stops
-  after 39 iterations (run 008c: 2 h 38 min, the same four markers) and a
+  after 39 iterations (run 008c: 2 h 38 min, four markers again) and a
   stage of its own, `5_2_mend.tcl`, routes the nets at the remaining
   markers again, destroying the wires of any net whose pin the router
   finds without access (DRT-1231). Run 008d's mend met two such
