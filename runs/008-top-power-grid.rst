@@ -165,9 +165,24 @@ were met before the third attempt went on:
    mend: DRT-1231 at u_counters.drops\[4\]$_SDFF_PP0_/SE, wires of net7733 destroyed, route again
 
 The third attempt went from 175 violations after its first iteration to 49
-after its third and 24 after its sixth and seventh, about 25 minutes in,
-where these files were written. Run 008 is therefore still not routed, and
-the mend had not ended.
+after its third and 24 after its sixth, and then held 24 through its 16th
+iteration, when it was stopped (about 50 minutes in):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 24.
+   Viol/Layer          M2     M3     M4     V4     M5     M6
+   CutSpcTbl            0      0      0      1      0      0
+   EOL                  0      0      0      0      1      0
+   Metal Spacing        0      1      0      0      1      0
+   Short                8      3      1      0      1      1
+   eolKeepOut           3      0      0      0      3      0
+
+The two scan-enable leaves that were routed again span many registers, and
+their new wires brought markers on M4 to M6 that the first route did not
+have. Destroying whole nets at DRT-1231 is therefore too coarse here; the
+places of the 24 were not written, since the stage writes its report only
+at its end. Run 008 is still not routed.
 
 5. Macro Power
 ==============

@@ -36,4 +36,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 010,sac_top,-,groute,-54.9,-81.8,10.8,1,,40453,run 008 with each top chain reordered by clock gate (runs/010-scan-groups.tcl): hops between gates 2835 to 105 at placement; 270 fewer hold buffers; one M6 overflow segment stopped global route; not in the flow
 011,sac_top,-,groute repair,,,,,,,repair_design with 20% slew margin added after the hold repairs of 5_1_repair.tcl on run 008's first route; 3 nets in 30 min; stopped with GRT-0232 (congestion too high); taken out
 008c,sac_top,f37309f,droute,,,,0,4,,detailed route capped at 39 iterations: 2 h 38 min on eight threads; 20.5 GB; 4 markers again (M2 short 3; M3 spacing 1) within 2 um of (100.4; 31); first mend found 5 of 7 nets (escaped names) and stopped on DRT-1231 at a scan-enable pin
-008d,sac_top,e4e8e55,mend,,,,,24,,mend as its own stage: 7 marker nets and 2 scan-enable nets (DRT-1231) routed again; 175 violations after iteration 0; 24 after iteration 7; not ended at landing
+008d,sac_top,e4e8e55,mend,,,,,24,,mend as its own stage: 7 marker nets and 2 scan-enable nets (DRT-1231) routed again; 175 violations after iteration 0; 24 from iteration 6 to 16 (M2 to M6); stopped; not routed

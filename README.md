@@ -44,8 +44,8 @@ adds the requirements' 1.8 mW a macro; at the requirements' macro powers
 the estimate is 2.5% (runs/008-top-power-grid.rst, section 5). Run 008's
 detailed route stopped twice on four markers that no later iteration
 moved; the stage now stops after 39 iterations and routes the nets at the
-markers again (runs 008c and 008d, the mend not ended when this was
-written), so the new grid has no sign-off run yet. The RTL is frozen
+markers again (runs 008c and 008d; the mend held 24 violations and was
+stopped), so the new grid has no sign-off run yet. The RTL is frozen
 at commit `7d05ca5` (Specification, section 11.5). Every open item stands
 in `signoff/pending` and below; run 007 is in `runs/007-top-signoff.rst`.
 
@@ -133,8 +133,9 @@ on the macros' typical-only views.
   stage of its own, `5_2_mend.tcl`, routes the nets at the remaining
   markers again, destroying the wires of any net whose pin the router
   finds without access (DRT-1231). Run 008d's mend met two such
-  scan-enable pins and then stood at 24 violations after seven
-  iterations when this was written, so run 008 is still not routed.
+  scan-enable pins, rerouted their nets and then held 24 violations from
+  its 6th to its 16th iteration, and was stopped, so run 008 is still not
+  routed.
 - Top gate simulation could not run on a netlist with split ports; top
   synthesis keeps bus ports at HEAD.
 - Skew at slice port registers across the hierarchy: 132.0 ps at SS.
