@@ -69,3 +69,9 @@ fewer hold buffers and less wire, which supports the change, but the
 misses it targets appear only after routing, and run 010 was not routed.
 The overflow and the input path need a look before the step goes into the
 global placement stage.
+
+The step went into the global placement stage as
+``flow/sac_top/scan_groups.tcl`` in run 013, with thirty congestion rounds
+in the final global route, which then ended with no overflow (WNS -11.3 ps,
+hold +4.0 ps by estimate); its worst setup path by estimate ends at
+u_apb_target.read_data[19], not at the input path above.

@@ -37,3 +37,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 011,sac_top,-,groute repair,,,,,,,repair_design with 20% slew margin added after the hold repairs of 5_1_repair.tcl on run 008's first route; 3 nets in 30 min; stopped with GRT-0232 (congestion too high); taken out
 008c,sac_top,f37309f,droute,,,,0,4,,detailed route capped at 39 iterations: 2 h 38 min on eight threads; 20.5 GB; 4 markers again (M2 short 3; M3 spacing 1) within 2 um of (100.4; 31); first mend found 5 of 7 nets (escaped names) and stopped on DRT-1231 at a scan-enable pin
 008d,sac_top,e4e8e55,mend,,,,,24,,mend as its own stage: 7 marker nets and 2 scan-enable nets (DRT-1231) routed again; 175 violations after iteration 0; 24 from iteration 6 to 16 (M2 to M6); stopped; not routed
+008e,sac_top,-,mend,,,,,385,,mend trial on run 008c's route: 164 local nets within 1 um of the 4 markers destroyed besides the 2 scan-enable nets (DRT-1231); 1072 violations after iteration 0; 385 after iteration 7; stopped (runs/012-top-route-markers.rst)
+012,sac_top,f9af3ac,signoff,,,-40.1,0,4,,run 008c's route taken on with its 4 markers through ports; ECO; final; GDS and views (build/sac_top_m; mend passed over by hand); full sign-off FAIL: IR 6.36/6.34%; kit DRC clean; hold -40.1 SS / -16.6 FF on scan hops into u_log.ram_data; slew 367 pins; port skew 62.0 ps; setup passes
+013,sac_top,-,groute,-11.3,-41.5,4.0,0,,40452,chains grouped by clock gate in the flow (flow/sac_top/scan_groups.tcl) and 30 congestion rounds in the final global route: no overflow; hold cells 2763+1858 (run 008: 3033+1856); detailed route running

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 source flow/sac_top/top_stage.tcl
 source flow/common/scan.tcl
+source flow/sac_top/scan_groups.tcl
 
 open_top_stage 2_pdn.odb
 
@@ -61,6 +62,17 @@ proc stitch_top_chains {clock first chains} {
 
 stitch_top_chains clk 32 10
 stitch_top_chains pclk 42 1
+
+# Then each chain is reordered so that the flops of one clock gate follow
+# each other (scan_groups.tcl).
+set crossings_before 0
+set crossings_after  0
+for {set chain 32} {$chain <= 42} {incr chain} {
+  lassign [group_scan_chain $chain] before after
+  incr crossings_before $before
+  incr crossings_after  $after
+}
+puts "scan: hops between clock gates $crossings_before before grouping, $crossings_after after"
 global_connect
 
 estimate_parasitics -placement

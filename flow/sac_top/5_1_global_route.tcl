@@ -141,10 +141,13 @@ proc route_overflow {log} {
 # ----------------------------------------------------------------------------
 # Congestion is allowed through so that its place and size are reported.
 # Ten rounds of rip-up are enough to judge a floorplan. The default fifty
-# took over 80 minutes on the first floorplan. Any overflow fails the stage
-# once the reports are written.
+# took over 80 minutes on the first floorplan. The final pass takes thirty:
+# with the chains grouped by clock gate, ten left one M6 segment over the
+# log macro one track over (run 010), and a pass takes about three minutes.
+# Any overflow fails the stage once the reports are written.
 set congestion_file $report_dir/5_1_congestion.rpt
-tee -variable route_log [list global_route -congestion_iterations 10 \
+set congestion_iterations [expr {$route_pass eq "final" ? 30 : 10}]
+tee -variable route_log [list global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $congestion_file -allow_congestion -verbose]
 set overflow [route_overflow $route_log]
 puts "groute: total overflow $overflow"

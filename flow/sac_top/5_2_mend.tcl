@@ -23,69 +23,148 @@ proc destroy_net_wires {net} {
 # The router can settle on a few markers that no later iteration moves,
 # since each tile is searched with its neighbours' wires fixed. The nets
 # named at those markers lose their wires and are routed once more against
-# all the others.
-set channel [open $report_dir/5_2_route_drc.rpt]
-set text [read $channel]
-close $channel
-set nets [dict create]
-foreach line [split $text \n] {
-  if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-    continue
+# all the others. Where markers remain, the next round also takes the local
+# nets whose pins come near them, so that the route has room around each.
+# Local nets with pins within 1 um of run 008c's four markers numbered 164,
+# and their route began at 1,072 violations and stood at 385 after eight
+# iterations (run 008e), so the rounds widen from the named nets by half a
+# micron at a time.
+set local_span   12.0
+set round_margin {0.0 0.5 1.0}
+set round_iters  12
+
+proc read_markers {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  set boxes {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regsub {^net:} $source {} name]} {
+          lappend names $name
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
   }
-  foreach source [regexp -all -inline {\S+} $sources] {
-    regsub {^net:} $source {} name
+  if {[llength $boxes] == 0} {
+    error "$report lists no marker"
+  }
+  return [list $names $boxes]
+}
+
+# Signal nets named at the markers, and signal nets of at most
+# local_span um each way whose pins' extent comes within margin um of one.
+proc nets_near {names boxes margin} {
+  global block local_span
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach name $names {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set windows {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    lappend windows [list [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
+                          [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]]
+  }
+  set span [expr {$local_span * $dbu}]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
-    dict set nets $name $net
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set extent [$net getTermBBox]
+    if {[$extent dx] > $span || [$extent dy] > $span} {
+      continue
+    }
+    foreach window $windows {
+      lassign $window wx1 wy1 wx2 wy2
+      if {[$extent xMax] >= $wx1 && [$extent xMin] <= $wx2 && [$extent yMax] >= $wy1 && [$extent yMin] <= $wy2} {
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+proc destroy_net_wires {net} {
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-if {[dict size $nets] == 0} {
-  error "5_2_route_drc.rpt names no signal net"
-}
-dict for {name net} $nets {
-  destroy_net_wires $net
-}
-puts "mend: wires of [dict size $nets] nets destroyed: [join [dict keys $nets] {, }]"
 
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 # The router can stop at a pin with no access point (DRT-1231) on a net
 # that was not touched. That net loses its wires too, and the route runs
-# again, up to five times.
+# again, up to five times a round.
+proc route_round {round iterations} {
+  global block report_dir build
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log ""
+    if {![catch {
+      tee -variable route_log [list detailed_route \
+        -output_drc $report_dir/5_2_mend_drc.rpt \
+        -output_maze $build/logs/5_2_mend_maze.log \
+        -droute_end_iter $iterations \
+        -verbose 1]
+    } message]} {
+      return
+    }
+    # The error carries only its number, so the pin is read from the
+    # router's own lines.
+    set found [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $route_log]
+    if {$attempt >= 5 || ![string match *DRT-1231* $message] || [llength $found] == 0} {
+      error $message
+    }
+    lassign [lrange $found end-2 end] -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
+      error "DRT-1231 names no pin of the design: $message"
+    }
+    set net [$iterm getNet]
+    destroy_net_wires $net
+    puts "mend: round $round: DRT-1231 at $inst_name/$pin_name, wires of [$net getName] destroyed, route again"
+  }
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
-for {set attempt 1} {1} {incr attempt} {
-  set route_log ""
-  if {![catch {
-    tee -variable route_log [list detailed_route \
-      -output_drc $report_dir/5_2_mend_drc.rpt \
-      -output_maze $build/logs/5_2_mend_maze.log \
-      -droute_end_iter 64 \
-      -verbose 1]
-  } message]} {
+set report $report_dir/5_2_route_drc.rpt
+set markers -1
+for {set round 1} {$round <= [llength $round_margin]} {incr round} {
+  lassign [read_markers $report] names boxes
+  set margin [lindex $round_margin [expr {$round - 1}]]
+  set nets [nets_near $names $boxes $margin]
+  if {[dict size $nets] == 0} {
+    error "$report names no signal net"
+  }
+  dict for {name net} $nets {
+    destroy_net_wires $net
+  }
+  puts "mend: round $round: [llength $boxes] markers, wires of [dict size $nets] nets within $margin um destroyed: [join [lrange [dict keys $nets] 0 39] {, }]"
+  route_round $round $round_iters
+  set markers [detailed_route_num_drvs]
+  puts "mend: round $round: detailed route violations: $markers"
+  if {$markers == 0} {
     break
   }
-  # The error carries only its number, so the pin is read from the
-  # router's own lines.
-  set log_text $route_log
-  set found [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $log_text]
-  if {$attempt >= 5 || ![string match *DRT-1231* $message] || [llength $found] == 0} {
-    error $message
-  }
-  lassign [lrange $found end-2 end] -> inst_name pin_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
-    error "DRT-1231 names no pin of the design: $message"
-  }
-  set net [$iterm getNet]
-  destroy_net_wires $net
-  puts "mend: DRT-1231 at $inst_name/$pin_name, wires of [$net getName] destroyed, route again"
+  file copy -force $report_dir/5_2_mend_drc.rpt $report_dir/5_2_mend_round$round.rpt
+  set report $report_dir/5_2_mend_round$round.rpt
 }
 check_antennas -report_file $report_dir/5_2_antennas.rpt
 
-set markers [detailed_route_num_drvs]
 puts "mend: detailed route violations: $markers"
 if {$markers > 0} {
   error "detailed route ends with $markers violations after the second route, see $report_dir/5_2_mend_drc.rpt"

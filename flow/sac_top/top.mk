@@ -105,7 +105,7 @@ floorplan-top: $(TOP_BUILD)/2_pdn.odb
 # ----------------------------------------------------------------------------
 TOP_TIMING := $(TOP_COMMON) $(TOP_FLOW)/top_stage.tcl $(TOP_SDC) $(TOP_SLICE_LIB_SS) $(TOP_SLICE_LIB_FF)
 
-$(eval $(call top_stamp,3_1_global_place,$(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/3_1_global_place.tcl $(TOP_FLOW)/boundary_registers.tcl flow/common/scan.tcl $(TOP_TIMING)))
+$(eval $(call top_stamp,3_1_global_place,$(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/3_1_global_place.tcl $(TOP_FLOW)/boundary_registers.tcl $(TOP_FLOW)/scan_groups.tcl flow/common/scan.tcl $(TOP_TIMING)))
 
 $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/stamps/3_1_global_place.sha256
 	$(call TOP_OPENROAD,3_1_global_place)

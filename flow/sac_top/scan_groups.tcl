@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# scan_groups.tcl
+# Top scan chains reordered by clock gate
+# ----------------------------------------------------------------------------
+# Sourced by 3_1_global_place.tcl after the chains are stitched.
+#
+# A scan hop between two gated groups sees the skew between their subtrees.
+# Stitched by location alone, 2,835 of the top's 4,599 hops joined
+# registers under different clock gates (run 008 at placement), in run 007e
+# 25 such hops missed hold at FF after routing, and in run 008c about 130
+# hold buffers on scan hops into the writer queues' head and tail registers
+# filled the cells around the four markers that detailed route left. Each
+# chain keeps its flops, and the flops of one clock gate are made to follow
+# each other, in their order by location (run 010: 105 hops between gates,
+# 270 fewer hold buffers).
+
+# Clock gate or clock root above a register, before the tree is built
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set cell [$driver getInst]
+    set input [$cell findITerm A]
+    if {[string match ICG* [[$cell getMaster] getName]] || $input eq "NULL"} {
+      return [$cell getName]
+    }
+    set net [$input getNet]
+  }
+  error "no clock root above [$inst getName]"
+}
+
+# The register whose scan input is on a net
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# Hops whose two registers lie under different clock gates
+proc gate_crossings {path} {
+  set crossings 0
+  set previous ""
+  foreach inst $path {
+    set gate [clock_gate_of $inst]
+    if {$previous ne "" && $gate ne $previous} {
+      incr crossings
+    }
+    set previous $gate
+  }
+  return $crossings
+}
+
+# Reorders one chain and returns its crossings before and after
+proc group_scan_chain {chain} {
+  set in_net [port_side_net [[find_port "scan_in\[$chain\]"] getNet]]
+  set path {}
+  set net $in_net
+  while {[set inst [scan_successor $net]] ne "NULL"} {
+    lappend path $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {[llength $path] == 0} {
+    error "scan_in\[$chain\] reaches no scan input"
+  }
+
+  # The chain's output buffer, found from its port
+  set driver [[[find_port "scan_out\[$chain\]"] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [[[$driver getInst] findITerm A] getNet] ne $net} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL"} {
+    error "scan_out\[$chain\] is not driven from the end of its chain"
+  }
+  set out_input [[$driver getInst] findITerm A]
+
+  set groups [dict create]
+  foreach inst $path {
+    dict lappend groups [clock_gate_of $inst] $inst
+  }
+  set grouped [concat {*}[dict values $groups]]
+
+  set previous $in_net
+  foreach inst $grouped {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $out_input connect $previous
+
+  # A synchroniser's first stage must still lie straight ahead of its second
+  foreach inst $grouped {
+    if {[string match *sync.stage1* [$inst getName]]} {
+      set next [scan_successor [[$inst findITerm QN] getNet]]
+      if {$next eq "NULL" || [$next getName] ne [string map {stage1 stage2} [$inst getName]]} {
+        error "[$inst getName] no longer lies ahead of its second stage"
+      }
+    }
+  }
+  return [list [gate_crossings $path] [gate_crossings $grouped]]
+}
