@@ -44,6 +44,8 @@ unset_dont_use $hold_cells
 # register.
 set port_nets [get_nets [lmap port [all_inputs -no_clocks] {get_full_name $port}]]
 set_dont_touch $port_nets
+source flow/sac_top/scan_groups.tcl
+puts "scan: [pad_gate_crossings HB4xp67_ASAP7_75t_R] scan inputs across a clock gate get a delay cell"
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_clock_uncertainty -hold 8.0 [get_pins {u_log.u_ram_*.u_macro/clk}]
 

@@ -103,3 +103,59 @@ proc group_scan_chain {chain} {
   }
   return [list [gate_crossings $path] [gate_crossings $grouped]]
 }
+
+# ----------------------------------------------------------------------------
+# Hold cells on the hops that still cross a gate
+# ----------------------------------------------------------------------------
+# Routed, the hops from one gated group into another missed hold by up to
+# 40.1 ps at SS and 16.6 ps at FF (run 012, with 20 ps of repair margin):
+# the routed skew between two subtrees grows past what the placement
+# estimate gave. Each scan input whose register lies under another clock
+# gate than the register that drives it gets one delay cell of its own
+# beside its pin before hold repair, which then counts it. A scan input is
+# read only in shift, so the cell touches no func path.
+proc scan_hop_driver {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {[$inst findITerm SI] ne "NULL" || $input eq "NULL"} {
+      return $inst
+    }
+    set net [$input getNet]
+  }
+  return "NULL"
+}
+
+proc pad_gate_crossings {cell_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell_name]
+  if {$master eq "NULL"} {
+    error "no cell $cell_name"
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq "NULL"} {
+      continue
+    }
+    set driver [scan_hop_driver $si]
+    if {$driver eq "NULL" || [$driver findITerm SI] eq "NULL"} {
+      continue
+    }
+    if {[clock_gate_of $driver] eq [clock_gate_of $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    insert_buffer -buffer_cell $cell_name -load_pins [list [sta::find_pin "[$inst getName]/SI"]] \
+      -buffer_name "scan_hop_hold_$count" -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr count
+  }
+  return $count
+}

@@ -133,7 +133,7 @@ $(eval $(call top_stamp,4_1_cts,$(TOP_BUILD)/3_place.odb $(TOP_FLOW)/4_1_cts.tcl
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/stamps/4_1_cts.sha256
 	$(call TOP_OPENROAD,4_1_cts)
 
-$(eval $(call top_stamp,4_2_repair_timing,$(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/4_2_repair_timing.tcl $(TOP_CLOCK) $(TOP_TIMING)))
+$(eval $(call top_stamp,4_2_repair_timing,$(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/4_2_repair_timing.tcl $(TOP_FLOW)/scan_groups.tcl $(TOP_CLOCK) $(TOP_TIMING)))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/4_2_repair_timing.sha256
 	$(call TOP_OPENROAD,4_2_repair_timing)
@@ -177,15 +177,17 @@ groute-top: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/reports/5_1_congestio
 # ----------------------------------------------------------------------------
 $(eval $(call top_stamp,5_2_detail_route,$(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/5_2_detail_route.tcl $(TOP_TIMING)))
 
-# Detailed route is most of the top's run time, so it runs on eight cores
+# Detailed route is most of the top's run time, so it runs on six cores
 # with a thread count of its own, fixed like the others; private keeps it
 # from the stages that it depends on, and override from a TOP_CPUS on the
-# command line, which put eight threads on four cores in run 008.
+# command line, which put eight threads on four cores in run 008. Six
+# threads routed run 014 in 1 h 40 min, and leave room for a second run
+# beside it on this machine's fifteen cores.
 # A route that ends on markers saves 5_2_route.failed.odb and still counts
 # as done here; the hashes of what it saved mark the stage.
-TOP_ROUTE_CPUS ?= 4-11
+TOP_ROUTE_CPUS ?= 4-9
 $(TOP_BUILD)/5_2_route.done: private override TOP_CPUS := $(TOP_ROUTE_CPUS)
-$(TOP_BUILD)/5_2_route.done: private override TOP_THREADS := 8
+$(TOP_BUILD)/5_2_route.done: private override TOP_THREADS := 6
 $(TOP_BUILD)/5_2_route.done: $(TOP_BUILD)/stamps/5_2_detail_route.sha256
 	rm -f $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.failed.odb
 	$(call TOP_OPENROAD,5_2_detail_route) || test -f $(TOP_BUILD)/5_2_route.failed.odb
@@ -197,7 +199,7 @@ $(TOP_BUILD)/5_2_route.done: $(TOP_BUILD)/stamps/5_2_detail_route.sha256
 $(eval $(call top_stamp,5_2_mend,$(TOP_BUILD)/5_2_route.done $(TOP_FLOW)/5_2_mend.tcl $(TOP_TIMING)))
 
 $(TOP_BUILD)/5_2_mended.odb: private override TOP_CPUS := $(TOP_ROUTE_CPUS)
-$(TOP_BUILD)/5_2_mended.odb: private override TOP_THREADS := 8
+$(TOP_BUILD)/5_2_mended.odb: private override TOP_THREADS := 6
 $(TOP_BUILD)/5_2_mended.odb: $(TOP_BUILD)/stamps/5_2_mend.sha256
 	if test -f $(TOP_BUILD)/5_2_route.failed.odb; then \
 	  $(call TOP_OPENROAD,5_2_mend); \
