@@ -39,4 +39,8 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 008d,sac_top,e4e8e55,mend,,,,,24,,mend as its own stage: 7 marker nets and 2 scan-enable nets (DRT-1231) routed again; 175 violations after iteration 0; 24 from iteration 6 to 16 (M2 to M6); stopped; not routed
 008e,sac_top,-,mend,,,,,385,,mend trial on run 008c's route: 164 local nets within 1 um of the 4 markers destroyed besides the 2 scan-enable nets (DRT-1231); 1072 violations after iteration 0; 385 after iteration 7; stopped (runs/012-top-route-markers.rst)
 012,sac_top,f9af3ac,signoff,,,-40.1,0,4,,run 008c's route taken on with its 4 markers through ports; ECO; final; GDS and views (build/sac_top_m; mend passed over by hand); full sign-off FAIL: IR 6.36/6.34%; kit DRC clean; hold -40.1 SS / -16.6 FF on scan hops into u_log.ram_data; slew 367 pins; port skew 62.0 ps; setup passes
-013,sac_top,-,groute,-11.3,-41.5,4.0,0,,40452,chains grouped by clock gate in the flow (flow/sac_top/scan_groups.tcl) and 30 congestion rounds in the final global route: no overflow; hold cells 2763+1858 (run 008: 3033+1856); detailed route running
+013,sac_top,991ea88,groute,-11.3,-41.5,4.0,0,,40452,chains grouped by clock gate in the flow (flow/sac_top/scan_groups.tcl) and 30 congestion rounds in the final global route: no overflow; hold cells 2763+1858 (run 008: 3033+1856)
+013b,sac_top,991ea88,droute,,,,0,8,,detailed route 2 h 2 min on eight threads: 5 markers at run 008c's place (100.2; 30) and 3 on net _03550_ over u_slice1 (M6 inside the slice's obstruction); mend round 1 on 58 nets: DRT-1231 then 739/418/379 violations; stopped
+013n,sac_top,991ea88,signoff,,,-5.6,0,10,,run 013's route taken on with its markers (build/sac_top_n; mend passed over by hand); full sign-off FAIL: hold -5.6 ps SS on 1 endpoint (FF met); setup +5.8; slew 429 pins (worst 760.9 ps); port skew 55.5 ps; IR 6.36/6.34%
+014,sac_top,4fbc537,signoff,8.0,,2.4,0,0,40457,HB4 cell on each of the 105 scan hops across a clock gate before hold repair; route 1 h 40 min on six threads to 3 markers over u_slice1; mend clean in 21 min; full sign-off: setup +8.0 ps and hold +2.4 ps at every corner and mode; open: slew 316 pins; port skew 54.3 ps; IR 6.36/6.34%
+015,sac_top,-,tree repair,,,,,,,run 014 with set_placement_padding -masters HB* -left 2 -right 2 before the tree stage's detailed_placement (to spread piled hold cells): detailed_placement stopped with signal 11 in PlacementDRC::checkPadding; not in the flow
