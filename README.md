@@ -51,7 +51,7 @@ on the macros' typical-only views.
 |-----------------------------------------|-------------------|--------------------------------------------|----------------------------------|
 | Tracked lines (LINES)                   | 4 to 8            | 8                                          | `rtl/sac_pkg.sv`                 |
 | Slice cells at synthesis                | about 22,000      | 14,017 (8 macros)                          | `signoff run`, run 006c          |
-| Top cells at synthesis (own)            | about 14,000      | 12,556 (2 macros)                          | `signoff run`, run 007e          |
+| Top cells at synthesis (own)            | about 14,000      | 12,556 (2 macros)                          | `signoff run`, run 014           |
 | Slice sign-off verdict                  | SIGNOFF PASS      | SIGNOFF PASS, 28 checks                    | run 006c                         |
 | Slice setup / hold, both modes, SS-FF   | >= 0              | +1.0 ps (func SS) / +5.7 ps (FF)           | run 006c                         |
 | Slice static IR drop                    | <= 1.0%           | 0.88% (79.5 mW)                            | run 006c                         |
@@ -75,7 +75,7 @@ on the macros' typical-only views.
 | SLVT share                              | <= 28% per level  | slice 10.3%, top 3.5% (routed)             | `make checks`, run 014           |
 | Scan chain length                       | <= 500 flops      | slice 8 of 412 to 413; top 43 of 66 to 455 | `make checks`, run 014           |
 | Coverage, lines and branches            | >= 90%            | 100% at both levels                        | `signoff ... --only coverage`    |
-| Mutants (all / control)                 | 85% / 70%         | pass at both levels                        | `signoff run`, runs 006c, 007e   |
+| Mutants (all / control)                 | 85% / 70%         | pass at both levels                        | `signoff run`, runs 006c, 014    |
 | Scan shift through every chain          | every chain shifts | slice 8, top 43 chains shift (routed)     | `make checks`, run 014           |
 | Control outputs known after reset       | none unknown      | 0 unknown                                  | `make check-reset-x`             |
 
