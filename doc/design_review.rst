@@ -72,7 +72,11 @@ S5    Serious   A slice runs at 3 to 4 W/mm², its     The 3% is split as 1.0% i
                 um bump pitch, above an even split    rail, and the pitch is set from     configuration: slice 0.88%
                 of 1.5% for each level, while the     the first power figure              (passing, run 006c); top
                 slice's own drop is small.            (Specification, section 9.3).       6.42% VDD, 4.75% VSS
-                                                                                          (failing, run 007e).
+                                                                                          (failing, run 007e);
+                                                                                          6.36% VDD, 6.34% VSS
+                                                                                          with the slices' power
+                                                                                          on the new grid
+                                                                                          (failing, run 014).
 
 S6    Serious   With both slice rows facing the       Slice pins are spread over the      Record in runs/ of the top's
                 middle channel, about 2,600 slice     whole port edge at four M5 tracks   first global route on the
@@ -106,8 +110,9 @@ M4    Minor     The first boundary budget has no      The slice constraint set b
                 inputs while both levels pass alone.  5% derate (Specification, section   figure recorded, top to
                                                       8.2).                               slice hold +49.7 ps, slice
                                                                                           to top hold -19.4 ps
-                                                                                          (failing, run 007e); the
-                                                                                          revision is not made.
+                                                                                          (failing, runs 007e and
+                                                                                          014); the revision is
+                                                                                          not made.
 
 M5    Minor     The 12 um middle channel cannot       The untangling is done in the       Record in runs/ of the top's
                 carry the untangling of the pin       south strip on M2, M4 and M6, with  first global route, with the

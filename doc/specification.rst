@@ -486,7 +486,8 @@ The first figure with the slices' power was 17.8% at 40 um (run 007e's
 grid), which the rule turns into 13 um. The grid was strengthened instead,
 with M8 and M9 filled close to their rules, and the pitch set to 20 um for
 each rail. The estimate for the slices' current is then 6.6% (run 008),
-which the rule turns into 11 um. Neither pitch is practical, so the top's
+which the rule turns into 11 um; sign-off read 6.36% on VDD and 6.34% on
+VSS on the routed top (run 014). Neither pitch is practical, so the top's
 share is not met by the pitch alone and remains open. At the macro powers
 of section 9.1 the same estimate is 2.5%, which the rule turns into 18 um.
 

@@ -144,4 +144,6 @@ hops into the writer queues. Grouping the chains by clock gate (runs 010
 and 013) cuts the hops between gates but leaves that pile, so a fix must
 spread or shorten the padding of plain hops there (for example by the
 chain order inside each group, or room kept beside the straps' via
-stacks); none has been tried.
+stacks). Padding the hold cells at legalisation (run 015) crashed the
+detailed placer; run 014, whose hops across gates got a hold cell each
+before hold repair, did not form the pile at that place.
