@@ -117,8 +117,14 @@ on the macros' typical-only views.
   detailed placer, so nothing yet keeps such a pile from forming again.
 - Run 014 was made by stages run from run 013's tree in a folder of their
   own and then taken as `build/sac_top`, where make found nothing to redo
-  at commit `4fbc537`; a top built from clean at that commit has not been
-  run to the end.
+  at commit `4fbc537`. A clean rebuild at HEAD (run 016) matched run 014
+  byte for byte up to the tree (`4_1_cts.odb`), but the tree stage's
+  repair on the same input and thread count ended differently (11,532
+  cells mirrored against 11,530), and its global route read -30.3 ps of
+  setup and +5.5 ps of hold against run 014's -5.3 and +12.8. So that
+  stage does not repeat exactly, and `make` from clean is not shown to
+  give run 014's sign-off figures; run 016 was still in detailed route at
+  landing.
 
 ## Building and testing
 
