@@ -45,3 +45,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 014,sac_top,4fbc537,signoff,8.0,,2.4,0,0,40457,HB4 cell on each of the 105 scan hops across a clock gate before hold repair; route 1 h 40 min on six threads to 3 markers over u_slice1; mend clean in 21 min; full sign-off: setup +8.0 ps and hold +2.4 ps at every corner and mode; open: slew 316 pins; port skew 54.3 ps; IR 6.36/6.34%
 015,sac_top,-,tree repair,,,,,,,run 014 with set_placement_padding -masters HB* -left 2 -right 2 before the tree stage's detailed_placement (to spread piled hold cells): detailed_placement stopped with signal 11 in PlacementDRC::checkPadding; not in the flow
 016,sac_top,d11a471,groute,-30.3,,5.5,0,,,clean rebuild of the top at HEAD (build/sac_top_clean) to show that make reproduces run 014: synthesis to the tree (4_1_cts.odb) hash-identical; the tree stage's repair ended differently (11532 cells mirrored against 11530; 4_cts.odb differs) and global route read -30.3 ps setup and +5.5 ps hold against run 014's -5.3 and +12.8; detailed route running at landing
+016b,sac_top,2195848,tree repair,,,,,,,four reruns of 4_2_repair_timing.tcl on run 014's 4_1_cts.odb (four threads): databases identical just before optimize_mirroring; after it 11534/11531 (four threads) and 11532/11530 (one thread around it) cells mirrored with different hashes: the mirroring step does not repeat

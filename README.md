@@ -124,7 +124,13 @@ on the macros' typical-only views.
   setup and +5.5 ps of hold against run 014's -5.3 and +12.8. So that
   stage does not repeat exactly, and `make` from clean is not shown to
   give run 014's sign-off figures; run 016 was still in detailed route at
-  landing.
+  landing. Two more runs of the stage on the same database wrote the same
+  database up to `optimize_mirroring` (identical hashes just before it)
+  and different ones after it (11,534 against 11,531 cells mirrored), also
+  with one thread around it, so the mirroring step is where the flow stops
+  repeating; it also runs in `3_3_detail_place.tcl` and `5_1_repair.tcl`.
+  It has not been taken out, since that would change the flow that run 014
+  came from.
 
 ## Building and testing
 
