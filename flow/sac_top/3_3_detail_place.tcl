@@ -10,7 +10,9 @@ open_top_stage 3_2_repair_design.odb
 # free site. With the wider writer band, six cells beside it found no site
 # within 40 um (DPL-0036, run 005).
 detailed_placement -max_displacement {100 16}
-optimize_mirroring
+# No optimize_mirroring: on one database, thread count and set of views, it
+# wrote a different database each time (four runs of the tree stage, run
+# 016), so that a clean rebuild could not repeat a run.
 check_placement -verbose
 
 estimate_parasitics -placement

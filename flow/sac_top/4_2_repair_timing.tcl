@@ -96,7 +96,7 @@ if {[catch {detailed_placement} message]} {
   puts "detailed_placement: $message; again with a window of 108 um by 108 um"
   detailed_placement -max_displacement {2000 400}
 }
-optimize_mirroring
+# No optimize_mirroring, as in 3_3_detail_place.tcl.
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -46,12 +46,19 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $hold_cells
-unset_dont_touch $port_nets
 read_mode_constraints func
+
+# Slew on the first route's wires (slew_repair.tcl): a buffer beside the
+# driver of each net over three quarters of the limit, the port nets still
+# untouched. The final setup repair then sees the buffers' delay.
+source flow/sac_top/slew_repair.tcl
+file mkdir $build/reports
+buffer_slew_nets 240 BUFx4_ASAP7_75t_L $build/reports/5_1_repair.slew.txt
+unset_dont_touch $port_nets
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring (as in 3_3_detail_place.tcl)
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -65,10 +65,35 @@ puts "eco: shift after"
 report_worst_slack -min -digits 1
 
 # ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# The drivers of nets still over the 320 ps limit at SS take the SL
+# flavour (slew_repair.tcl) where their output keeps the guard of hold
+# slack in both modes. On run 014's routed top and its sign-off
+# extraction, this took 131 drivers and left 106 of 316 pins over, with
+# hold unchanged in both modes.
+source flow/sac_top/slew_repair.tcl
+file mkdir $build/reports
+read_mode_constraints func
+set slew_candidates [slew_swap_candidates 320 $build/reports/5_4_eco.slew_before.txt]
+puts "eco: [dict size $slew_candidates] slew drivers can take a faster flavour"
+set slew_candidates [slew_hold_filter $slew_candidates $eco_guard]
+read_mode_constraints shift
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set slew_candidates [slew_hold_filter $slew_candidates $eco_guard]
+set slew_swaps [slew_swap $slew_candidates]
+incr swaps $slew_swaps
+puts "eco: $slew_swaps slew drivers swapped to SL"
+puts "eco: shift after slew swaps"
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 read_mode_constraints func
 puts "eco: $swaps flavour swaps"
+puts "eco: [llength [slew_violators 320 $build/reports/5_4_eco.slew_after.txt]] pins over the slew limit at SS"
 puts "eco: func after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -152,7 +152,7 @@ $(eval $(call top_stamp,5_1_first_route,$(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/5_1_g
 $(TOP_BUILD)/5_1_first_route.odb: $(TOP_BUILD)/stamps/5_1_first_route.sha256
 	$(call TOP_OPENROAD,5_1_global_route,5_1_first_route,ROUTE_PASS=first)
 
-$(eval $(call top_stamp,5_1_repair,$(TOP_BUILD)/5_1_first_route.odb $(TOP_FLOW)/5_1_repair.tcl $(TOP_CLOCK) $(TOP_TIMING)))
+$(eval $(call top_stamp,5_1_repair,$(TOP_BUILD)/5_1_first_route.odb $(TOP_FLOW)/5_1_repair.tcl $(TOP_FLOW)/slew_repair.tcl $(TOP_CLOCK) $(TOP_TIMING)))
 
 $(TOP_BUILD)/5_1_repair.odb: $(TOP_BUILD)/stamps/5_1_repair.sha256
 	$(call TOP_OPENROAD,5_1_repair)
@@ -222,7 +222,7 @@ TOP_FINAL := $(addprefix $(TOP_BUILD)/6_final.,odb def v spef sdc) \
   $(TOP_BUILD)/6_final_SS.spef $(TOP_BUILD)/6_final_FF.spef $(TOP_BUILD)/sac_top.lef
 
 # Flavour-swap ECO on the routed top, on its own extraction
-$(eval $(call top_stamp,5_4_eco,$(TOP_BUILD)/5_3_ports.odb $(TOP_FLOW)/5_4_extract.tcl $(TOP_FLOW)/5_4_eco.tcl flow/common/eco.tcl $(TOP_TIMING)))
+$(eval $(call top_stamp,5_4_eco,$(TOP_BUILD)/5_3_ports.odb $(TOP_FLOW)/5_4_extract.tcl $(TOP_FLOW)/5_4_eco.tcl flow/common/eco.tcl $(TOP_FLOW)/slew_repair.tcl $(TOP_TIMING)))
 
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco.sha256
 	$(call TOP_OPENROAD,5_4_extract)

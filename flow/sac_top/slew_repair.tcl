@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------------
+# slew_repair.tcl
+# Slew repair on routed wire lengths: buffers after the first global route,
+# flavour swaps on the routed top
+# ----------------------------------------------------------------------------
+# Routed, run 014 had 316 pins over the 320 ps slew limit at SS, on 119
+# nets: 60 driven by a port data register's SDFHx1 output, 52 by an HB4
+# hold cell. The placement estimate that the tree stage repairs on sees far
+# less wire than the route lays: the net of g_port[0].u_port.g_data[6].
+# group_data[61], 70 um between its pins, was routed over 168 um, with
+# 39.0 fF of wire in the sign-off extraction, against 26.4 fF on the final
+# global route's guides and 12.3 fF on placement.
+# The global route's parasitics sort these nets out better than any margin
+# on placement: at 260 ps they flag 362 pins, 164 of the 316 (run 014).
+
+# Pins over a limit in ps at SS, from the check report, which is kept. The
+# limit is set on the design for the report alone, and set back to the
+# libraries' 320 ps after it.
+proc slew_violators {limit file} {
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators -scenes SS -max_count 1000000 > $file
+  set_max_transition 320 [current_design]
+  set pins {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set name [lindex [regexp -inline -all {\S+} $line] 0]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      close $stream
+      error "slew report line names no single pin: $line"
+    }
+    lappend pins $pin
+  }
+  close $stream
+  return $pins
+}
+
+# The one driving cell of each net with a pin in pins, as a dictionary of
+# instance name to its output pin; nets driven by a port, a slice or a
+# macro, clock nets and nets kept from repair are left out.
+proc slew_drivers {pins} {
+  set drivers [dict create]
+  foreach pin $pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} {
+      continue
+    }
+    set outputs [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $outputs] != 1} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin [lindex $outputs 0]]
+    set inst [$db_pin getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict set drivers [$inst getName] [lindex $outputs 0]
+  }
+  return $drivers
+}
+
+# A buffer beside the driver of each net over limit on the parasitics in
+# place, driving all the net's loads: the driver then sees the buffer's pin
+# and the routed wire the buffer's drive. Returns the number of buffers.
+proc buffer_slew_nets {limit cell file} {
+  set drivers [slew_drivers [slew_violators $limit $file]]
+  set count 0
+  dict for {name pin} $drivers {
+    set net [get_nets -of_objects $pin]
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -net $net -buffer_cell $cell -location [list $x $y] \
+      -buffer_name slew_buffer_$count -net_name slew_net_$count
+    incr count
+  }
+  puts "slew: $count nets over $limit ps at SS get a $cell beside their driver"
+  return $count
+}
+
+# Flavour swaps on the routed top: the drivers of nets over limit that can
+# take a faster flavour of their cell, which has the same layout, as a
+# dictionary of instance name to output pin.
+proc slew_swap_candidates {limit file} {
+  set candidates [dict create]
+  dict for {name pin} [slew_drivers [slew_violators $limit $file]] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[eco_flavour [[$inst getMaster] getName]] ni {"" SL}} {
+      dict set candidates $name $pin
+    }
+  }
+  return $candidates
+}
+
+# The candidates whose output has at least guard of hold slack in the mode
+# whose constraints are loaded. A faster driver takes hold slack from every
+# path through it.
+proc slew_hold_filter {candidates guard} {
+  set kept [dict create]
+  dict for {name pin} $candidates {
+    if {[get_property $pin slack_min] >= $guard} {
+      dict set kept $name $pin
+    }
+  }
+  return $kept
+}
+
+# Each candidate takes the SL flavour. Returns the number of swaps.
+proc slew_swap {candidates} {
+  dict for {name pin} $candidates {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    $inst swapMaster [eco_with_flavour [[$inst getMaster] getName] SL]
+  }
+  return [dict size $candidates]
+}
