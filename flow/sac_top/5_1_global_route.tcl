@@ -6,8 +6,8 @@ source flow/sac_top/top_stage.tcl
 source flow/sac_top/clock_report.tcl
 
 # Two passes: the first routes the clocked top for the repair stage
-# (5_1_repair.tcl), whose incremental routes stop on overflow, and the
-# second routes the repaired top. ROUTE_PASS is first or final.
+# (5_1_repair.tcl) and the second routes the repaired top, which must leave
+# no overflow. ROUTE_PASS is first or final.
 set route_pass $::env(ROUTE_PASS)
 if {$route_pass eq "first"} {
   set route_input  4_cts.odb
@@ -144,9 +144,9 @@ proc route_overflow {log} {
 # took over 80 minutes on the first floorplan. The final pass takes thirty:
 # with the chains grouped by clock gate, ten left one M6 segment over the
 # log macro one track over (run 010), and a pass takes about three minutes.
-# The first pass takes thirty as well: once optimize_mirroring was out of
-# the flow, ten left one M6 segment over, and the repair stage's hold
-# repair then stopped with GRT-0232 in its incremental route (run 017).
+# The first pass takes thirty as well, so that the repair stage works on a
+# route without overflow: once optimize_mirroring was out of the flow, ten
+# left one M6 segment over (run 017).
 # Any overflow fails the final pass once the reports are written.
 set congestion_file $report_dir/5_1_congestion.rpt
 set congestion_iterations 30

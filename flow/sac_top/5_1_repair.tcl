@@ -16,6 +16,13 @@ source flow/sac_top/clock_report.tcl
 open_clocked_top_stage 5_1_first_route.odb none
 estimate_parasitics -global_routing
 
+# The repairs route each changed net again, incrementally, and the router
+# stops on any overflow unless congestion is allowed. Without
+# optimize_mirroring the func hold repair stopped so (GRT-0232, run 017),
+# on a first route without overflow. Congestion is allowed here: the
+# final pass routes every net again and fails on any overflow.
+grt::set_allow_congestion 1
+
 puts "repair: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
