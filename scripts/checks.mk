@@ -193,9 +193,17 @@ check-flat: check-flat-bad check-flat-views
 	$(call flat_env,shift) $(CHECK_STA) scripts/flat_timing.tcl
 
 flat_REASON := ^FAIL  flat  top to slice hold -
-check-flat-bad: check-flat-bad-views
+check-flat-bad: check-flat-bad-views check-flat-annotation-bad
 	$(call bad_case,flat,$(CHECK_BUILD)/bad/flat.log,\
 	  $(FLAT_BAD_ENV) $(CHECK_STA) scripts/flat_timing.tcl)
+
+# The same assembly with the slice's parasitics left out
+flat_annotation_REASON := ^FAIL  flat  [0-9]+ drivers of connected nets without SS parasitics
+.PHONY: check-flat-annotation-bad
+check-flat-annotation-bad: check-flat-bad-views
+	$(call bad_case,flat_annotation,$(CHECK_BUILD)/bad/flat_annotation.log,\
+	  $(FLAT_BAD_ENV) CHECK_SPEF_SS=$(FLAT_BAD)/flat_timing_bad_top.spef \
+	  CHECK_SPEF_FF=$(FLAT_BAD)/flat_timing_bad_top.spef $(CHECK_STA) scripts/flat_timing.tcl)
 
 # ----------------------------------------------------------------------------
 # Slice setup under the top's M7

@@ -57,6 +57,49 @@ proc warnings {text} {
 # ============================================================================
 # Flat design
 # ============================================================================
+# Every driver of a connected net must carry the corner's parasitics. Drivers
+# without a net (dummy clock loads) or without a load (unused input ports)
+# are listed as unannotated too, and pass.
+proc check_annotation {corner} {
+  set text [captured {report_parasitic_annotation -name $corner -report_unannotated}]
+  set partial ""
+  set missing {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Found (\d+) unannotated drivers\.$} $name]} {
+      continue
+    }
+    if {[regexp {^Found (\d+) partially unannotated drivers\.$} $name -> partial]} {
+      continue
+    }
+    set object [get_pins -quiet $name]
+    set loads 1
+    if {![llength $object]} {
+      set object [get_ports -quiet $name]
+      set loads 0
+    }
+    if {[llength $object] != 1} {
+      fail "unparsed line in the $corner annotation report: $line"
+    }
+    if {$loads} {
+      set net [get_nets -quiet -of_objects $object]
+    } else {
+      # A port's net carries the port's name.
+      set net [get_nets -quiet $name]
+    }
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > $loads} {
+      lappend missing $name
+    }
+  }
+  if {$partial eq ""} {
+    fail "no count of partially unannotated drivers in the $corner annotation report"
+  }
+  if {$partial > 0 || [llength $missing]} {
+    puts [join [lrange $missing 0 4] \n]
+    fail "[llength $missing] drivers of connected nets without $corner parasitics, $partial partially annotated"
+  }
+}
+
 proc read_flat_design {corners} {
   global macros
   suppress_msg 1111 1140 1212
@@ -115,13 +158,25 @@ proc read_flat_design {corners} {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
   # Parasitics that do not fit the netlist would leave nets unannotated.
+  # Each read_spef -corner makes new parasitics for the corner, named after
+  # it, and so replaces the file read before: only the last slice instance
+  # was annotated so. The first file of a corner is read so, and the others
+  # into the same parasitics by their name. Were the corner's timing to use
+  # other parasitics, the top's nets would be missing from these, and
+  # check_annotation fails.
   foreach corner $corners {
     set text [captured {
+      set first 1
       foreach entry [setting CHECK_SPEF_$corner] {
+        set options [list -corner $corner]
+        if {!$first} {
+          lappend options -name $corner
+        }
+        set first 0
         if {[regexp {^([^=]+)=(.+)$} $entry -> instance spef]} {
-          read_spef -corner $corner -path $instance [existing $spef]
+          read_spef {*}$options -path $instance [existing $spef]
         } else {
-          read_spef -corner $corner [existing $entry]
+          read_spef {*}$options [existing $entry]
         }
       }
     }]
@@ -130,6 +185,7 @@ proc read_flat_design {corners} {
       puts [join [lrange $spef_warnings 0 4] \n]
       fail "[llength $spef_warnings] warnings reading the $corner parasitics"
     }
+    check_annotation $corner
   }
 
   set_propagated_clock [all_clocks]
