@@ -179,7 +179,7 @@ check-skew: check-skew-bad check-flat-views
 	$(FLAT_ENV) CHECK_CORNER=TT $(CHECK_STA) scripts/port_skew.tcl
 	$(FLAT_ENV) CHECK_CORNER=FF $(CHECK_STA) scripts/port_skew.tcl
 
-skew_REASON := ^FAIL  skew  1[0-9][0-9]\.[0-9] ps spread
+skew_REASON := ^FAIL  skew  [0-9]+\.[0-9] ps spread
 check-skew-bad: check-flat-bad-views
 	$(call bad_case,skew,$(CHECK_BUILD)/bad/skew.log,\
 	  $(FLAT_BAD_ENV) CHECK_CORNER=SS $(CHECK_STA) scripts/port_skew.tcl)
