@@ -66,13 +66,37 @@ proc slew_drivers {pins} {
   return $drivers
 }
 
+# Drive strength from a cell name: 1 for x1, 0.67 for xp67, 10 for x10.
+proc slew_drive {master} {
+  if {![regexp {x(\d*)(?:p(\d+))?f?_ASAP7} $master -> whole fraction]} {
+    error "no drive strength in the cell name $master"
+  }
+  if {$whole eq ""} {
+    set whole 0
+  }
+  if {$fraction eq ""} {
+    return $whole
+  }
+  return [expr {$whole + double("0.$fraction")}]
+}
+
 # A buffer beside the driver of each net over limit on the parasitics in
 # place, driving all the net's loads: the driver then sees the buffer's pin
-# and the routed wire the buffer's drive. Returns the number of buffers.
+# and the routed wire the buffer's drive. Only drivers weaker than the
+# buffer get one: in run 017 a BUFx4 also went after the BUFx10 that drives
+# the log writer's select net to 128 data muxes, which then read 650 ps of
+# slew and lost 15 ps of setup routed. Returns the number of buffers.
 proc buffer_slew_nets {limit cell file} {
   set drivers [slew_drivers [slew_violators $limit $file]]
+  set strength [slew_drive $cell]
   set count 0
+  set strong 0
   dict for {name pin} $drivers {
+    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    if {[slew_drive [$master getName]] >= $strength} {
+      incr strong
+      continue
+    }
     set net [get_nets -of_objects $pin]
     set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -81,7 +105,7 @@ proc buffer_slew_nets {limit cell file} {
       -buffer_name slew_buffer_$count -net_name slew_net_$count
     incr count
   }
-  puts "slew: $count nets over $limit ps at SS get a $cell beside their driver"
+  puts "slew: $count nets over $limit ps at SS get a $cell beside their driver; $strong with a driver as strong are left"
   return $count
 }
 
