@@ -131,6 +131,40 @@ proc scan_hop_driver {iterm} {
   return "NULL"
 }
 
+# Whether a scan input comes from a scan_in port through buffers
+proc scan_port_head {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_in* [$bterm getName]]} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Whether a register is clocked through a clock gate
+proc clock_gated {inst} {
+  set gate [[ord::get_db_block] findInst [clock_gate_of $inst]]
+  return [expr {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]}]
+}
+
+# A delay cell at each scan input whose launch is clocked otherwise than its
+# register: a scan hop from a register under another clock gate, or a
+# chain's first register behind a gate, fed from a scan_in port that shift
+# times from the mean arrival while the gate clocks the register late (run
+# 017 missed shift hold there by 13.0 ps at SS, scan_in[39] into
+# u_writer.g_queue[0].u_queue.head[31]).
 proc pad_gate_crossings {cell_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell_name]
@@ -144,10 +178,13 @@ proc pad_gate_crossings {cell_name} {
       continue
     }
     set driver [scan_hop_driver $si]
-    if {$driver eq "NULL" || [$driver findITerm SI] eq "NULL"} {
+    if {$driver eq "NULL"} {
+      if {![scan_port_head $si] || ![clock_gated $inst]} {
+        continue
+      }
+    } elseif {[$driver findITerm SI] eq "NULL"} {
       continue
-    }
-    if {[clock_gate_of $driver] eq [clock_gate_of $inst]} {
+    } elseif {[clock_gate_of $driver] eq [clock_gate_of $inst]} {
       continue
     }
     set box [$inst getBBox]
