@@ -46,3 +46,8 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015,sac_top,-,tree repair,,,,,,,run 014 with set_placement_padding -masters HB* -left 2 -right 2 before the tree stage's detailed_placement (to spread piled hold cells): detailed_placement stopped with signal 11 in PlacementDRC::checkPadding; not in the flow
 016,sac_top,d11a471,groute,-30.3,,5.5,0,,,clean rebuild of the top at HEAD (build/sac_top_clean) to show that make reproduces run 014: synthesis to the tree (4_1_cts.odb) hash-identical; the tree stage's repair ended differently (11532 cells mirrored against 11530; 4_cts.odb differs) and global route read -30.3 ps setup and +5.5 ps hold against run 014's -5.3 and +12.8; detailed route running at landing
 016b,sac_top,2195848,tree repair,,,,,,,four reruns of 4_2_repair_timing.tcl on run 014's 4_1_cts.odb (four threads): databases identical just before optimize_mirroring; after it 11534/11531 (four threads) and 11532/11530 (one thread around it) cells mirrored with different hashes: the mirroring step does not repeat
+014f,sac_top,36b25b3,flat,-529.3,,-528.3,,,,flat timing and skew of run 014 read again with every level's parasitics (the earlier figures had only u_slice3's; runs/017-top-clean-rebuild.rst section 7): func top to slice setup +3.5 hold +86.7; slice to top setup +389.0 hold +3.2; top inputs hold -168.3 (func) and -528.3 (shift); outputs setup -529.3; APB hold -129.9 (shift); skew at port registers 152.1 ps SS
+017,sac_top,e76cffd,eco,-15.4,,-13.0,0,0,,clean rebuild without optimize_mirroring; slew buffers on first-route parasitics (312 nets) and SL swaps in the ECO (78); groute -33.6/+10.7; route 1 h 51 min to 3 markers; mend clean in 23 min; after the ECO func setup -15.4 (a BUFx4 after the BUFx10 of the log writer's select net) and shift hold -13.0 (scan_in[39] into a gated writer queue head); slew 345 pins by the flow's extraction; not signed off
+017b,sac_top,e76cffd,groute,-33.6,,10.7,0,,,second clean rebuild beside run 017: 3_place 4_1_cts 4_cts and 5_1_global_route hash-identical to run 017's
+017c,sac_slice,36b25b3,final,,,,,,,slice rebuilt twice from clean: 3_place 4_1_cts 4_cts hash-identical to run 006c in both; one taken to the end: route eco final odb DEF netlist LEF and Liberty identical; SPEF and GDS differ only in date fields
+018,sac_top,e1eb50f,droute,,,,0,,,run 017's first route taken on: slew buffers after weaker drivers only (275 nets; 15 strong drivers left); a delay cell also at chain heads behind a gate fed from scan_in (113 cells); detailed route running at landing

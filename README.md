@@ -44,6 +44,20 @@ grid estimate is 2.5% (`runs/008-top-power-grid.rst`, section 5). The RTL
 is frozen at commit `7d05ca5` (Specification, section 11.5). Every open
 item stands in `signoff/pending` and below.
 
+The top flow has changed since run 014 (commits `c578350` to `e1eb50f`,
+`runs/017-top-clean-rebuild.rst`): the mirroring step that kept it from
+repeating is out, slew is repaired on routed wire lengths, and chain heads
+behind a clock gate get a delay cell. `build/sac_top` still holds run 014,
+so `make final-top` at HEAD would rebuild the top from placement. Two clean
+rebuilds at the new flow wrote identical databases up to global route
+(runs 017 and 017b; again in run 018). Run 017, routed, missed setup
+(-15.4 ps) and shift hold (-13.0 ps) by the flow's own figures, for causes
+fixed in run 018, whose detailed route was running at landing; neither was
+signed off. A clean rebuild of the slice matched the signed-off slice
+byte for byte (run 017c). The flat checks had read one slice instance's
+parasitics only; run 014's flat figures below are measured again with
+every level annotated (run 014f).
+
 Figures marked "estimate" rest on placement or global-route parasitics, or
 on the macros' typical-only views.
 
@@ -68,8 +82,8 @@ on the macros' typical-only views.
 | The same at the requirements' macro powers, estimate | <= 2.0% | 2.47% VDD, 2.53% VSS (29.73 mW a slice)  | run 008, scaled from the line above |
 | Top DRC                                 | no marker         | none (kit deck, 112 of 560 windows drawn)  | run 014                          |
 | Top LVS, routing, macros                | pass              | pass                                       | run 014                          |
-| Setup and hold, flat across levels      | >= 0              | func: top to slice hold +49.7 ps, slice to top hold -19.4 ps; top port groups not comparable (section 4 of run 007); shift not run after the func miss | `make checks`, run 014 |
-| Skew at slice port registers, flat      | <= 100 ps         | 132.0 ps SS (TT and FF not run after the SS miss) | `make checks`, run 014      |
+| Setup and hold, flat across levels      | >= 0              | slice boundary passes: top to slice +3.5 ps setup, +86.7 ps hold; slice to top +3.2 ps hold (both modes). Top's own groups miss: top inputs hold -168.3 ps (func), -528.3 ps (shift); outputs setup -529.3 ps; APB hold -129.9 ps (shift) | `make checks` with every level annotated, run 014f |
+| Skew at slice port registers, flat      | <= 100 ps         | 152.1 ps SS (TT and FF not run after the SS miss) | `make checks`, run 014f     |
 | Sustained throughput                    | >= 2,300 Gb/s     | 2,302.3 Gb/s                               | testbench run workload           |
 | Trigger latency                         | <= 8 cycles       | 4 cycles                                   | testbench run trigger            |
 | SLVT share                              | <= 28% per level  | slice 10.3%, top 3.5% (routed)             | `make checks`, run 014           |
@@ -82,13 +96,14 @@ on the macros' typical-only views.
 ## Open items
 
 - Top slew: 316 pins over the Liberty's 320 ps at SS (worst 598.0 ps,
-  run 014), on flop outputs that drive a scan hop and a load far away and
-  on hold cells driving long wires. The tree stage repairs slew after its
-  hold repairs with a 20% margin, which finds few nets at placement; half
-  the limit as margin overflowed global route (run 007g), a slew repair
-  in the global-route repair stage stopped with GRT-0232 (run 011), and a
-  routed ECO with new cells (run 009) left 214 pins over once its nets
-  were routed again. The slews need a fix on the routed estimate.
+  run 014), on port data registers' SDFHx1 outputs and HB4 hold cells
+  driving nets that the router takes 2.4 times their span (167.7 um for
+  70 um), which placement cannot see. The flow now buffers weak drivers of
+  nets over 240 ps on the first route's parasitics and gives drivers still
+  over the limit the SL flavour in the routed ECO, which took run 014 from
+  316 to 106 pins by itself. Run 017 buffered strong drivers too and ended
+  with 345 pins by the flow's extraction; run 018, weak drivers only, was
+  not finished at landing.
 - Top port skew: one log data register (u_log.ram_data[17]) stands
   54.3 ps from the mean port-register arrival at SS, against 44.4.
 - Top IR drop: 6.36% on VDD and 6.34% on VSS against 2.0% (run 014), at
@@ -99,12 +114,21 @@ on the macros' typical-only views.
   takes each slice's current at one node (Specification, section 9). The
   configuration keeps sign-off's count; `signoff/pending` lists the
   reading of the limit.
-- Skew at slice port registers across the hierarchy: 132.0 ps at SS
-  (run 014; the same in run 012), against 100 ps.
-- Flat timing: slice to top misses hold by 19.4 ps where the top's own
-  sign-off on the slice's Liberty passes; the flat check counts the top's
-  own port groups from the mean over all registers, slices included, so
-  they are not comparable with the top's budget. No rebudget was made.
+- Skew at slice port registers across the hierarchy: 152.1 ps at SS
+  (run 014f), against 100 ps: the top's port registers are clocked up to
+  662.0 ps, the slices' from 509.9 ps. Earlier figures (132.0 ps) read
+  only one slice instance's parasitics.
+- Flat timing: with every level annotated (run 014f) the slice boundary
+  passes in both modes (slice to top hold +3.2 ps, top to slice setup
+  +3.5 ps), where the earlier reading, with one slice's parasitics, had
+  slice to top missing hold by 19.4 ps. The top's own port groups miss
+  (top inputs hold -168.3 ps func and -528.3 ps shift, outputs setup
+  -529.3 ps, APB hold -129.9 ps shift): the top constraints time them from
+  a register picked at the mean clock arrival, which flat timing takes over
+  every register, the slices' included, where the top's sign-off takes it
+  over the top alone and passes them. The flat check does not yet read the
+  near slices' parasitics under the M7 cover of Specification, section 8.4.
+  No rebudget was made.
 - The slice misses setup by 0.9 ps when extracted under the top's M7 at
   64% of the tracks (Specification, section 8.4).
 - Detailed route of the top can end on a few markers that its last
@@ -115,22 +139,17 @@ on the macros' typical-only views.
   run 014's three; on run 013's eight and run 008c's four it did not
   converge. A step to spread piled hold cells (run 015) crashed the
   detailed placer, so nothing yet keeps such a pile from forming again.
-- Run 014 was made by stages run from run 013's tree in a folder of their
-  own and then taken as `build/sac_top`, where make found nothing to redo
-  at commit `4fbc537`. A clean rebuild at HEAD (run 016) matched run 014
-  byte for byte up to the tree (`4_1_cts.odb`), but the tree stage's
-  repair on the same input and thread count ended differently (11,532
-  cells mirrored against 11,530), and its global route read -30.3 ps of
-  setup and +5.5 ps of hold against run 014's -5.3 and +12.8. So that
-  stage does not repeat exactly, and `make` from clean is not shown to
-  give run 014's sign-off figures; run 016 was still in detailed route at
-  landing. Two more runs of the stage on the same database wrote the same
-  database up to `optimize_mirroring` (identical hashes just before it)
-  and different ones after it (11,534 against 11,531 cells mirrored), also
-  with one thread around it, so the mirroring step is where the flow stops
-  repeating; it also runs in `3_3_detail_place.tcl` and `5_1_repair.tcl`.
-  It has not been taken out, since that would change the flow that run 014
-  came from.
+- Repeatability. Run 014 came from a flow whose tree-stage repair did not
+  repeat (`optimize_mirroring`, runs 016 and 016b), so `make` from clean
+  does not give run 014. That step is out of the top flow since `c578350`;
+  clean rebuilds at the new flow wrote identical databases up to global
+  route (runs 017, 017b and 018), but detailed route was not run twice, so
+  its repeatability is not shown. The slice flow keeps the step, and a
+  clean rebuild of the slice gave the signed-off slice byte for byte,
+  dates aside (run 017c).
+- Top shift hold at chain heads behind a clock gate: run 017 missed by
+  13.0 ps (scan_in[39] into a writer queue head register); the flow now
+  pads those heads too (run 018, not finished at landing).
 
 ## Building and testing
 
