@@ -162,8 +162,22 @@ the changed script; its database came out unchanged):
    scan: 113 scan inputs across a clock gate get a delay cell
    slew: 275 nets over 240 ps at SS get a BUFx4_ASAP7_75t_L beside their driver; 15 with a driver as strong are left
 
-Its detailed route was running at landing; its results are not recorded
-here.
+Its detailed route took 2 h 28 min on six threads and ended on 3 markers,
+on two nets (``_03555_``, ``net5510``) near the port data group
+``g_port[1].u_port.g_data[5]``. The mend did not clear them: its first round
+met DRT-1231 at ``u_writer.g_queue[1].u_queue.head[73]`` (SE), routed that
+net's wires again and ended on 7 markers, the second round (36 nets within
+0.5 um) on 7 again, and the third (67 nets within 1.0 um) was stopped after
+20 minutes, since the count had not moved. The marker locations were not
+read out. Run 018 has no routed database without violations and was not
+signed off; its flow figures after routing do not exist.
+
+.. code-block:: text
+
+   mend: round 1: 3 markers, wires of 2 nets within 0.0 um destroyed: _03555_, net5510
+   mend: round 1: DRT-1231 at u_writer.g_queue\[1\].u_queue.head\[73\]$_DFF_P_/SE, wires of net7744 destroyed, route again
+   mend: round 1: detailed route violations: 7
+   mend: round 2: detailed route violations: 7
 
 7. Flat Checks Read One Slice's Parasitics
 ==========================================
@@ -221,5 +235,6 @@ cover of Specification, section 8.4.
 ===========
 
 - Sign-off of runs 017 and 018.
+- The location and cause of run 018's last markers.
 - Detailed route twice at the same thread count.
 - The flat checks on run 017 or 018.

@@ -50,4 +50,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,sac_top,e76cffd,eco,-15.4,,-13.0,0,0,,clean rebuild without optimize_mirroring; slew buffers on first-route parasitics (312 nets) and SL swaps in the ECO (78); groute -33.6/+10.7; route 1 h 51 min to 3 markers; mend clean in 23 min; after the ECO func setup -15.4 (a BUFx4 after the BUFx10 of the log writer's select net) and shift hold -13.0 (scan_in[39] into a gated writer queue head); slew 345 pins by the flow's extraction; not signed off
 017b,sac_top,e76cffd,groute,-33.6,,10.7,0,,,second clean rebuild beside run 017: 3_place 4_1_cts 4_cts and 5_1_global_route hash-identical to run 017's
 017c,sac_slice,36b25b3,final,,,,,,,slice rebuilt twice from clean: 3_place 4_1_cts 4_cts hash-identical to run 006c in both; one taken to the end: route eco final odb DEF netlist LEF and Liberty identical; SPEF and GDS differ only in date fields
-018,sac_top,e1eb50f,droute,,,,0,,,run 017's first route taken on: slew buffers after weaker drivers only (275 nets; 15 strong drivers left); a delay cell also at chain heads behind a gate fed from scan_in (113 cells); detailed route running at landing
+018,sac_top,e1eb50f,droute,,,,0,,,run 017's first route taken on: slew buffers after weaker drivers only (275 nets; 15 strong drivers left); a delay cell also at chain heads behind a gate fed from scan_in (113 cells); route 2 h 28 min to 3 markers near g_port[1].u_port.g_data[5]; mend: DRT-1231 on a writer queue SE pin, 7 markers after rounds 1 and 2, round 3 stopped (not converging); not signed off

@@ -52,8 +52,8 @@ so `make final-top` at HEAD would rebuild the top from placement. Two clean
 rebuilds at the new flow wrote identical databases up to global route
 (runs 017 and 017b; again in run 018). Run 017, routed, missed setup
 (-15.4 ps) and shift hold (-13.0 ps) by the flow's own figures, for causes
-fixed in run 018, whose detailed route was running at landing; neither was
-signed off. A clean rebuild of the slice matched the signed-off slice
+fixed in run 018, whose route ended on 3 markers that its mend did not
+clear (7 after two rounds; stopped); neither was signed off. A clean rebuild of the slice matched the signed-off slice
 byte for byte (run 017c). The flat checks had read one slice instance's
 parasitics only; run 014's flat figures below are measured again with
 every level annotated (run 014f).
@@ -102,8 +102,9 @@ on the macros' typical-only views.
   nets over 240 ps on the first route's parasitics and gives drivers still
   over the limit the SL flavour in the routed ECO, which took run 014 from
   316 to 106 pins by itself. Run 017 buffered strong drivers too and ended
-  with 345 pins by the flow's extraction; run 018, weak drivers only, was
-  not finished at landing.
+  with 345 pins by the flow's extraction; run 018, weak drivers only, did
+  not reach a clean route (its mend stopped on 7 markers), so the new
+  repair has no routed figure yet.
 - Top port skew: one log data register (u_log.ram_data[17]) stands
   54.3 ps from the mean port-register arrival at SS, against 44.4.
 - Top IR drop: 6.36% on VDD and 6.34% on VSS against 2.0% (run 014), at
@@ -144,12 +145,15 @@ on the macros' typical-only views.
   does not give run 014. That step is out of the top flow since `c578350`;
   clean rebuilds at the new flow wrote identical databases up to global
   route (runs 017, 017b and 018), but detailed route was not run twice, so
-  its repeatability is not shown. The slice flow keeps the step, and a
+  its repeatability is not shown. Run 018's route ended on 3 markers that
+  the mend stage did not clear (7 markers after two rounds, a DRT-1231 on
+  the way); runs 014 and 017, with the same count, were mended clean, so
+  the mend is not yet a dependable last step. The slice flow keeps the step, and a
   clean rebuild of the slice gave the signed-off slice byte for byte,
   dates aside (run 017c).
 - Top shift hold at chain heads behind a clock gate: run 017 missed by
   13.0 ps (scan_in[39] into a writer queue head register); the flow now
-  pads those heads too (run 018, not finished at landing).
+  pads those heads too (run 018, whose route did not end clean).
 
 ## Building and testing
 
