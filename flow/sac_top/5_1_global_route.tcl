@@ -96,14 +96,57 @@ foreach inst [$block getInsts] {
 }
 puts "groute: [llength $m6_blockages] M6 blockages stand in for the slices' own"
 
+# Over each slice the grid's M7 pads (0.16 um wide, every 2.7 um up each
+# supply strap) cut the M7 tracks beside them, so that no net can cross the
+# slice on those tracks. The router takes a track away only in the gcells
+# that hold a pad, about one in five, and so counts the tracks free for a
+# crossing in between: run 018's route ended on two nets that it had put in
+# one M7 column beside the pads at x = 235.7 um, and the mend could not
+# part them. For global route alone, an M7 blockage covers each pad column
+# from the slice's lower edge to its upper one, widened by the layer's
+# spacing, and is removed with the M6 blockages before the database is saved.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_reach [$m7 getSpacing]
+set m7_blockages {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $twin_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set columns [dict create]
+  foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape isVia] || [$shape getTechLayer] ne $m7} {
+          continue
+        }
+        if {[$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax] ||
+            [$shape yMin] < [$box yMin] || [$shape yMax] > [$box yMax]} {
+          continue
+        }
+        dict set columns "[$shape xMin] [$shape xMax]" 1
+      }
+    }
+  }
+  foreach column [dict keys $columns] {
+    lassign $column x0 x1
+    lappend m7_blockages [odb::dbObstruction_create $block $m7 \
+      [expr {$x0 - $m7_reach}] [$box yMin] [expr {$x1 + $m7_reach}] [$box yMax]]
+  }
+}
+if {[llength $m7_blockages] == 0} {
+  error "no M7 pad found over the slices"
+}
+puts "groute: [llength $m7_blockages] M7 blockages over the slices' pad columns"
+
 proc restore_slices {} {
-  global block slice_master twin_master m6_blockages
+  global block slice_master twin_master m6_blockages m7_blockages
   foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $twin_master} {
       $inst swapMaster $slice_master
     }
   }
-  foreach blockage $m6_blockages {
+  foreach blockage [concat $m6_blockages $m7_blockages] {
     odb::dbObstruction_destroy $blockage
   }
   odb::dbLib_destroy [$twin_master getLib]
@@ -194,6 +237,11 @@ foreach net {VDD VSS} {
       }
     }
   }
+}
+# The pad columns' blockages count as lost over their whole span
+foreach blockage $m7_blockages {
+  set box [$blockage getBBox]
+  dict lappend supply M7 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 proc layer_tracks {name} {
