@@ -131,6 +131,7 @@ FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/sac_slice/layout/final.v
 FLAT_TOP_NETLIST   ?= $(SIGNOFF_OUT)/sac_top/layout/final.v
 FLAT_SLICE_SPEF    ?= $(SIGNOFF_OUT)/sac_slice/parasitics/CORNER.spef
 FLAT_TOP_SPEF      ?= $(SIGNOFF_OUT)/sac_top/parasitics/CORNER.spef
+FLAT_TOP_SDC       ?= build/sac_top/6_final.sdc
 FLAT_INSTANCES     := u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_BUILD         := $(CHECK_BUILD)/flat
 BUS_PORTS          := python3 scripts/flat_timing.py
@@ -140,6 +141,8 @@ check-flat-views:
 	@mkdir -p $(FLAT_BUILD)
 	$(BUS_PORTS) $(FLAT_SLICE_NETLIST) $(FLAT_BUILD)/sac_slice.v
 	$(BUS_PORTS) $(FLAT_TOP_NETLIST) $(FLAT_BUILD)/sac_top.v
+	$(foreach mode,func shift,\
+	  python3 scripts/flat_reference.py $(FLAT_TOP_SDC) constraints/sac_top_$(mode).sdc $(FLAT_BUILD)/sac_top_$(mode).sdc &&) true
 	$(foreach corner,SS TT FF,\
 	  $(BUS_PORTS) $(subst CORNER,$(corner),$(FLAT_SLICE_SPEF)) $(FLAT_BUILD)/sac_slice_$(corner).spef && \
 	  $(BUS_PORTS) $(subst CORNER,$(corner),$(FLAT_TOP_SPEF)) $(FLAT_BUILD)/sac_top_$(corner).spef &&) true
@@ -150,7 +153,7 @@ flat_spef = $(FLAT_BUILD)/sac_top_$(1).spef $(foreach instance,$(FLAT_INSTANCES)
 flat_env = SAC_MODE=$(1) \
   CHECK_NETLISTS="$(FLAT_BUILD)/sac_slice.v $(FLAT_BUILD)/sac_top.v" \
   CHECK_TOP=sac_top CHECK_BLOCK=sac_slice CHECK_CORNERS="SS TT FF" \
-  CHECK_SDC="constraints/sac_top.sdc constraints/sac_top_$(1).sdc" \
+  CHECK_SDC="constraints/sac_top.sdc $(FLAT_BUILD)/sac_top_$(1).sdc" \
   CHECK_SPEF_SS="$(call flat_spef,SS)" CHECK_SPEF_TT="$(call flat_spef,TT)" CHECK_SPEF_FF="$(call flat_spef,FF)"
 FLAT_ENV := $(call flat_env,func)
 
@@ -193,7 +196,7 @@ check-flat: check-flat-bad check-flat-views
 	$(call flat_env,shift) $(CHECK_STA) scripts/flat_timing.tcl
 
 flat_REASON := ^FAIL  flat  top to slice hold -
-check-flat-bad: check-flat-bad-views check-flat-annotation-bad
+check-flat-bad: check-flat-bad-views check-flat-annotation-bad check-flat-reference-bad
 	$(call bad_case,flat,$(CHECK_BUILD)/bad/flat.log,\
 	  $(FLAT_BAD_ENV) $(CHECK_STA) scripts/flat_timing.tcl)
 
@@ -204,6 +207,16 @@ check-flat-annotation-bad: check-flat-bad-views
 	$(call bad_case,flat_annotation,$(CHECK_BUILD)/bad/flat_annotation.log,\
 	  $(FLAT_BAD_ENV) CHECK_SPEF_SS=$(FLAT_BAD)/flat_timing_bad_top.spef \
 	  CHECK_SPEF_FF=$(FLAT_BAD)/flat_timing_bad_top.spef $(CHECK_STA) scripts/flat_timing.tcl)
+
+# The top's port groups are timed in the flat assembly from the reference
+# registers of the top's own final SDC (scripts/flat_reference.py), since
+# the mean clock arrival over every flat register is another point. A final
+# SDC that names two reference registers for one clock is refused.
+flat_reference_REASON := ^FAIL  flat reference  clock clk has 2 reference registers
+.PHONY: check-flat-reference-bad
+check-flat-reference-bad:
+	$(call bad_case,flat_reference,$(CHECK_BUILD)/bad/flat_reference.log,\
+	  python3 scripts/flat_reference.py tests/cases/flat_reference_bad.sdc constraints/sac_top_func.sdc $(CHECK_BUILD)/bad/flat_reference.sdc)
 
 # ----------------------------------------------------------------------------
 # Slice setup under the top's M7
