@@ -97,6 +97,26 @@ if {[catch {
     lappend spreads $spread
     puts [format "%-5s  earliest %8.1f ps  %s" $kind {*}$earliest]
     puts [format "%-5s  latest   %8.1f ps  %s" $kind {*}$latest]
+
+    # The same arrivals split by side of the block pins, for the diagnosis
+    set sides [dict create block {} top {}]
+    dict for {name pin} $registers {
+      set side top
+      foreach instance $instances {
+        if {[string first "[get_full_name $instance]/" $name] == 0} {
+          set side block
+          break
+        }
+      }
+      dict lappend sides $side [get_property $pin $property]
+    }
+    dict for {side arrivals} $sides {
+      if {[llength $arrivals]} {
+        puts [format "%-5s  %-5s %5d registers from %8.1f to %8.1f ps, mean %8.1f ps" $kind $side [llength $arrivals] \
+          [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+          [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+      }
+    }
   }
 } message]} {
   fail $message
