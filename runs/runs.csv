@@ -28,7 +28,7 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 007d,sac_top,0c4f24f,groute,-27.1,-38.5,-6.7,0,,40333,two global route passes around a repair stage; M6 unadjusted
 007e,sac_top,27ebee0,final,4.1,0.0,-16.7,0,0,,routed in 1 h 15 min on 8 threads; 197 flavour swaps; hold misses on 69 scan hops without cells; full sign-off run in section 3 of runs/007
 007f,sac_top,78c423a,groute,-17.1,-17.1,4.3,0,,40468,far registers given clock buffers; tree hold margin 20 ps; electrical repair after the hold repairs
-007g,sac_top,7bd5de5,groute,-58.0,-402.1,-36.3,35,,40716,top synthesis with bus ports; electrical repair at half the slew limit put 2686 buffers on 1387 nets, 33 legalised through a 108 um window; first pass 46 overflow; stopped; margin reverted to 20%
+007g,sac_top,7bd5de5,groute,-58.0,-402.1,-36.3,35,,40716,top synthesis with bus ports; electrical repair at half the slew limit put 2686 buffers on 1387 nets; 33 legalised through a 108 um window; first pass 46 overflow; stopped; margin reverted to 20%
 007f,sac_top,78c423a,final,1.6,,-25.5,0,0,,routed in 1 h 47 min on 8 threads; 224 flavour swaps; 39 hold paths on writer-queue scan hops without cells; not through sign-off
 008,sac_top,54b46bf,groute,-25.5,-60.8,-3.6,0,,40478,grid for the slices' current (M8 5.4 um and M9 6 um a net; 20 um bumps); scan port func window 0 to 100 ps; bus ports; detailed route at 7 violations after 2 h 20 min on four cores; not routed
 008b,sac_top,4c363e0,droute,,,,0,4,,second detailed route of run 008 on eight cores; 4 markers (M2 short 3; M3 spacing 1) from iteration 35 on; iteration 43 (stubborn tiles) over 52 min; stopped; no database saved
@@ -50,4 +50,8 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,sac_top,e76cffd,eco,-15.4,,-13.0,0,0,,clean rebuild without optimize_mirroring; slew buffers on first-route parasitics (312 nets) and SL swaps in the ECO (78); groute -33.6/+10.7; route 1 h 51 min to 3 markers; mend clean in 23 min; after the ECO func setup -15.4 (a BUFx4 after the BUFx10 of the log writer's select net) and shift hold -13.0 (scan_in[39] into a gated writer queue head); slew 345 pins by the flow's extraction; not signed off
 017b,sac_top,e76cffd,groute,-33.6,,10.7,0,,,second clean rebuild beside run 017: 3_place 4_1_cts 4_cts and 5_1_global_route hash-identical to run 017's
 017c,sac_slice,36b25b3,final,,,,,,,slice rebuilt twice from clean: 3_place 4_1_cts 4_cts hash-identical to run 006c in both; one taken to the end: route eco final odb DEF netlist LEF and Liberty identical; SPEF and GDS differ only in date fields
-018,sac_top,e1eb50f,droute,,,,0,,,run 017's first route taken on: slew buffers after weaker drivers only (275 nets; 15 strong drivers left); a delay cell also at chain heads behind a gate fed from scan_in (113 cells); route 2 h 28 min to 3 markers near g_port[1].u_port.g_data[5]; mend: DRT-1231 on a writer queue SE pin, 7 markers after rounds 1 and 2, round 3 stopped (not converging); not signed off
+018,sac_top,e1eb50f,droute,,,,0,,,run 017's first route taken on: slew buffers after weaker drivers only (275 nets; 15 strong drivers left); a delay cell also at chain heads behind a gate fed from scan_in (113 cells); route 2 h 28 min to 3 markers near g_port[1].u_port.g_data[5]; mend: DRT-1231 on a writer queue SE pin; 7 markers after rounds 1 and 2; round 3 stopped (not converging); not signed off
+014r,sac_top,a204cc8,flat,26.4,,-5.1,,,,run 014 flat again with the top's port groups timed from the top sign-off's reference registers (scripts/flat_reference.py): func passes every group at SS TT FF (top inputs +26.4/+354.9; top to slice +3.5/+86.7; slice to top +389.0/+3.2; outputs +66.5/+121.8; APB +4598.1/+57.4); shift top inputs hold -5.1; flat skew by side: slice port registers 509.9-572.0 ps; top 576.2-662.0 ps (runs/019-top-pad-columns.rst)
+018m,sac_top,3b15b54,mend,,,,,7,,mend trials on run 018's failed route with a scratch mend script: named nets 40 iterations 7 markers; guides within 0.5 um (212 nets) 7; guides 0.5 um first (26 nets) 14 then 1.0 um (563 nets) 29 after 30 iterations (stopped); markers forced by the guides at the M7 pad column x = 235.7 um
+019,sac_top,55da7ac,groute,-13.0,-29.3,-4.2,0,,,run 018's databases to the tree stage; global route with M7 blockages over the 96 pad columns over the slices (221 slew buffers); run 018 read -31.6/-9.7 at the same point
+020,sac_top,a2297ce,groute,-17.4,-63.4,12.7,0,,,run 019's placement; tree stage balanced the slices 70 ps after the top's registers (offset +67.9 ps at the tree stage; run 019 -8.7): slice pins 396.9-400.3 ps on the global-route estimate

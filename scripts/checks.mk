@@ -149,6 +149,26 @@ check-flat-views:
 
 flat_spef = $(FLAT_BUILD)/sac_top_$(1).spef $(foreach instance,$(FLAT_INSTANCES),$(instance)=$(FLAT_BUILD)/sac_slice_$(1).spef)
 
+# The near pair under the top's M7 (Specification, section 8.4): the routed
+# slice extracted with the M7 cover of check-m7-cover, which writes its
+# SPEF before it times the slice. The file is taken once that timing line
+# is in the log, whatever the slice's own verdict; the kit has one set of
+# extraction rules, so one file serves every corner.
+FLAT_NEAR  := u_slice0 u_slice1
+FLAT_FAR   := u_slice2 u_slice3
+FLAT_COVER := $(FLAT_BUILD)/sac_slice_cover.spef
+
+$(FLAT_COVER): build/sac_slice/6_final.odb constraints/sac_slice.sdc scripts/m7_cover.tcl
+	@mkdir -p $(FLAT_BUILD)
+	SAC_MODE=func CHECK_DB=build/sac_slice/6_final.odb CHECK_SDC=constraints/sac_slice.sdc \
+	  CHECK_SPEF=$(FLAT_BUILD)/m7_cover.spef CHECK_DENSITY=$(M7_DENSITY) \
+	  $(M7_COVER) > $(FLAT_BUILD)/m7_cover.log 2>&1 || true
+	@grep -q '^setup at SS under the cover:' $(FLAT_BUILD)/m7_cover.log || { tail -n 5 $(FLAT_BUILD)/m7_cover.log; echo "the covered slice was not extracted"; exit 1; }
+	$(BUS_PORTS) $(FLAT_BUILD)/m7_cover.spef $@
+
+flat_spef_cover = $(FLAT_BUILD)/sac_top_$(1).spef $(foreach instance,$(FLAT_NEAR),$(instance)=$(FLAT_COVER)) \
+  $(foreach instance,$(FLAT_FAR),$(instance)=$(FLAT_BUILD)/sac_slice_$(1).spef)
+
 # flat_env MODE
 flat_env = SAC_MODE=$(1) \
   CHECK_NETLISTS="$(FLAT_BUILD)/sac_slice.v $(FLAT_BUILD)/sac_top.v" \
@@ -156,6 +176,10 @@ flat_env = SAC_MODE=$(1) \
   CHECK_SDC="constraints/sac_top.sdc $(FLAT_BUILD)/sac_top_$(1).sdc" \
   CHECK_SPEF_SS="$(call flat_spef,SS)" CHECK_SPEF_TT="$(call flat_spef,TT)" CHECK_SPEF_FF="$(call flat_spef,FF)"
 FLAT_ENV := $(call flat_env,func)
+
+# flat_env_cover MODE: the same with the near pair under the cover
+flat_env_cover = $(call flat_env,$(1)) \
+  CHECK_SPEF_SS="$(call flat_spef_cover,SS)" CHECK_SPEF_TT="$(call flat_spef_cover,TT)" CHECK_SPEF_FF="$(call flat_spef_cover,FF)"
 
 # The bad assembly: a block whose registers are clocked 190 ps late
 FLAT_BAD := $(CHECK_BUILD)/bad/flat
@@ -191,9 +215,16 @@ check-skew-bad: check-flat-bad-views
 # Flat timing per port group
 # ----------------------------------------------------------------------------
 .PHONY: check-flat check-flat-bad
-check-flat: check-flat-bad check-flat-views
-	$(call flat_env,func) $(CHECK_STA) scripts/flat_timing.tcl
-	$(call flat_env,shift) $(CHECK_STA) scripts/flat_timing.tcl
+# Hold without the cover, setup with it, in both modes; all four run, and
+# any miss fails the check.
+check-flat: check-flat-bad check-flat-views $(FLAT_COVER)
+	@status=0; \
+	for mode in func shift; do \
+	  echo "flat: mode $$mode, hold, slices as extracted alone"; \
+	  $(call flat_env,$$mode) CHECK_JUDGE=hold $(CHECK_STA) scripts/flat_timing.tcl || status=1; \
+	  echo "flat: mode $$mode, setup, near pair under the M7 cover"; \
+	  $(call flat_env_cover,$$mode) CHECK_JUDGE=setup $(CHECK_STA) scripts/flat_timing.tcl || status=1; \
+	done; exit $$status
 
 flat_REASON := ^FAIL  flat  top to slice hold -
 check-flat-bad: check-flat-bad-views check-flat-annotation-bad check-flat-reference-bad

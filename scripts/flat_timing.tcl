@@ -238,6 +238,17 @@ if {[info exists flat_procedures_only]} {
 # Port groups
 # ============================================================================
 set check_name flat
+# CHECK_JUDGE names the checks that decide the verdict: setup, hold or
+# both (the default). The near slices are timed for setup under the top's
+# M7 cover and for hold without it (Specification, section 8.4), so each
+# of the two sessions judges one of them; the other column is printed.
+set judge both
+if {[info exists ::env(CHECK_JUDGE)]} {
+  set judge $::env(CHECK_JUDGE)
+}
+if {$judge ni {setup hold both}} {
+  fail "CHECK_JUDGE is $judge, expected setup, hold or both"
+}
 if {[catch {
   set corners [setting CHECK_CORNERS]
   read_flat_design $corners
@@ -274,10 +285,10 @@ if {[catch {
       continue
     }
     puts [format "%-14s %10.1f %10.1f   %s, %s" $group $setup $hold $setup_end $hold_end]
-    if {$setup < 0} {
+    if {$setup < 0 && $judge ne "hold"} {
       lappend problems [format "%s setup %.1f ps" $group $setup]
     }
-    if {$hold < 0} {
+    if {$hold < 0 && $judge ne "setup"} {
       lappend problems [format "%s hold %.1f ps" $group $hold]
     }
     if {$setup_worst eq "" || $setup < $setup_worst} {
@@ -297,4 +308,9 @@ if {[catch {
 if {[llength $problems]} {
   fail "[join $problems {, }], worst of [join $corners {, }]"
 }
-puts [format "PASS  flat  setup %.1f ps, hold %.1f ps, worst of 5 port groups at %s" $setup_worst $hold_worst [join $corners {, }]]
+switch $judge {
+  setup   {set figure [format "setup %.1f ps" $setup_worst]}
+  hold    {set figure [format "hold %.1f ps" $hold_worst]}
+  default {set figure [format "setup %.1f ps, hold %.1f ps" $setup_worst $hold_worst]}
+}
+puts [format "PASS  flat  %s, worst of 5 port groups at %s" $figure [join $corners {, }]]
