@@ -107,15 +107,19 @@ M4    Minor     The first boundary budget has no      The slice constraint set b
                 term for clock skew or derate. A      the top's clock to within 50 ps of  corner per port group, in
                 slice clocked up to 100 ps after the  the slice's mean, and its minimum   the record in runs/ of the
                 top's registers fails hold on its     input delay subtracts that and the  budget revision: "before"
-                inputs while both levels pass alone.  5% derate (Specification, section   figure recorded with every
-                                                      8.2).                               level annotated (run 014f):
-                                                                                          top to slice hold +86.7 ps,
-                                                                                          slice to top hold +3.2 ps,
-                                                                                          top to slice setup +3.5 ps
-                                                                                          (passing); the earlier
-                                                                                          -19.4 ps read one slice's
-                                                                                          parasitics. The revision
-                                                                                          is not made.
+                inputs while both levels pass alone.  5% derate (Specification, section   figure with every level
+                                                      8.2).                               annotated: run 014f top to
+                                                                                          slice hold +86.7 ps, slice
+                                                                                          to top hold +3.2 ps, top to
+                                                                                          slice setup +3.5 ps
+                                                                                          (passing; the earlier -19.4
+                                                                                          ps read one slice's
+                                                                                          parasitics); run 019b top to
+                                                                                          slice hold +81.8 ps, slice
+                                                                                          to top hold +9.3 ps, top to
+                                                                                          slice setup -4.5 ps
+                                                                                          (failing, u_slice3). The
+                                                                                          revision is not made.
 
 M5    Minor     The 12 um middle channel cannot       The untangling is done in the       Record in runs/ of the top's
                 carry the untangling of the pin       south strip on M2, M4 and M6, with  first global route, with the

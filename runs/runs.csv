@@ -55,3 +55,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 018m,sac_top,3b15b54,mend,,,,,7,,mend trials on run 018's failed route with a scratch mend script: named nets 40 iterations 7 markers; guides within 0.5 um (212 nets) 7; guides 0.5 um first (26 nets) 14 then 1.0 um (563 nets) 29 after 30 iterations (stopped); markers forced by the guides at the M7 pad column x = 235.7 um
 019,sac_top,55da7ac,groute,-13.0,-29.3,-4.2,0,,,run 018's databases to the tree stage; global route with M7 blockages over the 96 pad columns over the slices (221 slew buffers); run 018 read -31.6/-9.7 at the same point
 020,sac_top,a2297ce,groute,-17.4,-63.4,12.7,0,,,run 019's placement; tree stage balanced the slices 70 ps after the top's registers (offset +67.9 ps at the tree stage; run 019 -8.7): slice pins 396.9-400.3 ps on the global-route estimate
+019s,sac_top,55da7ac,signoff,-2.4,,-14.1,0,0,,run 019 routed: detailed route to 0 violations in its 31st iteration (1 h 33 min; six threads; no mend needed); full sign-off on a trial configuration (build/trial-r19; without --record): SIGNOFF FAIL; 26 passed; failed slack (setup -2.4 func SS; hold -14.1 func FF; -0.2 shift SS); open slew 149 pins; port skew 67.1 ps; IR 6.36%
+019b,sac_top,0570116,signoff,-3.6,,-3.3,0,0,,run 019 with the routed ECO and final stages again at 0570116 (gate-branch flavour steps: launching writer queue head branches slower; func hold -14.1 to -2.2 by the flow); adopted as build/sac_top; signoff --record: setup -3.6 func SS; hold -2.2 func FF and -3.3 shift FF; slew 149 pins (worst 497.0 ps); port skew 65.8 ps; IR 6.36%/6.34%; DRC LVS routing gatesim mutants pass
+020r,sac_top,a2297ce,droute,,,,0,1,,run 020 routed: 1 marker at (100.4; 34.7) um on M2 by the M5 strap's hold-cell pile; mend rose to 262 violations and stood at 115 after five iterations; stopped; the balance target reverted (acc9a8f)

@@ -14,9 +14,9 @@ are in `doc/interface.rst`.
 The routed slice (run 006): the eight matrix macros along the far edge, the
 port edge at the bottom, flops orange, buffers green and clock wires black.
 
-![Routed top, run 014](runs/014-top-route.png)
+![Routed top, run 019](runs/019-top-route.png)
 
-The routed top (run 014): the four slices, near pair below and far pair
+The routed top (run 019): the four slices, near pair below and far pair
 above the middle channel, the strip along the south edge with the log
 macros at its west end.
 
@@ -24,39 +24,48 @@ macros at its west end.
 
 The design is **not signed off**. The slice is signed off: `signoff run` on
 its routed database gave **SIGNOFF PASS** (run 006c, commit `21d7734`,
-RTL `7d05ca5`; 28 checks). The top, built by `make final-top` on HEAD's
-flow (run 014, flow at commit `4fbc537`, its folder checked up to date by
-make at that commit), was routed to zero violations and run through the
-full sign-off command with `--record`: **SIGNOFF OPEN**, 26 checks passed
-and 3 open, each with its row in `signoff/pending`: slew (316 pins over
-320 ps at SS), port skew (54.3 ps against 44.4 on one of 2,119 port
-registers) and static IR drop (6.36% on VDD and 6.34% on VSS against 2.0%,
-at sign-off's macro count). Setup (+8.0 ps) and hold (+2.4 ps) pass at
-every corner in both modes; routing, LVS, the kit's DRC deck, gate
-simulation, the scan-port window and mutants pass
-(`runs/014-top-hop-cells.rst`). What took the top there: the power grid of
-run 008, the chains grouped by clock gate (run 013), a hold cell on each
-scan hop that still crosses a gate (run 014), and a mend stage that routes
-the nets at the route's last markers again. Most of the IR figure is the
-kit Liberty's power of the slices' register files, to which sign-off adds
-the requirements' 1.8 mW a macro; at the requirements' macro powers the
-grid estimate is 2.5% (`runs/008-top-power-grid.rst`, section 5). The RTL
-is frozen at commit `7d05ca5` (Specification, section 11.5). Every open
-item stands in `signoff/pending` and below.
+RTL `7d05ca5`; 28 checks). The top in `build/sac_top` is run 019b, which
+`make final-top` at HEAD's flow (`acc9a8f`) leaves as it is: it was routed
+to zero violations without a mend and run through the full sign-off
+command with `--record` (figures in `runs/signoff.csv`), then again with
+the rows below in `signoff/pending`: **SIGNOFF OPEN**, 26 checks passed,
+among them routing, LVS, the kit's DRC deck, gate simulation, mutants,
+power, the record and the scan-port window; open with their rows are slew
+(149 pins over 320 ps at SS, against 316 in run 014), port skew (65.8 ps
+against 44.4 on 3 of 2,119 port registers, the log's write data registers)
+and static IR drop (6.36% and 6.34% against 2.0%, at sign-off's macro
+count); slack misses by a few ps in three items (setup -3.6 ps func SS,
+hold -2.2 ps func FF and -3.3 ps shift FF), each listed in
+`signoff/pending` with its cause. Those three need a buffer or delay cell
+on a routed net, which the flow's routed ECO (flavour swaps only) cannot
+place. Run 014 (flow at `4fbc537`, before the changes below) remains the
+run with every slack item met (+8.0 ps setup, +2.4 ps hold) but 316 slew
+pins; its folder is kept as `build/sac_top_014`.
 
-The top flow has changed since run 014 (commits `c578350` to `e1eb50f`,
-`runs/017-top-clean-rebuild.rst`): the mirroring step that kept it from
-repeating is out, slew is repaired on routed wire lengths, and chain heads
-behind a clock gate get a delay cell. `build/sac_top` still holds run 014,
-so `make final-top` at HEAD would rebuild the top from placement. Two clean
-rebuilds at the new flow wrote identical databases up to global route
-(runs 017 and 017b; again in run 018). Run 017, routed, missed setup
-(-15.4 ps) and shift hold (-13.0 ps) by the flow's own figures, for causes
-fixed in run 018, whose route ended on 3 markers that its mend did not
-clear (7 after two rounds; stopped); neither was signed off. A clean rebuild of the slice matched the signed-off slice
-byte for byte (run 017c). The flat checks had read one slice instance's
-parasitics only; run 014's flat figures below are measured again with
-every level annotated (run 014f).
+What took the top from run 014 to run 019b (`runs/017-top-clean-rebuild.rst`,
+`runs/019-top-pad-columns.rst`): the mirroring step that kept the tree
+stage from repeating is out; slew is repaired on the first global route's
+wire lengths and in the routed ECO; chain heads behind a clock gate get a
+delay cell; global route blocks M7 over the grid's pad columns on the
+slices, which it had counted free between pads, so that the detailed route
+reached zero violations in 1 h 33 min (run 018, without it, ended on 3
+markers that no mend cleared); and the routed ECO steps a clock gate's
+branch one flavour for hold between registers under two gates (func hold
+-14.1 to -2.2 ps). Most of the IR figure is the kit Liberty's power of the
+slices' register files, to which sign-off adds the requirements' 1.8 mW a
+macro; at the requirements' macro powers the grid estimate is 2.5%
+(`runs/008-top-power-grid.rst`, section 5). The RTL is frozen at commit
+`7d05ca5` (Specification, section 11.5).
+
+The flat checks now time the top's port groups from the top sign-off's
+reference registers (the flat mean had put them elsewhere) and read the
+near pair's setup under the M7 cover; on run 014 func passes every group
+and shift misses top inputs hold by 5.1 ps (run 014r). The flat skew at
+slice port registers (152.1 ps on run 014) comes from the tree stage's
+balance on placement estimates, which read the slice pins 29.5 ps late
+against the top's registers; a balance target that would centre the two
+sides was tried in run 020, whose route ended on one marker that the mend
+did not clear, and is not in the flow.
 
 Figures marked "estimate" rest on placement or global-route parasitics, or
 on the macros' typical-only views.
@@ -65,95 +74,97 @@ on the macros' typical-only views.
 |-----------------------------------------|-------------------|--------------------------------------------|----------------------------------|
 | Tracked lines (LINES)                   | 4 to 8            | 8                                          | `rtl/sac_pkg.sv`                 |
 | Slice cells at synthesis                | about 22,000      | 14,017 (8 macros)                          | `signoff run`, run 006c          |
-| Top cells at synthesis (own)            | about 14,000      | 12,556 (2 macros)                          | `signoff run`, run 014           |
+| Top cells at synthesis (own)            | about 14,000      | 12,556 (2 macros)                          | `signoff run`, run 019b          |
 | Slice sign-off verdict                  | SIGNOFF PASS      | SIGNOFF PASS, 28 checks                    | run 006c                         |
 | Slice setup / hold, both modes, SS-FF   | >= 0              | +1.0 ps (func SS) / +5.7 ps (FF)           | run 006c                         |
 | Slice static IR drop                    | <= 1.0%           | 0.88% (79.5 mW)                            | run 006c                         |
 | Slice port registers from their mean    | <= 44.4 ps        | 23.0 ps                                    | run 006c                         |
 | Slice setup under the top's M7 cover    | >= 0              | -0.9 ps (open)                             | `make check-m7-cover`, run 006c  |
-| Top sign-off verdict                    | SIGNOFF PASS      | SIGNOFF OPEN, 26 passed, 3 open (slew, port skew, IR) | run 014, commit `4fbc537`   |
-| Top setup, both modes, SS-FF            | >= 0              | +8.0 ps                                    | run 014                          |
-| Top hold, both modes, SS-FF             | >= 0              | +2.4 ps (shift, FF)                        | run 014                          |
-| Top port registers from their mean      | <= 44.4 ps        | 54.3 ps at SS (1 of 2,119 over, u_log.ram_data[17]) | run 014                 |
-| Top clock slew at TT                    | <= 60 ps          | passes                                     | run 014                          |
-| Top slew limit (Liberty, 320 ps)        | none over         | 316 pins over at SS, worst 598.0 ps        | run 014                          |
-| Top static IR drop                      | <= 2.0%           | 6.36% VDD, 6.34% VSS at sign-off's macro count (17.84% and 16.26% on run 007e's grid) | run 014 |
+| Top sign-off verdict                    | SIGNOFF PASS      | SIGNOFF OPEN, 26 passed, 4 open (slack, slew, port skew, IR) | run 019b, flow at `acc9a8f` |
+| Top setup, both modes, SS-FF            | >= 0              | -3.6 ps (func SS, 1 endpoint; open); run 014: +8.0 ps | run 019b                |
+| Top hold, both modes, SS-FF             | >= 0              | -2.2 ps (func FF), -3.3 ps (shift FF), 5 endpoints (open); run 014: +2.4 ps | run 019b |
+| Top port registers from their mean      | <= 44.4 ps        | 65.8 ps at SS (3 of 2,119 over, u_log.ram_data[17]; run 014: 54.3 ps) | run 019b |
+| Top clock slew at TT                    | <= 60 ps          | 43.7 ps                                    | run 019b                         |
+| Top slew limit (Liberty, 320 ps)        | none over         | 149 pins over at SS, worst 497.0 ps (run 014: 316, 598.0 ps) | run 019b     |
+| Top static IR drop                      | <= 2.0%           | 6.36% VDD, 6.34% VSS at sign-off's macro count (17.84% and 16.26% on run 007e's grid) | run 019b |
 | Top static IR drop, estimate            | <= 2.0%           | 6.61% VDD, 6.76% VSS (sign-off read 6.36%, 6.34%) | `runs/008-ir-estimate.tcl`, run 008 |
 | The same at the requirements' macro powers, estimate | <= 2.0% | 2.47% VDD, 2.53% VSS (29.73 mW a slice)  | run 008, scaled from the line above |
-| Top DRC                                 | no marker         | none (kit deck, 112 of 560 windows drawn)  | run 014                          |
-| Top LVS, routing, macros                | pass              | pass                                       | run 014                          |
-| Setup and hold, flat across levels      | >= 0              | slice boundary passes: top to slice +3.5 ps setup, +86.7 ps hold; slice to top +3.2 ps hold (both modes). Top's own groups miss: top inputs hold -168.3 ps (func), -528.3 ps (shift); outputs setup -529.3 ps; APB hold -129.9 ps (shift) | `make checks` with every level annotated, run 014f |
-| Skew at slice port registers, flat      | <= 100 ps         | 152.1 ps SS (TT and FF not run after the SS miss) | `make checks`, run 014f     |
+| Top DRC                                 | no marker         | none (kit deck, 112 of 560 windows drawn)  | run 019b                         |
+| Top LVS, routing, macros                | pass              | pass (router: 0 violations)                | run 019b                         |
+| Setup and hold, flat across levels      | >= 0              | func: hold +9.3 ps (slice to top), setup -4.5 ps (top to slice, u_slice3/u_config.slice_rst); shift: top inputs hold -17.1 ps; other groups pass (run 014r: func passed, +3.5/+3.2 ps; shift -5.1 ps) | `make checks`, run 019b |
+| Skew at slice port registers, flat      | <= 100 ps         | 152.8 ps SS: slices 523.4 to 579.9 ps, top 587.0 to 676.1 ps (run 014: 152.1 ps; TT and FF not run after the SS miss) | `make checks`, run 019b |
 | Sustained throughput                    | >= 2,300 Gb/s     | 2,302.3 Gb/s                               | testbench run workload           |
 | Trigger latency                         | <= 8 cycles       | 4 cycles                                   | testbench run trigger            |
-| SLVT share                              | <= 28% per level  | slice 10.3%, top 3.5% (routed)             | `make checks`, run 014           |
-| Scan chain length                       | <= 500 flops      | slice 8 of 412 to 413; top 43 of 66 to 455 | `make checks`, run 014           |
+| SLVT share                              | <= 28% per level  | slice 10.3%, top 3.9% (routed)             | `make checks`, run 019b          |
+| Scan chain length                       | <= 500 flops      | slice 8 of 412 to 413; top 43 of 66 to 455 | `make checks`, run 019b          |
 | Coverage, lines and branches            | >= 90%            | 100% at both levels                        | `signoff ... --only coverage`    |
-| Mutants (all / control)                 | 85% / 70%         | pass at both levels                        | `signoff run`, runs 006c, 014    |
-| Scan shift through every chain          | every chain shifts | slice 8, top 43 chains shift (routed)     | `make checks`, run 014           |
+| Mutants (all / control)                 | 85% / 70%         | pass at both levels                        | `signoff run`, runs 006c, 019b   |
+| Scan shift through every chain          | every chain shifts | slice 8, top 43 chains shift (routed)     | `make checks`, run 019b          |
 | Control outputs known after reset       | none unknown      | 0 unknown                                  | `make check-reset-x`             |
 
 ## Open items
 
-- Top slew: 316 pins over the Liberty's 320 ps at SS (worst 598.0 ps,
-  run 014), on port data registers' SDFHx1 outputs and HB4 hold cells
-  driving nets that the router takes 2.4 times their span (167.7 um for
-  70 um), which placement cannot see. The flow now buffers weak drivers of
-  nets over 240 ps on the first route's parasitics and gives drivers still
-  over the limit the SL flavour in the routed ECO, which took run 014 from
-  316 to 106 pins by itself. Run 017 buffered strong drivers too and ended
-  with 345 pins by the flow's extraction; run 018, weak drivers only, did
-  not reach a clean route (its mend stopped on 7 markers), so the new
-  repair has no routed figure yet.
-- Top port skew: one log data register (u_log.ram_data[17]) stands
-  54.3 ps from the mean port-register arrival at SS, against 44.4.
-- Top IR drop: 6.36% on VDD and 6.34% on VSS against 2.0% (run 014), at
-  sign-off's count of macro power, which adds the limits' 1.8 mW a
-  register file (0.9 mW a log macro) to the kit Liberty's own 6.22 mW
+- Top slack (run 019b): setup -3.6 ps at func SS (obs0_valid into a port
+  group's clock-gate enable, through a BUFx6f that drives 9 loads over a
+  long wire), hold -2.2 ps at func FF (writer queue heads into the log's
+  write data registers, whose gate branch clocks them about 90 ps late)
+  and -3.3 ps at shift FF (obs3_data[167] into a port data register, from
+  the shift window's 0 ps minimum). Each path's cells are at the end of
+  the flavour range, so the routed ECO cannot mend them; they need a
+  buffer or delay cell placed and routed on the finished top, which the
+  flow does not do yet.
+- Top slew: 149 pins over the Liberty's 320 ps at SS (worst 497.0 ps,
+  run 019b; 316 in run 014). The worst lie on nets of drivers as strong as
+  the repair's buffer (a BUFx10 with 62 loads), which the repair leaves
+  alone since a BUFx4 after a strong driver cost setup in run 017.
+- Top port skew: 65.8 ps at SS against 44.4 (3 of 2,119 port registers,
+  the log's write data registers under the log data gate's slow branch).
+  A faster branch would pull them in but costs 22.6 ps of setup on the
+  writer pointer's select paths into the same registers (run 019's ECO
+  trial).
+- Top IR drop: 6.36% on VDD and 6.34% on VSS against 2.0% (runs 014 and
+  019b), at sign-off's count of macro power, which adds the limits' 1.8 mW
+  a register file (0.9 mW a log macro) to the kit Liberty's own 6.22 mW
   (3.16 mW). At the requirements' figures a slice draws 29.73 mW and the
   grid estimate is 2.47% and 2.53%, still over the share. The analysis
   takes each slice's current at one node (Specification, section 9). The
   configuration keeps sign-off's count; `signoff/pending` lists the
   reading of the limit.
-- Skew at slice port registers across the hierarchy: 152.1 ps at SS
-  (run 014f), against 100 ps: the top's port registers are clocked up to
-  662.0 ps, the slices' from 509.9 ps. Earlier figures (132.0 ps) read
-  only one slice instance's parasitics.
-- Flat timing: with every level annotated (run 014f) the slice boundary
-  passes in both modes (slice to top hold +3.2 ps, top to slice setup
-  +3.5 ps), where the earlier reading, with one slice's parasitics, had
-  slice to top missing hold by 19.4 ps. The top's own port groups miss
-  (top inputs hold -168.3 ps func and -528.3 ps shift, outputs setup
-  -529.3 ps, APB hold -129.9 ps shift): the top constraints time them from
-  a register picked at the mean clock arrival, which flat timing takes over
-  every register, the slices' included, where the top's sign-off takes it
-  over the top alone and passes them. The flat check does not yet read the
-  near slices' parasitics under the M7 cover of Specification, section 8.4.
-  No rebudget was made.
+- Skew at slice port registers across the hierarchy: 152.8 ps at SS
+  (run 019b; 152.1 ps on run 014) against 100 ps. The slices' port
+  registers are clocked from 523.4 to 579.9 ps and the top's from 587.0 to
+  676.1 ps, so the two sides do not overlap. The tree stage balances them
+  on placement estimates, which read the slice pins 29.5 ps late against
+  the top's registers (measured on run 014), and with the slice's
+  all-register insertion (298.0 ps) where its port registers average
+  284.2 ps. A target 70 ps later was tried (run 020) but did not route
+  clean, and is not in the flow.
+- Flat timing (run 019b, the top's port groups timed from the top
+  sign-off's reference registers, the near pair's setup under the M7
+  cover): func hold passes (+9.3 ps), func setup misses top to slice by
+  4.5 ps at u_slice3's configuration reset register (a far slice, so the
+  cover plays no part), and shift misses top inputs hold by 17.1 ps at the
+  port data register that misses by 3.3 ps at the top's own sign-off; the
+  slices' netlists and parasitics in place of their Liberty views load the
+  top's tree otherwise. On run 014 func passed in full and shift missed by
+  5.1 ps (run 014r). No rebudget was made.
 - The slice misses setup by 0.9 ps when extracted under the top's M7 at
   64% of the tracks (Specification, section 8.4).
-- Detailed route of the top can end on a few markers that its last
-  iterations do not move. Runs 008c and 013 left them beside an M5 strap's
-  via stack at (100.2, 30), under a pile of hold cells on scan hops into
-  the writer queues (`runs/012-top-route-markers.rst`), and runs 013 and
-  014 two or three over u_slice1 at x = 235 um. The mend stage cleared
-  run 014's three; on run 013's eight and run 008c's four it did not
-  converge. A step to spread piled hold cells (run 015) crashed the
-  detailed placer, so nothing yet keeps such a pile from forming again.
-- Repeatability. Run 014 came from a flow whose tree-stage repair did not
-  repeat (`optimize_mirroring`, runs 016 and 016b), so `make` from clean
-  does not give run 014. That step is out of the top flow since `c578350`;
-  clean rebuilds at the new flow wrote identical databases up to global
-  route (runs 017, 017b and 018), but detailed route was not run twice, so
-  its repeatability is not shown. Run 018's route ended on 3 markers that
-  the mend stage did not clear (7 markers after two rounds, a DRT-1231 on
-  the way); runs 014 and 017, with the same count, were mended clean, so
-  the mend is not yet a dependable last step. The slice flow keeps the step, and a
-  clean rebuild of the slice gave the signed-off slice byte for byte,
-  dates aside (run 017c).
-- Top shift hold at chain heads behind a clock gate: run 017 missed by
-  13.0 ps (scan_in[39] into a writer queue head register); the flow now
-  pads those heads too (run 018, whose route did not end clean).
+- Detailed route of the top. Run 018 ended on 3 markers where the global
+  route had counted M7 tracks free beside the grid's pad columns over the
+  slices; with those columns blocked for global route, run 019 routed to
+  zero violations. Run 020 (a later slice balance) ended on one marker at
+  the hold-cell pile beside the M5 strap at (100.4, 34.7), where runs 008c
+  and 013 had theirs, and its mend did not converge; nothing yet keeps
+  such a pile from forming (a spreading step crashed the detailed placer,
+  run 015), and the mend cannot move nets out of their guides.
+- Repeatability. Two clean rebuilds of the top flow wrote identical
+  databases up to global route (runs 017 and 017b; again in run 018);
+  detailed route was not run twice, so its repeatability is not shown.
+  A clean rebuild of the slice gave the signed-off slice byte for byte,
+  dates aside (run 017c). Run 019b's stages up to the tree stage come from
+  run 018's folder and its later stages from HEAD's scripts; `make
+  final-top` at HEAD reruns none of them.
 
 ## Building and testing
 
