@@ -302,3 +302,33 @@ The func setup miss ends at ``u_slice3/u_config.slice_rst``, a far slice,
 so the cover plays no part; the shift hold miss is the port data register
 that misses by 3.3 ps at the top's own sign-off. The slice checks (scan,
 SLVT, chains) read as in run 014.
+
+11. Trial: Delay Cells Inserted on the Routed Top
+=================================================
+
+The three slack items need a cell on a routed net. A scratch session on
+run 019b's ECO database (``build/sac_top_ins``, not a flow stage) took the
+endpoints within 5 ps of a hold miss in either mode (6: four log write
+data registers and two port data registers), put an HB1xp67 (R) before
+each D pin (``insert_buffer -load_pins``, between ``global_route
+-start_incremental`` and ``-end_incremental``), legalised the new cells
+with every other cell locked, destroyed the new nets' wires and ran
+``detailed_route`` for 20 iterations, then extracted and timed:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_writer.g_queue\[1\].u_queue.tail\[42\]$_DFF_P_/SE does not have access point
+   ins: DRT-1231 at u_writer.g_queue\[1\].u_queue.tail\[42\]$_DFF_P_/SE, wires of net7764 destroyed, route again
+   violations by iteration: 392 225 232 186 188 138 133 133 119 ... 119 (20 iterations, 15 min 42 s on eight threads)
+   ins: func after:  worst slack max -1.4, worst slack min 5.9
+   ins: shift after: worst slack min 5.1, worst slack max -3608.8
+
+Hold passes in both modes by the flow's extraction, but the route kept
+119 markers, most of them shorts on the nets at the inserted cells (21
+between ``net7091`` and ``net7319``, the port data register's D net), so
+the shift setup figure, read with nets left shorted and open, means
+nothing. The router's first pass stopped on a scan-enable pin without
+access point, as in the mends of runs 018 and 020, on a net the
+insertion had not touched. Such a stage needs room beside the inserted
+cells (the port data registers sit in the strip's densest rows) and the
+DRT-1231 loop of the mend stage; it is not in the flow.

@@ -58,3 +58,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019s,sac_top,55da7ac,signoff,-2.4,,-14.1,0,0,,run 019 routed: detailed route to 0 violations in its 31st iteration (1 h 33 min; six threads; no mend needed); full sign-off on a trial configuration (build/trial-r19; without --record): SIGNOFF FAIL; 26 passed; failed slack (setup -2.4 func SS; hold -14.1 func FF; -0.2 shift SS); open slew 149 pins; port skew 67.1 ps; IR 6.36%
 019b,sac_top,0570116,signoff,-3.6,,-3.3,0,0,,run 019 with the routed ECO and final stages again at 0570116 (gate-branch flavour steps: launching writer queue head branches slower; func hold -14.1 to -2.2 by the flow); adopted as build/sac_top; signoff --record: setup -3.6 func SS; hold -2.2 func FF and -3.3 shift FF; slew 149 pins (worst 497.0 ps); port skew 65.8 ps; IR 6.36%/6.34%; DRC LVS routing gatesim mutants pass
 020r,sac_top,a2297ce,droute,,,,0,1,,run 020 routed: 1 marker at (100.4; 34.7) um on M2 by the M5 strap's hold-cell pile; mend rose to 262 violations and stood at 115 after five iterations; stopped; the balance target reverted (acc9a8f)
+019i,sac_top,12da115,eco,-1.4,,5.1,,119,,trial on run 019b's ECO database (scratch; not a flow stage): an HB1xp67 before each of the 6 D pins within 5 ps of a hold miss; incremental global route; detailed route 20 iterations after a DRT-1231 retry ended on 119 markers at the inserted cells' nets; hold +5.9 func and +5.1 shift by the flow's extraction; not usable

@@ -112,7 +112,9 @@ on the macros' typical-only views.
   the shift window's 0 ps minimum). Each path's cells are at the end of
   the flavour range, so the routed ECO cannot mend them; they need a
   buffer or delay cell placed and routed on the finished top, which the
-  flow does not do yet.
+  flow does not do yet. A trial that put six delay cells on the routed top
+  mended hold in both modes by the flow's extraction but left 119 route
+  markers at the new cells (`runs/019-top-pad-columns.rst`, section 11).
 - Top slew: 149 pins over the Liberty's 320 ps at SS (worst 497.0 ps,
   run 019b; 316 in run 014). The worst lie on nets of drivers as strong as
   the repair's buffer (a BUFx10 with 62 loads), which the repair leaves
