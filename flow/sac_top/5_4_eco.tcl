@@ -164,6 +164,157 @@ incr swaps [eco_gate_hold_swaps $eco_hold_margin $eco_setup_margin 12]
 incr swaps [eco_hold_swaps_batch $eco_hold_margin $eco_setup_margin $eco_guard $eco_rounds]
 
 # ----------------------------------------------------------------------------
+# Registers and clock gates at the last misses
+# ----------------------------------------------------------------------------
+# Run 019b kept three misses that no data cell could mend, each at the end
+# of the flavour range or on no data cell at all: setup into a port group's
+# clock gate enable (three SL buffers on the path), func hold from a writer
+# queue head into the log's write data registers (two R cells) and shift
+# hold from a fabric input into a port data register (two R buffers).
+# Registers and clock gates share one layout across the flavours too, so a
+# step on them moves no wire either. A register's flavour sets its own
+# clock-to-output, setup and hold times; a gate's sets its enable setup
+# time and the delay to its registers, which move with it. In a scratch
+# session on run 019b's routed top with the flow's extraction, the R
+# flavour on the launching head register or on the capturing log register
+# took either log endpoint from -2.2 to -1.3 ps (the next endpoint then
+# worst), the R flavour on the port data register took shift hold from
+# -4.6 ps to the log's -2.2, and the L flavour on the port group's gate took
+# func setup from -3.3 to +5.3 ps, moving its 64 registers 17 ps earlier.
+#
+# For each endpoint below the margin, worst first, one register or gate is
+# stepped at a time, and the step that raises the endpoint's slack most is
+# kept (the endpoint is tried again until no step is kept), if the
+# worst slack of the same kind does not fall and the worst slack of the
+# other kind keeps its margin, or where it was below already, its value:
+# for hold, the capturing register takes either other flavour and the
+# launching register one step slower; for setup, the capturing register,
+# the launching register and a clock gate at the endpoint one step faster.
+# Registers in exclude (a dict of instance names) are left alone.
+proc eco_endpoint_slack {pin kind} {
+  set ends [find_timing_paths -to $pin -path_delay $kind]
+  if {![llength $ends]} {
+    return 1e6
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+proc eco_is_register {inst} {
+  return [string match SDF* [[$inst getMaster] getName]]
+}
+
+proc eco_step_master {inst step} {
+  global eco_flavours
+  set name [[$inst getMaster] getName]
+  set index [lsearch $eco_flavours [eco_flavour $name]]
+  set next [expr {$index + $step}]
+  if {$index < 0 || $next < 0 || $next >= [llength $eco_flavours]} {
+    return NULL
+  }
+  return [eco_with_flavour $name [lindex $eco_flavours $next]]
+}
+
+proc eco_endpoint_options {kind start_pin end_pin exclude} {
+  global eco_flavours
+  set options {}
+  set end_inst [[sta::sta_to_db_pin $end_pin] getInst]
+  set start_inst ""
+  if {![get_property $start_pin is_port]} {
+    set start_inst [[sta::sta_to_db_pin $start_pin] getInst]
+  }
+  if {$kind eq "min"} {
+    if {[eco_is_register $end_inst] && ![dict exists $exclude [$end_inst getName]]} {
+      set name [[$end_inst getMaster] getName]
+      foreach tag $eco_flavours {
+        if {$tag ne [eco_flavour $name]} {
+          lappend options $end_inst [eco_with_flavour $name $tag]
+        }
+      }
+    }
+    if {$start_inst ne "" && [eco_is_register $start_inst] && ![dict exists $exclude [$start_inst getName]]} {
+      lappend options $start_inst [eco_step_master $start_inst -1]
+    }
+  } else {
+    if {[eco_is_register $end_inst] || [string match ICG* [[$end_inst getMaster] getName]]} {
+      lappend options $end_inst [eco_step_master $end_inst 1]
+    }
+    if {$start_inst ne "" && [eco_is_register $start_inst]} {
+      lappend options $start_inst [eco_step_master $start_inst 1]
+    }
+  }
+  set valid {}
+  foreach {inst master} $options {
+    if {$master ne "NULL" && $master ne ""} {
+      lappend valid $inst $master
+    }
+  }
+  return $valid
+}
+
+proc eco_endpoint_swaps {kind margin other_margin rounds {exclude ""}} {
+  set other [expr {$kind eq "min" ? "max" : "min"}]
+  if {$exclude eq ""} {
+    set exclude [dict create]
+  }
+  set swaps 0
+  set tried [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    # Names first: a slack query updates the timing and frees the paths.
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay $kind -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+      set end [get_property $path_end endpoint]
+      if {[get_property $end is_port]} {
+        continue
+      }
+      set end_name [get_full_name $end]
+      if {[dict exists $tried $end_name]} {
+        continue
+      }
+      lappend ends [list [get_property $path_end startpoint] $end]
+    }
+    if {![llength $ends]} {
+      break
+    }
+    lassign [lindex $ends 0] start_pin end_pin
+    set end_name [get_full_name $end_pin]
+    set same_before  [eco_worst $kind]
+    set other_before [eco_worst $other]
+    set slack_before [eco_endpoint_slack $end_pin $kind]
+    set best ""
+    set best_slack $slack_before
+    foreach {inst master} [eco_endpoint_options $kind $start_pin $end_pin $exclude] {
+      set old [$inst getMaster]
+      $inst swapMaster $master
+      set slack [eco_endpoint_slack $end_pin $kind]
+      set same  [eco_worst $kind]
+      set other_after [eco_worst $other]
+      $inst swapMaster $old
+      if {$slack > $best_slack && $same >= $same_before &&
+          $other_after >= min($other_margin, $other_before)} {
+        set best [list $inst $master]
+        set best_slack $slack
+      }
+    }
+    if {$best eq ""} {
+      dict set tried $end_name 1
+      puts "eco endpoint round $round: $kind at $end_name ($slack_before ps), no step kept"
+      continue
+    }
+    lassign $best inst master
+    set from [[$inst getMaster] getName]
+    lappend ::eco_endpoint_log [list $inst [$inst getMaster]]
+    $inst swapMaster $master
+    incr swaps
+    puts "eco endpoint round $round: $kind at $end_name, [$inst getName] $from to [$master getName], $slack_before to $best_slack ps, worst $kind [eco_worst $kind] ps, $other [eco_worst $other] ps"
+  }
+  return $swaps
+}
+
+set ::eco_endpoint_log {}
+incr swaps [eco_endpoint_swaps max $eco_setup_margin $eco_hold_margin 40]
+incr swaps [eco_endpoint_swaps min $eco_hold_margin $eco_setup_margin 40]
+
+# ----------------------------------------------------------------------------
 # Shift-mode hold
 # ----------------------------------------------------------------------------
 # Cells on func paths within the guard of the setup margin stay as they
@@ -174,8 +325,14 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
   foreach inst [eco_data_cells $path_end] {
     dict set func_critical [$inst getName] 1
   }
+  foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+    if {![get_property $pin is_port]} {
+      dict set func_critical [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+    }
+  }
 }
-puts "eco: [dict size $func_critical] cells near the func setup margin are kept"
+puts "eco: [dict size $func_critical] cells and registers near the func setup margin are kept"
+set func_setup_before_shift [eco_worst max]
 
 # As in the tree stage, scan_en is left free so that the gated registers are
 # clocked, and its own paths are false.
@@ -186,8 +343,30 @@ puts "eco: shift before"
 report_worst_slack -min -digits 1
 
 incr swaps [eco_hold_swaps_batch $eco_hold_margin -1000000.0 $eco_guard $eco_rounds $func_critical]
+set ::eco_endpoint_log {}
+set shift_register_swaps [eco_endpoint_swaps min $eco_hold_margin -1000000.0 40 $func_critical]
 puts "eco: shift after"
 report_worst_slack -min -digits 1
+
+# The register steps of the shift session are undone, last first, while
+# func setup stays below half its margin, or where it was below already,
+# below where it was. Half the margin still covers the step from the
+# flow's extraction to sign-off's, 1.3 ps at most on run 019b's misses. On
+# run 019b the R flavour on the port data register that missed shift hold
+# by 12.8 ps took func setup from 5.5 to 4.4 ps.
+read_mode_constraints func
+set func_floor [expr {min($eco_setup_margin / 2.0, $func_setup_before_shift)}]
+set undone 0
+foreach entry [lreverse $::eco_endpoint_log] {
+  if {[eco_worst max] >= $func_floor} {
+    break
+  }
+  lassign $entry inst master
+  $inst swapMaster $master
+  incr undone
+}
+puts "eco: [expr {$shift_register_swaps - $undone}] shift register steps kept, $undone undone, func setup [eco_worst max] ps"
+incr swaps [expr {$shift_register_swaps - $undone}]
 
 # ----------------------------------------------------------------------------
 # Slew
