@@ -198,7 +198,8 @@ behaviour of each reset alone are given in Interface, section 7.
 --------
 
 Every flop is a scan flop. Clock gates are ``ICGx1_ASAP7_75t_R`` behind a
-wrapper, with their test enable tied to ``scan_en``. A chain holds at most 500
+wrapper (the routed ECO may step one to the L or SL flavour, which has the
+same layout and function), with their test enable tied to ``scan_en``. A chain holds at most 500
 flops and never mixes clocks. Each slice chain is brought out on its own pins,
 so the top has 4 x 8 + 11 = 43 scan inputs and 43 scan outputs. The chains are
 planned as follows.

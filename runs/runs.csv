@@ -59,3 +59,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019b,sac_top,0570116,signoff,-3.6,,-3.3,0,0,,run 019 with the routed ECO and final stages again at 0570116 (gate-branch flavour steps: launching writer queue head branches slower; func hold -14.1 to -2.2 by the flow); adopted as build/sac_top; signoff --record: setup -3.6 func SS; hold -2.2 func FF and -3.3 shift FF; slew 149 pins (worst 497.0 ps); port skew 65.8 ps; IR 6.36%/6.34%; DRC LVS routing gatesim mutants pass
 020r,sac_top,a2297ce,droute,,,,0,1,,run 020 routed: 1 marker at (100.4; 34.7) um on M2 by the M5 strap's hold-cell pile; mend rose to 262 violations and stood at 115 after five iterations; stopped; the balance target reverted (acc9a8f)
 019i,sac_top,12da115,eco,-1.4,,5.1,,119,,trial on run 019b's ECO database (scratch; not a flow stage): an HB1xp67 before each of the 6 D pins within 5 ps of a hold miss; incremental global route; detailed route 20 iterations after a DRT-1231 retry ended on 119 markers at the inserted cells' nets; hold +5.9 func and +5.1 shift by the flow's extraction; not usable
+019c,sac_top,c9e922b,signoff,5.1,,2.9,0,0,,run 019b's route with the routed ECO at c9e922b (register and clock-gate flavour steps at the last misses: gate g_port[0] data[0] to L; five writer queue head registers to R; port data register g_port[3] data[2] bit 39 to R); adopted as build/sac_top; signoff --record: SIGNOFF OPEN 26 passed; every slack item passes (setup +5.1 func SS; hold +5.7 func FF; +2.9 shift FF); open slew 149 pins; port skew 66.1 ps; IR 6.36%/6.34%
+019f,sac_top,c9e922b,flat,-4.5,,-4.2,,,,make checks on run 019c: func hold +9.3 pass; func setup -4.5 top to slice (u_slice3 slice_rst); shift top inputs hold -4.2 (run 019b -17.1); flat skew 152.8 ps; scan shift of the top failed to compile until the ICG models covered the L and SL flavours

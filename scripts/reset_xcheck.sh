@@ -26,7 +26,7 @@ done
 
 if ! iverilog -g2012 -o "$build/reset_xcheck.vvp" -s reset_xcheck \
     "$@" tb/macros/fakeregfile_128x64.sv tb/macros/fakeram_256x64.sv \
-    scripts/models/ICGx1_ASAP7_75t_R.v scripts/reset_xcheck.sv > "$build/compile.log" 2>&1; then
+    scripts/models/ICGx1_ASAP7_75t.v scripts/reset_xcheck.sv > "$build/compile.log" 2>&1; then
   tail -n 20 "$build/compile.log"
   fail "the RTL does not compile, see $build/compile.log"
 fi

@@ -20,7 +20,7 @@ from flat_timing import bus_ports, drop_physical
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 ROOT = Path(__file__).resolve().parent.parent
-MODELS = [ROOT / "scripts" / "models" / "ICGx1_ASAP7_75t_R.v",
+MODELS = [ROOT / "scripts" / "models" / "ICGx1_ASAP7_75t.v",
           ROOT / "tb" / "macros" / "fakeregfile_128x64.sv",
           ROOT / "tb" / "macros" / "fakeram_256x64.sv"]
 LIBERTY_PARTS = [("SEQ", "220123.lib"), ("INVBUF", "220122.lib.gz"), ("SIMPLE", "211120.lib.gz"),

@@ -24,26 +24,24 @@ macros at its west end.
 
 The design is **not signed off**. The slice is signed off: `signoff run` on
 its routed database gave **SIGNOFF PASS** (run 006c, commit `21d7734`,
-RTL `7d05ca5`; 28 checks). The top in `build/sac_top` is run 019b, which
-`make final-top` at HEAD's flow (`acc9a8f`) leaves as it is: it was routed
-to zero violations without a mend and run through the full sign-off
-command with `--record` (figures in `runs/signoff.csv`), then again with
-the rows below in `signoff/pending`: **SIGNOFF OPEN**, 26 checks passed,
-among them routing, LVS, the kit's DRC deck, gate simulation, mutants,
-power, the record and the scan-port window; open with their rows are slew
-(149 pins over 320 ps at SS, against 316 in run 014), port skew (65.8 ps
-against 44.4 on 3 of 2,119 port registers, the log's write data registers)
-and static IR drop (6.36% and 6.34% against 2.0%, at sign-off's macro
-count); slack misses by a few ps in three items (setup -3.6 ps func SS,
-hold -2.2 ps func FF and -3.3 ps shift FF), each listed in
-`signoff/pending` with its cause. Those three need a buffer or delay cell
-on a routed net, which the flow's routed ECO (flavour swaps only) cannot
-place. Run 014 (flow at `4fbc537`, before the changes below) remains the
-run with every slack item met (+8.0 ps setup, +2.4 ps hold) but 316 slew
-pins; its folder is kept as `build/sac_top_014`.
+RTL `7d05ca5`; 28 checks). The top in `build/sac_top` is run 019c: run
+019's detailed route (zero violations, no mend) with the routed ECO, final,
+GDS and views stages of the flow at `c9e922b`, which `make final-top`
+leaves as it is. `signoff run` with `--record` (figures in
+`runs/signoff.csv`) gave **SIGNOFF OPEN**, 26 checks passed, among them
+every slack item in both modes at SS, TT and FF (setup +5.1 ps, hold
++2.9 ps at worst), routing, LVS, the kit's DRC deck, gate simulation,
+mutants, power and the scan-port window; open with their rows in
+`signoff/pending` are slew (149 pins over 320 ps at SS), port skew
+(66.1 ps against 44.4 on 3 of 2,119 port registers, the log's write data
+registers) and static IR drop (6.36% and 6.34% against 2.0%, at sign-off's
+macro count). Run 019c took the last three slack misses of run 019b
+(-3.6, -2.2 and -3.3 ps) by flavour steps on registers and one clock gate,
+which move no wire (`runs/021-top-endpoint-eco.rst`). Run 019b's folder is
+kept as `build/sac_top_019b`, run 014's as `build/sac_top_014`.
 
-What took the top from run 014 to run 019b (`runs/017-top-clean-rebuild.rst`,
-`runs/019-top-pad-columns.rst`): the mirroring step that kept the tree
+What took the top from run 014 to run 019c (`runs/017-top-clean-rebuild.rst`,
+`runs/019-top-pad-columns.rst`, `runs/021-top-endpoint-eco.rst`): the mirroring step that kept the tree
 stage from repeating is out; slew is repaired on the first global route's
 wire lengths and in the routed ECO; chain heads behind a clock gate get a
 delay cell; global route blocks M7 over the grid's pad columns on the
@@ -51,7 +49,8 @@ slices, which it had counted free between pads, so that the detailed route
 reached zero violations in 1 h 33 min (run 018, without it, ended on 3
 markers that no mend cleared); and the routed ECO steps a clock gate's
 branch one flavour for hold between registers under two gates (func hold
--14.1 to -2.2 ps). Most of the IR figure is the kit Liberty's power of the
+-14.1 to -2.2 ps), then a register or a clock gate at each endpoint still
+below its margin (all slack met). Most of the IR figure is the kit Liberty's power of the
 slices' register files, to which sign-off adds the requirements' 1.8 mW a
 macro; at the requirements' macro powers the grid estimate is 2.5%
 (`runs/008-top-power-grid.rst`, section 5). The RTL is frozen at commit
@@ -74,58 +73,49 @@ on the macros' typical-only views.
 |-----------------------------------------|-------------------|--------------------------------------------|----------------------------------|
 | Tracked lines (LINES)                   | 4 to 8            | 8                                          | `rtl/sac_pkg.sv`                 |
 | Slice cells at synthesis                | about 22,000      | 14,017 (8 macros)                          | `signoff run`, run 006c          |
-| Top cells at synthesis (own)            | about 14,000      | 12,556 (2 macros)                          | `signoff run`, run 019b          |
+| Top cells at synthesis (own)            | about 14,000      | 12,556 (2 macros)                          | `signoff run`, run 019c          |
 | Slice sign-off verdict                  | SIGNOFF PASS      | SIGNOFF PASS, 28 checks                    | run 006c                         |
 | Slice setup / hold, both modes, SS-FF   | >= 0              | +1.0 ps (func SS) / +5.7 ps (FF)           | run 006c                         |
 | Slice static IR drop                    | <= 1.0%           | 0.88% (79.5 mW)                            | run 006c                         |
 | Slice port registers from their mean    | <= 44.4 ps        | 23.0 ps                                    | run 006c                         |
 | Slice setup under the top's M7 cover    | >= 0              | -0.9 ps (open)                             | `make check-m7-cover`, run 006c  |
-| Top sign-off verdict                    | SIGNOFF PASS      | SIGNOFF OPEN, 26 passed, 4 open (slack, slew, port skew, IR) | run 019b, flow at `acc9a8f` |
-| Top setup, both modes, SS-FF            | >= 0              | -3.6 ps (func SS, 1 endpoint; open); run 014: +8.0 ps | run 019b                |
-| Top hold, both modes, SS-FF             | >= 0              | -2.2 ps (func FF), -3.3 ps (shift FF), 5 endpoints (open); run 014: +2.4 ps | run 019b |
-| Top port registers from their mean      | <= 44.4 ps        | 65.8 ps at SS (3 of 2,119 over, u_log.ram_data[17]; run 014: 54.3 ps) | run 019b |
-| Top clock slew at TT                    | <= 60 ps          | 43.7 ps                                    | run 019b                         |
-| Top slew limit (Liberty, 320 ps)        | none over         | 149 pins over at SS, worst 497.0 ps (run 014: 316, 598.0 ps) | run 019b     |
-| Top static IR drop                      | <= 2.0%           | 6.36% VDD, 6.34% VSS at sign-off's macro count (17.84% and 16.26% on run 007e's grid) | run 019b |
+| Top sign-off verdict                    | SIGNOFF PASS      | SIGNOFF OPEN, 26 passed, 3 open (slew, port skew, IR) | run 019c, flow at `c9e922b` |
+| Top setup, both modes, SS-FF            | >= 0              | +5.1 ps (func SS); run 019b: -3.6 ps       | run 019c                         |
+| Top hold, both modes, SS-FF             | >= 0              | +2.9 ps (shift FF), +5.7 ps (func FF); run 019b: -3.3 and -2.2 ps | run 019c |
+| Top port registers from their mean      | <= 44.4 ps        | 66.1 ps at SS (3 of 2,119 over, u_log.ram_data[17]; run 014: 54.3 ps) | run 019c |
+| Top clock slew at TT                    | <= 60 ps          | 43.7 ps                                    | run 019c                         |
+| Top slew limit (Liberty, 320 ps)        | none over         | 149 pins over at SS, worst 497.0 ps (run 014: 316, 598.0 ps) | run 019c     |
+| Top static IR drop                      | <= 2.0%           | 6.36% VDD, 6.34% VSS at sign-off's macro count (17.84% and 16.26% on run 007e's grid) | run 019c |
 | Top static IR drop, estimate            | <= 2.0%           | 6.61% VDD, 6.76% VSS (sign-off read 6.36%, 6.34%) | `runs/008-ir-estimate.tcl`, run 008 |
 | The same at the requirements' macro powers, estimate | <= 2.0% | 2.47% VDD, 2.53% VSS (29.73 mW a slice)  | run 008, scaled from the line above |
-| Top DRC                                 | no marker         | none (kit deck, 112 of 560 windows drawn)  | run 019b                         |
-| Top LVS, routing, macros                | pass              | pass (router: 0 violations)                | run 019b                         |
-| Setup and hold, flat across levels      | >= 0              | func: hold +9.3 ps (slice to top), setup -4.5 ps (top to slice, u_slice3/u_config.slice_rst); shift: top inputs hold -17.1 ps; other groups pass (run 014r: func passed, +3.5/+3.2 ps; shift -5.1 ps) | `make checks`, run 019b |
-| Skew at slice port registers, flat      | <= 100 ps         | 152.8 ps SS: slices 523.4 to 579.9 ps, top 587.0 to 676.1 ps (run 014: 152.1 ps; TT and FF not run after the SS miss) | `make checks`, run 019b |
+| Top DRC                                 | no marker         | none (kit deck, 112 of 560 windows drawn)  | run 019c                         |
+| Top LVS, routing, macros                | pass              | pass (router: 0 violations)                | run 019c                         |
+| Setup and hold, flat across levels      | >= 0              | func: hold +9.3 ps (slice to top), setup -4.5 ps (top to slice, u_slice3/u_config.slice_rst); shift: top inputs hold -4.2 ps (run 019b: -17.1 ps); other groups pass | `make checks`, run 019c |
+| Skew at slice port registers, flat      | <= 100 ps         | 152.8 ps SS: slices 523.4 to 579.9 ps, top 587.0 to 676.1 ps (run 014: 152.1 ps; TT and FF not run after the SS miss) | `make checks`, runs 019b and 019c |
 | Sustained throughput                    | >= 2,300 Gb/s     | 2,302.3 Gb/s                               | testbench run workload           |
 | Trigger latency                         | <= 8 cycles       | 4 cycles                                   | testbench run trigger            |
-| SLVT share                              | <= 28% per level  | slice 10.3%, top 3.9% (routed)             | `make checks`, run 019b          |
-| Scan chain length                       | <= 500 flops      | slice 8 of 412 to 413; top 43 of 66 to 455 | `make checks`, run 019b          |
+| SLVT share                              | <= 28% per level  | slice 10.3%, top 3.9% (routed)             | `make checks`, run 019c          |
+| Scan chain length                       | <= 500 flops      | slice 8 of 412 to 413; top 43 of 66 to 455 | `make checks`, run 019c          |
 | Coverage, lines and branches            | >= 90%            | 100% at both levels                        | `signoff ... --only coverage`    |
-| Mutants (all / control)                 | 85% / 70%         | pass at both levels                        | `signoff run`, runs 006c, 019b   |
-| Scan shift through every chain          | every chain shifts | slice 8, top 43 chains shift (routed)     | `make checks`, run 019b          |
+| Mutants (all / control)                 | 85% / 70%         | pass at both levels                        | `signoff run`, runs 006c, 019c   |
+| Scan shift through every chain          | every chain shifts | slice 8, top 43 chains shift (routed)     | `make checks`, run 019c          |
 | Control outputs known after reset       | none unknown      | 0 unknown                                  | `make check-reset-x`             |
 
 ## Open items
 
-- Top slack (run 019b): setup -3.6 ps at func SS (obs0_valid into a port
-  group's clock-gate enable, through a BUFx6f that drives 9 loads over a
-  long wire), hold -2.2 ps at func FF (writer queue heads into the log's
-  write data registers, whose gate branch clocks them about 90 ps late)
-  and -3.3 ps at shift FF (obs3_data[167] into a port data register, from
-  the shift window's 0 ps minimum). Each path's cells are at the end of
-  the flavour range, so the routed ECO cannot mend them; they need a
-  buffer or delay cell placed and routed on the finished top, which the
-  flow does not do yet. A trial that put six delay cells on the routed top
-  mended hold in both modes by the flow's extraction but left 119 route
-  markers at the new cells (`runs/019-top-pad-columns.rst`, section 11).
 - Top slew: 149 pins over the Liberty's 320 ps at SS (worst 497.0 ps,
-  run 019b; 316 in run 014). The worst lie on nets of drivers as strong as
+  runs 019b and 019c; 316 in run 014). The worst lie on nets of drivers as strong as
   the repair's buffer (a BUFx10 with 62 loads), which the repair leaves
   alone since a BUFx4 after a strong driver cost setup in run 017.
-- Top port skew: 65.8 ps at SS against 44.4 (3 of 2,119 port registers,
+- Top port skew: 66.1 ps at SS (run 019c) against 44.4 (3 of 2,119 port registers,
   the log's write data registers under the log data gate's slow branch).
   A faster branch would pull them in but costs 22.6 ps of setup on the
   writer pointer's select paths into the same registers (run 019's ECO
-  trial).
-- Top IR drop: 6.36% on VDD and 6.34% on VSS against 2.0% (runs 014 and
-  019b), at sign-off's count of macro power, which adds the limits' 1.8 mW
+  trial). Flavour steps on single buffers of that branch move its
+  registers 0 to 7 ps (one-corner session on run 019c), short of the
+  22 ps needed; the registers' own flavour does not move their clock pins.
+- Top IR drop: 6.36% on VDD and 6.34% on VSS against 2.0% (runs 014, 019b
+  and 019c), at sign-off's count of macro power, which adds the limits' 1.8 mW
   a register file (0.9 mW a log macro) to the kit Liberty's own 6.22 mW
   (3.16 mW). At the requirements' figures a slice draws 29.73 mW and the
   grid estimate is 2.47% and 2.53%, still over the share. The analysis
@@ -133,7 +123,7 @@ on the macros' typical-only views.
   configuration keeps sign-off's count; `signoff/pending` lists the
   reading of the limit.
 - Skew at slice port registers across the hierarchy: 152.8 ps at SS
-  (run 019b; 152.1 ps on run 014) against 100 ps. The slices' port
+  (runs 019b and 019c; 152.1 ps on run 014) against 100 ps. The slices' port
   registers are clocked from 523.4 to 579.9 ps and the top's from 587.0 to
   676.1 ps, so the two sides do not overlap. The tree stage balances them
   on placement estimates, which read the slice pins 29.5 ps late against
@@ -141,12 +131,13 @@ on the macros' typical-only views.
   all-register insertion (298.0 ps) where its port registers average
   284.2 ps. A target 70 ps later was tried (run 020) but did not route
   clean, and is not in the flow.
-- Flat timing (run 019b, the top's port groups timed from the top
+- Flat timing (run 019c, the top's port groups timed from the top
   sign-off's reference registers, the near pair's setup under the M7
   cover): func hold passes (+9.3 ps), func setup misses top to slice by
   4.5 ps at u_slice3's configuration reset register (a far slice, so the
-  cover plays no part), and shift misses top inputs hold by 17.1 ps at the
-  port data register that misses by 3.3 ps at the top's own sign-off; the
+  cover plays no part), and shift misses top inputs hold by 4.2 ps at the
+  port data register that passes by 2.9 ps at the top's own sign-off
+  (17.1 ps on run 019b, before the ECO's step on that register); the
   slices' netlists and parasitics in place of their Liberty views load the
   top's tree otherwise. On run 014 func passed in full and shift missed by
   5.1 ps (run 014r). No rebudget was made.
@@ -164,9 +155,12 @@ on the macros' typical-only views.
   databases up to global route (runs 017 and 017b; again in run 018);
   detailed route was not run twice, so its repeatability is not shown.
   A clean rebuild of the slice gave the signed-off slice byte for byte,
-  dates aside (run 017c). Run 019b's stages up to the tree stage come from
-  run 018's folder and its later stages from HEAD's scripts; `make
-  final-top` at HEAD reruns none of them.
+  dates aside (run 017c). Run 019c's stages up to the tree stage come from
+  run 018's folder, its route from run 019 and its later stages from
+  HEAD's scripts; `make final-top` at HEAD reruns none of them. The
+  routed ECO and final stages, rerun from the same routed database, wrote
+  the same final database byte for byte twice (a scratch copy and
+  `build/sac_top`, run 019c).
 
 ## Building and testing
 
