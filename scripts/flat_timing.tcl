@@ -87,7 +87,8 @@ proc check_annotation {corner} {
       # A port's net carries the port's name.
       set net [get_nets -quiet $name]
     }
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > $loads} {
+    # A pin without a net comes back as the name NULL, which no query knows.
+    if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > $loads} {
       lappend missing $name
     }
   }
