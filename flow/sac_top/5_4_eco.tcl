@@ -315,6 +315,70 @@ incr swaps [eco_endpoint_swaps max $eco_setup_margin $eco_hold_margin 40]
 incr swaps [eco_endpoint_swaps min $eco_hold_margin $eco_setup_margin 40]
 
 # ----------------------------------------------------------------------------
+# Setup into the slices, with the flat reading's margin
+# ----------------------------------------------------------------------------
+# The slices' Liberty views read the paths into a slice's reset pin better
+# than flat timing with every level annotated does: on run 019c, the path
+# into u_slice3/rst had +31.2 ps here and -4.5 ps flat, where it runs
+# through six hold buffers inside the slice, and no other slice input was
+# within 100 ps of it. Paths into slice inputs are therefore taken to this
+# stage's margin plus that 35.7 ps, one flavour step faster at a time on
+# their data cells, as in eco_setup_swaps; a round is undone if the worst
+# hold slack then falls below its margin, or where it was below already,
+# below where it was.
+set eco_slice_setup_margin [expr {$eco_setup_margin + 35.7}]
+proc eco_slice_input_setup {margin hold_margin rounds} {
+  set pins {}
+  foreach inst [get_cells -quiet * -filter "ref_name == sac_slice"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      lappend pins $pin
+    }
+  }
+  set swaps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set hold_before [eco_worst min]
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -to $pins -group_path_count 100 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      foreach step {{R L} {L SL}} {
+        lassign $step from to
+        set chosen {}
+        foreach inst [eco_data_cells $path_end] {
+          set name [[$inst getMaster] getName]
+          if {[eco_flavour $name] eq $from && [eco_with_flavour $name $to] ne "NULL"} {
+            lappend chosen [list $inst [$inst getMaster] [eco_with_flavour $name $to]]
+          }
+        }
+        if {[llength $chosen]} {
+          lappend cells {*}$chosen
+          break
+        }
+      }
+    }
+    if {![llength $cells]} {
+      break
+    }
+    foreach entry $cells {
+      lassign $entry inst master faster
+      $inst swapMaster $faster
+    }
+    if {[eco_worst min] < min($hold_margin, $hold_before)} {
+      foreach entry [lreverse $cells] {
+        lassign $entry inst master faster
+        $inst swapMaster $master
+      }
+      puts "eco slice inputs round $round: [llength $cells] swaps undone, hold fell to below its margin"
+      break
+    }
+    incr swaps [llength $cells]
+    puts "eco slice inputs round $round: [llength $cells] swaps"
+  }
+  report_checks -path_delay max -to $pins -format end -group_path_count 3
+  return $swaps
+}
+incr swaps [eco_slice_input_setup $eco_slice_setup_margin $eco_hold_margin 10]
+
+# ----------------------------------------------------------------------------
 # Shift-mode hold
 # ----------------------------------------------------------------------------
 # Cells on func paths within the guard of the setup margin stay as they
