@@ -141,3 +141,45 @@ reset simulation read it. Then, with every bad case refused first:
 Shift top inputs hold went from -17.1 ps (run 019b) to -4.2 ps with the
 R flavour on the capturing port data register. The route is run 019's,
 so ``runs/019-top-route.png`` shows run 019c too.
+
+6. Setup into the Slices (Run 019d)
+===================================
+
+Run 019c missed flat top-to-slice setup by 4.5 ps at
+``u_slice3/u_config.slice_rst``, where the top's own timing, with the
+slices' Liberty views, read +31.2 ps for the same path into
+``u_slice3/rst`` (a one-corner SS session on run 019c's final database
+and extraction, which read the sign-off's setup and hold figures to the
+0.1 ps). Flat, the path crosses six hold buffers inside the slice; the top
+drives it through ``place6442`` (BUFx5 L), ``wire7661`` (BUFx16f R) and
+``place6440`` (BUFx2 L). No other slice input was within 100 ps of it.
+
+The routed ECO now takes paths into slice inputs to its setup margin plus
+that 35.7 ps, one flavour step at a time on their data cells, undone if
+hold falls below its margin (``eco_slice_input_setup``). On run 019c's
+route it stepped two cells of the ``u_slice1`` and ``u_slice3`` reset
+paths, +16.8 ps by the flow's extraction, with the func worst slacks
+unchanged (+5.3 ps setup, +5.7 ps hold). Run 019d is that ECO at
+``cce91d0`` with final, GDS and views; ``signoff run --record`` gave the
+same verdict and figures as run 019c (SIGNOFF OPEN, 26 passed). ``make
+checks`` on run 019d:
+
+.. code-block:: text
+
+   flat: mode func, hold:   PASS  flat  hold 9.3 ps, worst of 5 port groups at SS, TT, FF
+   flat: mode func, setup:  PASS  flat  setup 12.3 ps, worst of 5 port groups at SS, TT, FF
+   flat: mode shift, hold:  FAIL  flat  top inputs hold -4.2 ps, worst of SS, TT, FF
+   FAIL  skew  152.8 ps spread of clock arrival (late 152.8, early 140.4) at 5122 port registers around 4 blocks at SS, limit 100 ps
+
+The shift miss is the port data register that the ECO stepped to R: its
+path is the port buffer and one placement buffer, both R already, so no
+flavour step is left on it.
+
+A slip in this run: with the slew split of run 021 applied in the working
+tree, a ``make image-top`` after run 019d's final stages saw the changed
+slew script and started the global route and detailed route of
+``build/sac_top`` again. It was stopped within six minutes, and the first
+route's repair, the final global route, the routed database, their logs,
+reports and stamps were copied back from run 019b's folder (run 019d's
+route is run 019's); every stamp then matched its files. Run 021 runs from
+a worktree of its own since.

@@ -61,3 +61,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019i,sac_top,12da115,eco,-1.4,,5.1,,119,,trial on run 019b's ECO database (scratch; not a flow stage): an HB1xp67 before each of the 6 D pins within 5 ps of a hold miss; incremental global route; detailed route 20 iterations after a DRT-1231 retry ended on 119 markers at the inserted cells' nets; hold +5.9 func and +5.1 shift by the flow's extraction; not usable
 019c,sac_top,c9e922b,signoff,5.1,,2.9,0,0,,run 019b's route with the routed ECO at c9e922b (register and clock-gate flavour steps at the last misses: gate g_port[0] data[0] to L; five writer queue head registers to R; port data register g_port[3] data[2] bit 39 to R); adopted as build/sac_top; signoff --record: SIGNOFF OPEN 26 passed; every slack item passes (setup +5.1 func SS; hold +5.7 func FF; +2.9 shift FF); open slew 149 pins; port skew 66.1 ps; IR 6.36%/6.34%
 019f,sac_top,c9e922b,flat,-4.5,,-4.2,,,,make checks on run 019c: func hold +9.3 pass; func setup -4.5 top to slice (u_slice3 slice_rst); shift top inputs hold -4.2 (run 019b -17.1); flat skew 152.8 ps; scan shift of the top failed to compile until the ICG models covered the L and SL flavours
+019d,sac_top,cce91d0,signoff,5.1,,2.9,0,0,,run 019c with the routed ECO at cce91d0 (paths into slice inputs taken 35.7 ps above the setup margin: two cells of the u_slice1 and u_slice3 reset paths one step faster); adopted as build/sac_top; signoff --record: the same figures as run 019c (SIGNOFF OPEN 26 passed; slew; port skew 66.1 ps; IR open)
+019e,sac_top,cce91d0,flat,12.3,,-4.2,,,,make checks on run 019d: func passes (setup top to slice +12.3 ps; -4.5 on run 019c; hold +9.3); shift top inputs hold -4.2 ps; flat skew 152.8 ps; scan; reset; SLVT; chains pass

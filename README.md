@@ -24,9 +24,9 @@ macros at its west end.
 
 The design is **not signed off**. The slice is signed off: `signoff run` on
 its routed database gave **SIGNOFF PASS** (run 006c, commit `21d7734`,
-RTL `7d05ca5`; 28 checks). The top in `build/sac_top` is run 019c: run
+RTL `7d05ca5`; 28 checks). The top in `build/sac_top` is run 019d: run
 019's detailed route (zero violations, no mend) with the routed ECO, final,
-GDS and views stages of the flow at `c9e922b`, which `make final-top`
+GDS and views stages of the flow at `cce91d0`, which `make final-top`
 leaves as it is. `signoff run` with `--record` (figures in
 `runs/signoff.csv`) gave **SIGNOFF OPEN**, 26 checks passed, among them
 every slack item in both modes at SS, TT and FF (setup +5.1 ps, hold
@@ -35,12 +35,13 @@ mutants, power and the scan-port window; open with their rows in
 `signoff/pending` are slew (149 pins over 320 ps at SS), port skew
 (66.1 ps against 44.4 on 3 of 2,119 port registers, the log's write data
 registers) and static IR drop (6.36% and 6.34% against 2.0%, at sign-off's
-macro count). Run 019c took the last three slack misses of run 019b
+macro count). Runs 019c and 019d took the last three slack misses of run 019b
 (-3.6, -2.2 and -3.3 ps) by flavour steps on registers and one clock gate,
-which move no wire (`runs/021-top-endpoint-eco.rst`). Run 019b's folder is
+which move no wire, and took the flat top-to-slice setup from -4.5 to
++12.3 ps (`runs/021-top-endpoint-eco.rst`). Run 019b's folder is
 kept as `build/sac_top_019b`, run 014's as `build/sac_top_014`.
 
-What took the top from run 014 to run 019c (`runs/017-top-clean-rebuild.rst`,
+What took the top from run 014 to run 019d (`runs/017-top-clean-rebuild.rst`,
 `runs/019-top-pad-columns.rst`, `runs/021-top-endpoint-eco.rst`): the mirroring step that kept the tree
 stage from repeating is out; slew is repaired on the first global route's
 wire lengths and in the routed ECO; chain heads behind a clock gate get a
@@ -73,32 +74,32 @@ on the macros' typical-only views.
 |-----------------------------------------|-------------------|--------------------------------------------|----------------------------------|
 | Tracked lines (LINES)                   | 4 to 8            | 8                                          | `rtl/sac_pkg.sv`                 |
 | Slice cells at synthesis                | about 22,000      | 14,017 (8 macros)                          | `signoff run`, run 006c          |
-| Top cells at synthesis (own)            | about 14,000      | 12,556 (2 macros)                          | `signoff run`, run 019c          |
+| Top cells at synthesis (own)            | about 14,000      | 12,556 (2 macros)                          | `signoff run`, runs 019c, 019d   |
 | Slice sign-off verdict                  | SIGNOFF PASS      | SIGNOFF PASS, 28 checks                    | run 006c                         |
 | Slice setup / hold, both modes, SS-FF   | >= 0              | +1.0 ps (func SS) / +5.7 ps (FF)           | run 006c                         |
 | Slice static IR drop                    | <= 1.0%           | 0.88% (79.5 mW)                            | run 006c                         |
 | Slice port registers from their mean    | <= 44.4 ps        | 23.0 ps                                    | run 006c                         |
 | Slice setup under the top's M7 cover    | >= 0              | -0.9 ps (open)                             | `make check-m7-cover`, run 006c  |
-| Top sign-off verdict                    | SIGNOFF PASS      | SIGNOFF OPEN, 26 passed, 3 open (slew, port skew, IR) | run 019c, flow at `c9e922b` |
-| Top setup, both modes, SS-FF            | >= 0              | +5.1 ps (func SS); run 019b: -3.6 ps       | run 019c                         |
+| Top sign-off verdict                    | SIGNOFF PASS      | SIGNOFF OPEN, 26 passed, 3 open (slew, port skew, IR) | run 019d, flow at `cce91d0` |
+| Top setup, both modes, SS-FF            | >= 0              | +5.1 ps (func SS); run 019b: -3.6 ps       | runs 019c, 019d                  |
 | Top hold, both modes, SS-FF             | >= 0              | +2.9 ps (shift FF), +5.7 ps (func FF); run 019b: -3.3 and -2.2 ps | run 019c |
 | Top port registers from their mean      | <= 44.4 ps        | 66.1 ps at SS (3 of 2,119 over, u_log.ram_data[17]; run 014: 54.3 ps) | run 019c |
-| Top clock slew at TT                    | <= 60 ps          | 43.7 ps                                    | run 019c                         |
+| Top clock slew at TT                    | <= 60 ps          | 43.7 ps                                    | runs 019c, 019d                  |
 | Top slew limit (Liberty, 320 ps)        | none over         | 149 pins over at SS, worst 497.0 ps (run 014: 316, 598.0 ps) | run 019c     |
 | Top static IR drop                      | <= 2.0%           | 6.36% VDD, 6.34% VSS at sign-off's macro count (17.84% and 16.26% on run 007e's grid) | run 019c |
 | Top static IR drop, estimate            | <= 2.0%           | 6.61% VDD, 6.76% VSS (sign-off read 6.36%, 6.34%) | `runs/008-ir-estimate.tcl`, run 008 |
 | The same at the requirements' macro powers, estimate | <= 2.0% | 2.47% VDD, 2.53% VSS (29.73 mW a slice)  | run 008, scaled from the line above |
-| Top DRC                                 | no marker         | none (kit deck, 112 of 560 windows drawn)  | run 019c                         |
-| Top LVS, routing, macros                | pass              | pass (router: 0 violations)                | run 019c                         |
-| Setup and hold, flat across levels      | >= 0              | func: hold +9.3 ps (slice to top), setup -4.5 ps (top to slice, u_slice3/u_config.slice_rst); shift: top inputs hold -4.2 ps (run 019b: -17.1 ps); other groups pass | `make checks`, run 019c |
+| Top DRC                                 | no marker         | none (kit deck, 112 of 560 windows drawn)  | runs 019c, 019d                  |
+| Top LVS, routing, macros                | pass              | pass (router: 0 violations)                | runs 019c, 019d                  |
+| Setup and hold, flat across levels      | >= 0              | func: hold +9.3 ps (slice to top), setup +12.3 ps (top to slice; run 019c: -4.5 ps); shift: top inputs hold -4.2 ps (run 019b: -17.1 ps); other groups pass | `make checks`, run 019d |
 | Skew at slice port registers, flat      | <= 100 ps         | 152.8 ps SS: slices 523.4 to 579.9 ps, top 587.0 to 676.1 ps (run 014: 152.1 ps; TT and FF not run after the SS miss) | `make checks`, runs 019b and 019c |
 | Sustained throughput                    | >= 2,300 Gb/s     | 2,302.3 Gb/s                               | testbench run workload           |
 | Trigger latency                         | <= 8 cycles       | 4 cycles                                   | testbench run trigger            |
-| SLVT share                              | <= 28% per level  | slice 10.3%, top 3.9% (routed)             | `make checks`, run 019c          |
-| Scan chain length                       | <= 500 flops      | slice 8 of 412 to 413; top 43 of 66 to 455 | `make checks`, run 019c          |
+| SLVT share                              | <= 28% per level  | slice 10.3%, top 3.9% (routed)             | `make checks`, runs 019c, 019d   |
+| Scan chain length                       | <= 500 flops      | slice 8 of 412 to 413; top 43 of 66 to 455 | `make checks`, runs 019c, 019d   |
 | Coverage, lines and branches            | >= 90%            | 100% at both levels                        | `signoff ... --only coverage`    |
-| Mutants (all / control)                 | 85% / 70%         | pass at both levels                        | `signoff run`, runs 006c, 019c   |
-| Scan shift through every chain          | every chain shifts | slice 8, top 43 chains shift (routed)     | `make checks`, run 019c          |
+| Mutants (all / control)                 | 85% / 70%         | pass at both levels                        | `signoff run`, runs 006c, 019d   |
+| Scan shift through every chain          | every chain shifts | slice 8, top 43 chains shift (routed)     | `make checks`, runs 019c, 019d   |
 | Control outputs known after reset       | none unknown      | 0 unknown                                  | `make check-reset-x`             |
 
 ## Open items
@@ -131,11 +132,11 @@ on the macros' typical-only views.
   all-register insertion (298.0 ps) where its port registers average
   284.2 ps. A target 70 ps later was tried (run 020) but did not route
   clean, and is not in the flow.
-- Flat timing (run 019c, the top's port groups timed from the top
+- Flat timing (the top's port groups timed from the top
   sign-off's reference registers, the near pair's setup under the M7
-  cover): func hold passes (+9.3 ps), func setup misses top to slice by
-  4.5 ps at u_slice3's configuration reset register (a far slice, so the
-  cover plays no part), and shift misses top inputs hold by 4.2 ps at the
+  cover, run 019d): func passes (hold +9.3 ps, setup +12.3 ps; top to slice
+  setup was -4.5 ps on run 019c, where the slices' Liberty views read the
+  reset pin's path 35.7 ps better than flat timing), and shift misses top inputs hold by 4.2 ps at the
   port data register that passes by 2.9 ps at the top's own sign-off
   (17.1 ps on run 019b, before the ECO's step on that register); the
   slices' netlists and parasitics in place of their Liberty views load the
@@ -155,7 +156,7 @@ on the macros' typical-only views.
   databases up to global route (runs 017 and 017b; again in run 018);
   detailed route was not run twice, so its repeatability is not shown.
   A clean rebuild of the slice gave the signed-off slice byte for byte,
-  dates aside (run 017c). Run 019c's stages up to the tree stage come from
+  dates aside (run 017c). Run 019d's stages up to the tree stage come from
   run 018's folder, its route from run 019 and its later stages from
   HEAD's scripts; `make final-top` at HEAD reruns none of them. The
   routed ECO and final stages, rerun from the same routed database, wrote
