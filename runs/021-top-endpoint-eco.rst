@@ -183,3 +183,45 @@ route's repair, the final global route, the routed database, their logs,
 reports and stamps were copied back from run 019b's folder (run 019d's
 route is run 019's); every stamp then matched its files. Run 021 runs from
 a worktree of its own since.
+
+7. Run 021: Splitting the Nets of Strong Drivers
+================================================
+
+Of run 019b's 149 slew pins at SS, 113 lay on five nets whose drivers are
+as strong as the slew repair's BUFx4 or stronger, which the repair leaves
+alone (run 017): ``net4935`` (BUFx10 SL, 62 data muxes of the log writer's
+select over 45 by 24 um, 39 pins over, worst 497 ps), ``net7710`` (BUFx24
+SL, 75 loads, 40 over), ``net5047`` (BUFx5 SL, 28 loads, 24 over),
+``net6400`` and ``net5200``. The far muxes sit behind the whole wire's
+resistance, whatever drives it. The rest lie on port data registers' nets
+to a slice pin about 70 um away and on single-load placement buffers.
+
+Run 021 (scratch folder ``build/sac_top_021``, the flow at ``cce91d0``
+with the change in ``runs/021-slew-split.patch``) starts from run 019's
+first global route. The first route's slew repair splits a net with a
+driver as strong as its buffer and more than 16 loads: its loads, in order
+along the longer side of their box, go in runs of at most 16 to a BUFx4
+at each run's centre.
+
+.. code-block:: text
+
+   slew: 221 nets over 240 ps at SS get a BUFx4_ASAP7_75t_L beside their driver; 16 with a driver as strong and over 16 loads are split by 65 buffers; 0 with a driver as strong and fewer loads are left
+   final global route: overflow 0, worst setup -17.2 ps, hold +8.8 ps (run 019: -13.0 and -4.2 ps)
+   detailed route: 39 iterations, 2 h 50 min on six threads (18.4 GB), 5 markers:
+     Short M2 (100.687, 33.894), Short M2 (100.399, 35.676), Short M2 (98.995, 35.784),
+     Short M3 (100.815, 36.163), Short M2 (100.993, 45.270)
+   mend: 58 nets' wires destroyed, a DRT-1231 retry at u_apb_slave.u_acknowledge_sync.stage2/SE,
+     then 832, 486, 427, 369, 367, 361, 337 violations; stopped
+
+The markers lie at the spot beside the M5 strap at x = 100.4 um where runs
+008c, 013 and 020 ended theirs; the cells there fill 54% of the rows from
+(97, 32) to (104, 38) um, the same as in run 019, so the spot is not a
+pile of cells but a place where the router's pin access fails, and the
+mend, bound to the guides, spreads the fault instead of clearing it.
+Run 021 was stopped there.
+
+On its routed database (5 markers), an extraction in a scratch session
+read 131 pins over the 320 ps limit at SS before any routed ECO, worst
+394 ps, where run 019b's route had 347 at the same point (150 after its
+ECO's SL swaps), and none of the split nets among the worst. The split is
+not in the flow: it waits for a route that ends clean at that spot.

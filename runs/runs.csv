@@ -63,3 +63,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019f,sac_top,c9e922b,flat,-4.5,,-4.2,,,,make checks on run 019c: func hold +9.3 pass; func setup -4.5 top to slice (u_slice3 slice_rst); shift top inputs hold -4.2 (run 019b -17.1); flat skew 152.8 ps; scan shift of the top failed to compile until the ICG models covered the L and SL flavours
 019d,sac_top,cce91d0,signoff,5.1,,2.9,0,0,,run 019c with the routed ECO at cce91d0 (paths into slice inputs taken 35.7 ps above the setup margin: two cells of the u_slice1 and u_slice3 reset paths one step faster); adopted as build/sac_top; signoff --record: the same figures as run 019c (SIGNOFF OPEN 26 passed; slew; port skew 66.1 ps; IR open)
 019e,sac_top,cce91d0,flat,12.3,,-4.2,,,,make checks on run 019d: func passes (setup top to slice +12.3 ps; -4.5 on run 019c; hold +9.3); shift top inputs hold -4.2 ps; flat skew 152.8 ps; scan; reset; SLVT; chains pass
+021,sac_top,cce91d0,droute,-17.2,,8.8,0,5,,scratch: run 019's first global route with the slew split of runs/021-slew-split.patch (16 strong-driver nets over 16 loads split by 65 BUFx4); final global route -17.2/+8.8 ps; detailed route 39 iterations (2 h 50 min) ended on 5 M2/M3 shorts at (99-101; 34-45) um beside the M5 strap where runs 008c 013 and 020 ended; 131 slew pins at SS before any ECO (run 019b 347)
+021m,sac_top,cce91d0,mend,,,,,337,,run 021's mend: 58 nets' wires destroyed and a DRT-1231 retry; 832 then 486 427 369 367 361 337 violations; stopped; the split stays out of the flow

@@ -108,6 +108,11 @@ on the macros' typical-only views.
   runs 019b and 019c; 316 in run 014). The worst lie on nets of drivers as strong as
   the repair's buffer (a BUFx10 with 62 loads), which the repair leaves
   alone since a BUFx4 after a strong driver cost setup in run 017.
+  Run 021 split such nets into runs of at most 16 loads, each behind a
+  BUFx4 (`runs/021-slew-split.patch`): on its route, before any ECO, 131
+  pins were over against run 019b's 347, but that route ended on 5
+  markers at the recurring spot by the M5 strap (below), so the split is
+  not in the flow.
 - Top port skew: 66.1 ps at SS (run 019c) against 44.4 (3 of 2,119 port registers,
   the log's write data registers under the log data gate's slow branch).
   A faster branch would pull them in but costs 22.6 ps of setup on the
@@ -147,11 +152,14 @@ on the macros' typical-only views.
 - Detailed route of the top. Run 018 ended on 3 markers where the global
   route had counted M7 tracks free beside the grid's pad columns over the
   slices; with those columns blocked for global route, run 019 routed to
-  zero violations. Run 020 (a later slice balance) ended on one marker at
-  the hold-cell pile beside the M5 strap at (100.4, 34.7), where runs 008c
-  and 013 had theirs, and its mend did not converge; nothing yet keeps
-  such a pile from forming (a spreading step crashed the detailed placer,
-  run 015), and the mend cannot move nets out of their guides.
+  zero violations. Runs 020 (a later slice balance) and 021 (the slew
+  split) ended on 1 and 5 markers beside the M5 strap at (100.4, 34.7),
+  where runs 008c and 013 had theirs, and their mends did not converge
+  (run 021's rose from 5 to 832 and stood at 337); the cells there fill
+  54% of the rows in both runs 019 and 021, so the spot is one of pin
+  access rather than a pile of cells. Its cause is not yet found (a
+  spreading step crashed the detailed placer, run 015), and the mend
+  cannot move nets out of their guides.
 - Repeatability. Two clean rebuilds of the top flow wrote identical
   databases up to global route (runs 017 and 017b; again in run 018);
   detailed route was not run twice, so its repeatability is not shown.
