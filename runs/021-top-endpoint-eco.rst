@@ -218,6 +218,12 @@ The markers lie at the spot beside the M5 strap at x = 100.4 um where runs
 (97, 32) to (104, 38) um, the same as in run 019, so the spot is not a
 pile of cells but a place where the router's pin access fails, and the
 mend, bound to the guides, spreads the fault instead of clearing it.
+The M5 strap pair there (VSS at x = 100.80 um, VDD at 100.99 um, 0.072 um
+apart, with stacks down to the M2 rails in every row) is like every other
+pair along the strip, one each 10.8 um, so the grid's layout alone does
+not explain why the markers gather at this pair; the cells beside it are
+the writer's queue and log-count logic (``_169xx_`` NAND and AND gates,
+``u_writer.log_count``) and hold cells.
 Run 021 was stopped there.
 
 On its routed database (5 markers), an extraction in a scratch session
