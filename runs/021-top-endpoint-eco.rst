@@ -224,6 +224,11 @@ pair along the strip, one each 10.8 um, so the grid's layout alone does
 not explain why the markers gather at this pair; the cells beside it are
 the writer's queue and log-count logic (``_169xx_`` NAND and AND gates,
 ``u_writer.log_count``) and hold cells.
+Nor is it the crowding under the pair: in the strip (y below 50 um), 88
+cells with 373 connected pins overlap the pair at x = 100.8 um in both
+runs 019d and 021, against 149 to 201 cells at each pair from x = 46.8 to
+90.0 um, which routed clean (an odb count over each pair's x range,
+scratch session).
 Run 021 was stopped there.
 
 On its routed database (5 markers), an extraction in a scratch session
