@@ -175,6 +175,23 @@ set low_box [$ram_low getBBox]
 place_macro -macro_name [$ram_high getName] \
   -location [list [expr {[um [$low_box xMax]] + $pair_channel}] $core_y0] -orientation R0
 
+# The rows in the pair's channel are fed only from the one M5 strap pair
+# that falls in it, 2.4 um inside its east edge. Cells at its west edge
+# read 32 mV of drop on 0.018 um rails in run 019d, so the west part of the
+# channel is kept free of cells to the same distance from that pair.
+set rail_reach 2.7
+set high_box [$ram_high getBBox]
+set channel_x0 [expr {[um [$low_box xMax]] + $macro_halo}]
+set channel_x1 [expr {[um [$high_box xMin]] - $macro_halo}]
+set strap_x [expr {$core_x0 + 1.5 + 10.8 * ceil(($channel_x0 - $core_x0 - 1.5) / 10.8)}]
+if {$strap_x > $channel_x1} {
+  error "no M5 strap pair in the log macros' channel"
+}
+odb::dbBlockage_create $block [dbu [expr {$channel_x0 - $macro_halo}]] [dbu $core_y0] \
+  [dbu [expr {$strap_x - $rail_reach}]] [dbu [expr {[um [$high_box yMax]] + $macro_halo}]]
+puts [format "log macros' channel: cells from %.2f um, M5 pair at %.2f um" \
+  [expr {$strap_x - $rail_reach}] $strap_x]
+
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------

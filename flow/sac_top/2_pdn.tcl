@@ -35,8 +35,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # anywhere, because every slice net climbs over the near pair on M7. The
 # four slices draw 318 mW through M8 and M9 (their own sign-off run), so
 # both carry straps close to their width and spacing rules, M8 at 1.6 um
-# every 5.4 um a net and M9 at 1.8 um every 6 um a net. The offset puts a
-# VDD strap in the rows between the strip and the near slices.
+# every 5.4 um a net and M9 at 1.8 um every 6 um a net. The M6 offset puts
+# a VDD strap in the rows between the strip and the near slices. The M9
+# offset puts a VDD strap 1.5 um west and a VSS strap 1.5 um east of each
+# slice's centre line (checked below), where the slices' current enters.
 set strap_pitch 10.8
 set rail_gap    2.7
 set m6_width    0.288
@@ -46,7 +48,7 @@ set m8_pitch    5.4
 set m8_offset   [expr {$m6_offset + $m6_width / 2 - $m8_width / 2}]
 set m9_width    1.8
 set m9_pitch    6.0
-set m9_offset   2.0
+set m9_offset   1.38
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -75,6 +77,34 @@ add_pdn_connect -grid log_macros -layers {M4 M5}
 
 pdngen
 
+# Slice centre lines
+set centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sac_slice"} {
+    set box [$inst getBBox]
+    lappend centres [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+}
+set centres [lsort -unique -real $centres]
+
+foreach net {VDD VSS} side {-1 1} {
+  set m9_centres {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend m9_centres [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  foreach centre $centres {
+    set want [expr {$centre + $side * $m9_pitch / 4}]
+    set gap [tcl::mathfunc::min {*}[lmap x $m9_centres {expr {abs($x - $want)}}]]
+    if {$gap > 0.3} {
+      error [format "no %s M9 strap within 0.3 um of x = %.2f um" $net $want]
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # M7 pads
 # ----------------------------------------------------------------------------
@@ -90,6 +120,9 @@ set cut_pitch  0.078
 set reach      3.0
 set m7_pitch   0.064
 set m7_offset  0.016
+set centre_width 0.544
+set centre_cuts  6
+set centre_keep  1.2
 
 set via67 [$tech findVia VIA67]
 set via78 [$tech findVia VIA78]
@@ -156,14 +189,15 @@ proc m8_boxes {net} {
   return $boxes
 }
 
-# A column of cuts, centred on x, filling the height from y0 to y1
-proc add_cuts {wire via x y0 y1} {
+# Columns of cuts, centred on x, filling the height from y0 to y1
+proc add_cuts {wire via x y0 y1 {columns 2}} {
   global cut_pitch
   set pitch [dbu $cut_pitch]
   set rows [expr {max(1, ($y1 - $y0 - [dbu 0.032]) / $pitch + 1)}]
   set first [expr {($y0 + $y1) / 2 - ($rows - 1) * $pitch / 2}]
   for {set row 0} {$row < $rows} {incr row} {
-    foreach dx [list [expr {-$pitch / 2}] [expr {$pitch / 2}]] {
+    for {set column 0} {$column < $columns} {incr column} {
+      set dx [expr {round(($column - ($columns - 1) / 2.0) * $pitch)}]
       odb::dbSBox_create $wire $via [expr {$x + $dx}] [expr {$first + $row * $pitch}] STRIPE
     }
   }
@@ -186,6 +220,15 @@ foreach net {VDD VSS} column_offset [list 0.0 [expr {$pad_pitch / 2}]] {
     while {$column < [um $sx1]} {
       set x [dbu [expr {round(($column - $m7_offset) / $m7_pitch) * $m7_pitch + $m7_offset}]]
       set column [expr {$column + $pad_pitch}]
+      set near_centre 0
+      foreach centre $centres {
+        if {abs([um $x] - $centre) < $centre_keep} {
+          set near_centre 1
+        }
+      }
+      if {$near_centre} {
+        continue
+      }
 
       # nearest M6 box of this net under the column
       set best {}
@@ -216,19 +259,83 @@ foreach net {VDD VSS} column_offset [list 0.0 [expr {$pad_pitch / 2}]] {
     }
   }
 }
+
+# The IR-drop analysis takes a slice's current at the midpoint of each of
+# its M6 supply pins, on the slice's centre line, which is 2 to 6 um from
+# the nearest column above. So each pin gets a pad there of the widest M7
+# width in the deck's table, with six cut columns, VDD just west of the line
+# and VSS ten tracks east of it.
+foreach net {VDD VSS} tracks {0 10} {
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set half [dbu [expr {$centre_width / 2}]]
+  set via_half [dbu [expr {1.5 * $cut_pitch + 0.016}]]
+  set m8_keep [expr {$via_half + [dbu 0.011]}]
+  set straps [m8_boxes $net]
+  set targets [m6_boxes $net]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sac_slice"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set centre [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]] - 5 * $m7_pitch}]
+    set x [dbu [expr {(round(($centre - $m7_offset) / $m7_pitch) + $tracks) * $m7_pitch + $m7_offset}]]
+    foreach target $targets {
+      lassign $target tx0 ty0 tx1 ty1
+      if {$tx0 < [$box xMin] || $tx1 > [$box xMax] || $ty0 < [$box yMin] || $ty1 > [$box yMax]} {
+        continue
+      }
+      set y6 [expr {($ty0 + $ty1) / 2}]
+
+      # nearest point of an M8 strap of this net above or below
+      set y8 {}
+      set best_gap [dbu $reach]
+      foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$x - $half < $sx0 || $x + $half > $sx1} {
+          continue
+        }
+        set y [expr {max($sy0 + $m8_keep, min($sy1 - $m8_keep, $y6))}]
+        if {abs($y - $y6) <= $best_gap} {
+          set y8 $y
+          set best_gap [expr {abs($y - $y6)}]
+        }
+      }
+      if {$y8 eq {}} {
+        continue
+      }
+
+      odb::dbSBox_create $wire $m7 [expr {$x - $half}] [expr {min($y6, $y8) - $via_half - [dbu 0.011]}] \
+        [expr {$x + $half}] [expr {max($y6, $y8) + $via_half + [dbu 0.011]}] STRIPE
+      add_cuts $wire $via67 $x $ty0 $ty1 $centre_cuts
+      add_cuts $wire $via78 $x [expr {$y8 - $via_half}] [expr {$y8 + $via_half}] $centre_cuts
+      dict incr pad_count $net
+    }
+  }
+}
 puts "pads: [dict get $pad_count VDD] on VDD, [dict get $pad_count VSS] on VSS"
 
 # ----------------------------------------------------------------------------
 # Bumps
 # ----------------------------------------------------------------------------
-# Bumps of 10 um stand 20 um apart in both directions on each rail, VSS
+# Bumps of 10 um stand 18 um apart in both directions on each rail, VSS
 # offset from VDD by half that in x and y. A bump feeds every M9 strap of its
 # net under it, and each such strap is listed at the bump's centre line for
 # the IR-drop analysis. The pitch follows from the slices' 79 mW each on
-# 0.0089 mm2 (Specification, section 9.3).
-set bump_pitch    20.0
+# 0.0089 mm2 (Specification, section 9.3), and is 8 pitches from one slice
+# column's centre line to the other's, so that the columns put a VDD bump
+# a quarter pitch west of every slice's centre line and a VSS bump a
+# quarter pitch east, over the M9 straps beside the centre pads.
+set bump_pitch    18.0
 set bump_diameter 10.0
 set core [$block getCoreArea]
+set first_x [expr {[lindex $centres 0] - $bump_pitch / 4}]
+set first_x [expr {$first_x - $bump_pitch * floor(($first_x - [um [$core xMin]]) / $bump_pitch)}]
+foreach centre $centres {
+  set offset [expr {fmod($centre - $bump_pitch / 4 - $first_x, $bump_pitch)}]
+  if {min($offset, $bump_pitch - $offset) > 0.5} {
+    error [format "bump columns %.2f um off the slice centre line at x = %.2f um" $offset $centre]
+  }
+}
 set report [open $build/reports/bumps.txt w]
 foreach net {VDD VSS} shift [list 0.0 [expr {$bump_pitch / 2}]] {
   set straps {}
@@ -240,7 +347,7 @@ foreach net {VDD VSS} shift [list 0.0 [expr {$bump_pitch / 2}]] {
     }
   }
   set straps [lsort -real -index 0 $straps]
-  for {set bx [expr {[um [$core xMin]] + $bump_pitch / 2 + $shift}]} {$bx < [um [$core xMax]]} {set bx [expr {$bx + $bump_pitch}]} {
+  for {set bx [expr {$first_x + $shift}]} {$bx < [um [$core xMax]]} {set bx [expr {$bx + $bump_pitch}]} {
     for {set by [expr {[um [$core yMin]] + $bump_pitch / 2 + $shift}]} {$by < [um [$core yMax]]} {set by [expr {$by + $bump_pitch}]} {
       foreach strap $straps {
         lassign $strap x y0 y1
