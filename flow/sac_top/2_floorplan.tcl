@@ -187,15 +187,30 @@ set strap_x [expr {$core_x0 + 1.5 + 10.8 * ceil(($channel_x0 - $core_x0 - 1.5) /
 if {$strap_x > $channel_x1} {
   error "no M5 strap pair in the log macros' channel"
 }
-odb::dbBlockage_create $block [dbu [expr {$channel_x0 - $macro_halo}]] [dbu $core_y0] \
-  [dbu [expr {$strap_x - $rail_reach}]] [dbu [expr {[um [$high_box yMax]] + $macro_halo}]]
-puts [format "log macros' channel: cells from %.2f um, M5 pair at %.2f um" \
-  [expr {$strap_x - $rail_reach}] $strap_x]
+set channel_cut [expr {$strap_x - $rail_reach}]
+set channel_top [expr {[um [$high_box yMax]] + $macro_halo}]
 
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Rows in the log macros' channel start at the cut. A placement blockage
+# would do the same, but the placer counts one in every region.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box yMax]] > $channel_top || [um [$box xMin]] >= $channel_cut ||
+      [um [$box xMax]] <= $channel_cut || [um [$box xMin]] < $channel_x0 - $macro_halo} {
+    continue
+  }
+  set x0 [expr {[$box xMin] + $site_width * int(ceil(double([dbu $channel_cut] - [$box xMin]) / $site_width))}]
+  set sites [expr {([$box xMax] - $x0) / $site_width}]
+  lassign [list [$row getName] [$row getSite] [$box yMin] [$row getOrient]] name site y orient
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x0 $y $orient HORIZONTAL $sites $site_width
+}
+puts [format "log macros' channel: rows from %.2f um, M5 pair at %.2f um" $channel_cut $strap_x]
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
