@@ -399,10 +399,17 @@ proc writer_cells {} {
 set writer [writer_cells]
 set band_top    [expr {$strip_top - $macro_halo - 24 * $row_height}]
 set band_height [expr {$band_top - $core_y0}]
-set band_width  [snap_up [expr {[cell_area $writer] / 0.15 / $band_height}] $site_width]
-set centre_x    [expr {$die_width / 2}]
-guide writer_band [expr {$centre_x - $band_width / 2}] $core_y0 \
-  [expr {$centre_x + $band_width / 2}] $band_top $writer
+#
+# Cells pile up against the band's edges from both sides. Its west edge fell
+# 1.7 um from an M5 strap pair of the core grid (x = 100.8 um), whose via
+# stacks stood in that pile, and detailed routes ended on markers there in
+# runs 008c, 013, 020 and 021. So both edges now fall midway between two
+# pairs, which stand every 10.8 um from 1.5 um inside the core.
+set strap_pitch 10.8
+set band_width  [expr {$strap_pitch * ceil([cell_area $writer] / 0.15 / $band_height / $strap_pitch)}]
+set mid_pair    [expr {$core_x0 + 1.5 + $strap_pitch / 2}]
+set band_x0     [expr {$mid_pair + $strap_pitch * round(($die_width / 2 - $band_width / 2 - $mid_pair) / $strap_pitch)}]
+guide writer_band $band_x0 $core_y0 [expr {$band_x0 + $band_width}] $band_top $writer
 
 set trigger_pin [[$block findBTerm trigger] getBBox]
 set trigger_x [um [$trigger_pin xMin]]
