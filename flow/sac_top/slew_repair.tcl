@@ -85,19 +85,35 @@ proc slew_drive {master} {
 # and the routed wire the buffer's drive. Only drivers weaker than the
 # buffer get one: in run 017 a BUFx4 also went after the BUFx10 that drives
 # the log writer's select net to 128 data muxes, which then read 650 ps of
-# slew and lost 15 ps of setup routed. Returns the number of buffers.
-proc buffer_slew_nets {limit cell file} {
+# slew and lost 15 ps of setup routed.
+#
+# A net with a driver as strong and more than group loads is split instead:
+# its loads, in order along the longer side of their box, go in runs of at
+# most group to a buffer at each run's centre. Routed, run 019b kept 113 of
+# its 149 pins over the limit on five such nets, the log writer's select
+# nets among them: a BUFx10 to 62 data muxes over 45 um by 24 um read
+# 497 ps, since the far muxes sit behind the whole wire's resistance
+# whatever drives it. Returns the number of buffers.
+proc buffer_slew_nets {limit cell file {group 16}} {
   set drivers [slew_drivers [slew_violators $limit $file]]
   set strength [slew_drive $cell]
   set count 0
   set strong 0
+  set split_nets 0
+  set split_buffers 0
   dict for {name pin} $drivers {
     set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+    set net [get_nets -of_objects $pin]
     if {[slew_drive [$master getName]] >= $strength} {
-      incr strong
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength $loads] <= $group} {
+        incr strong
+        continue
+      }
+      incr split_buffers [split_slew_net $net $loads $cell $group $split_nets]
+      incr split_nets
       continue
     }
-    set net [get_nets -of_objects $pin]
     set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -105,8 +121,41 @@ proc buffer_slew_nets {limit cell file} {
       -buffer_name slew_buffer_$count -net_name slew_net_$count
     incr count
   }
-  puts "slew: $count nets over $limit ps at SS get a $cell beside their driver; $strong with a driver as strong are left"
-  return $count
+  puts "slew: $count nets over $limit ps at SS get a $cell beside their driver; $split_nets with a driver as strong and over $group loads are split by $split_buffers buffers; $strong with a driver as strong and fewer loads are left"
+  return [expr {$count + $split_buffers}]
+}
+
+# The split of one net: returns the number of buffers.
+proc split_slew_net {net loads cell group index} {
+  set points {}
+  foreach load $loads {
+    set box [[[sta::sta_to_db_pin $load] getInst] getBBox]
+    lappend points [list $load \
+      [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set runs [expr {([llength $points] + $group - 1) / $group}]
+  set size [expr {([llength $points] + $runs - 1) / $runs}]
+  set net_name [get_full_name $net]
+  for {set run 0} {$run < $runs} {incr run} {
+    set chunk [lrange $points [expr {$run * $size}] [expr {($run + 1) * $size - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach point $chunk {
+      set x [expr {$x + [lindex $point 1]}]
+      set y [expr {$y + [lindex $point 2]}]
+    }
+    set x [expr {$x / [llength $chunk]}]
+    set y [expr {$y / [llength $chunk]}]
+    insert_buffer -load_pins [lmap point $chunk {lindex $point 0}] -buffer_cell $cell \
+      -location [list $x $y] -buffer_name slew_split_${index}_$run -net_name slew_split_net_${index}_$run
+  }
+  puts "slew: $net_name split into $runs runs of at most $size loads"
+  return $runs
 }
 
 # Flavour swaps on the routed top: the drivers of nets over limit that can
