@@ -163,8 +163,24 @@ detailed_placement
 # The slice port registers are clocked at the slice pin plus the slice's own
 # insertion, which its Liberty gives as the clock tree path. Delay stages go
 # ahead of the strip buffer when the strip is early, or ahead of both column
-# buffers when the slices are, until the two sides are within half a stage.
-# A stage is taken as 20 ps at SS, and every round measures again.
+# buffers when the slices are, until the two sides are within half a stage
+# of the target. A stage is taken as 20 ps at SS, and every round measures
+# again.
+#
+# The target puts the slices 70 ps after the top's registers on these
+# estimates. Run 014 was balanced to -5.9 ps here, and its routed top read
+# -22.9 ps by this measure and, flat across the hierarchy with every level
+# extracted, the slices' port registers 80 ps before the top's (late means
+# 529.8 and 609.9 ps at SS), with no overlap between the two sides and a
+# spread of 152.1 ps against the 100 ps allowed. Three effects add up: the
+# placement estimate reads the slice clock pins 29.5 ps later against the
+# top's port registers than the extraction does (the long column trunks,
+# run 014 measured both ways on its routed database), the slice's port
+# registers average 284.2 ps of insertion where its Liberty gives the mean
+# over all registers (298.0 ps), and the late arrivals that the flat check
+# reads grow with depth. Centred, the two sides' spread is the top side's
+# own, about 86 ps.
+set balance_target_ps 70.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -188,7 +204,7 @@ for {set round 0} {$round < 4} {incr round} {
   lassign [hierarchy_offset SS $insertion] offset top_mean slice_mean
   puts [format "balance: top registers %.1f ps, slice port registers %.1f ps, offset %.1f ps" \
     $top_mean $slice_mean $offset]
-  set stages [expr {int(round($offset / $stage_ps))}]
+  set stages [expr {int(round(($offset - $balance_target_ps) / $stage_ps))}]
   if {$stages == 0} {
     break
   }
