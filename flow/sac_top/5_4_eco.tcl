@@ -395,6 +395,22 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
     }
   }
 }
+
+# The worst path to an endpoint is not always the one through a cell, so
+# every cell whose own output reads within the guard is kept too. In run
+# 022s two hold buffers of obs3_valid lay on a path to a port gate's enable
+# that was not the worst to it, and this pass stepped them from SL to R,
+# which took func setup from +5.3 to -6.4 ps.
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack >= $eco_setup_margin + $eco_guard} {
+    continue
+  }
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin ne "NULL"} {
+    dict set func_critical [[$db_pin getInst] getName] 1
+  }
+}
 puts "eco: [dict size $func_critical] cells and registers near the func setup margin are kept"
 set func_setup_before_shift [eco_worst max]
 
