@@ -427,6 +427,7 @@ set ::eco_endpoint_log {}
 set shift_register_swaps [eco_endpoint_swaps min $eco_hold_margin -1000000.0 40 $func_critical]
 puts "eco: shift after"
 report_worst_slack -min -digits 1
+set shift_hold_after [eco_worst min]
 
 # The register steps of the shift session are undone, last first, while
 # func setup stays below half its margin, or where it was below already,
@@ -447,6 +448,29 @@ foreach entry [lreverse $::eco_endpoint_log] {
 }
 puts "eco: [expr {$shift_register_swaps - $undone}] shift register steps kept, $undone undone, func setup [eco_worst max] ps"
 incr swaps [expr {$shift_register_swaps - $undone}]
+
+# Func endpoints that the shift pass left below the setup margin get their
+# register or gate steps now, kept only if shift hold keeps its margin or
+# where it stood. In run 022s the shift pass left a port gate's enable at
+# -6.4 ps, on input cells that its hold swaps shared with shift paths.
+if {[eco_worst max] < $eco_setup_margin} {
+  set ::eco_endpoint_log {}
+  set late_steps [eco_endpoint_swaps max $eco_setup_margin $eco_hold_margin 20]
+  read_mode_constraints shift
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  if {[eco_worst min] < min($eco_hold_margin, $shift_hold_after)} {
+    foreach entry [lreverse $::eco_endpoint_log] {
+      lassign $entry inst master
+      $inst swapMaster $master
+    }
+    puts "eco: $late_steps late func steps undone, shift hold fell to [eco_worst min] ps"
+    set late_steps 0
+  }
+  read_mode_constraints func
+  puts "eco: $late_steps late func steps kept, func setup [eco_worst max] ps"
+  incr swaps $late_steps
+}
 
 # ----------------------------------------------------------------------------
 # Slew
