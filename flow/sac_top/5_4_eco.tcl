@@ -429,30 +429,15 @@ puts "eco: shift after"
 report_worst_slack -min -digits 1
 set shift_hold_after [eco_worst min]
 
-# The register steps of the shift session are undone, last first, while
-# func setup stays below half its margin, or where it was below already,
-# below where it was. Half the margin still covers the step from the
-# flow's extraction to sign-off's, 1.3 ps at most on run 019b's misses. On
-# run 019b the R flavour on the port data register that missed shift hold
-# by 12.8 ps took func setup from 5.5 to 4.4 ps.
-read_mode_constraints func
-set func_floor [expr {min($eco_setup_margin / 2.0, $func_setup_before_shift)}]
-set undone 0
-foreach entry [lreverse $::eco_endpoint_log] {
-  if {[eco_worst max] >= $func_floor} {
-    break
-  }
-  lassign $entry inst master
-  $inst swapMaster $master
-  incr undone
-}
-puts "eco: [expr {$shift_register_swaps - $undone}] shift register steps kept, $undone undone, func setup [eco_worst max] ps"
-incr swaps [expr {$shift_register_swaps - $undone}]
-
 # Func endpoints that the shift pass left below the setup margin get their
 # register or gate steps now, kept only if shift hold keeps its margin or
-# where it stood. In run 022s the shift pass left a port gate's enable at
-# -6.4 ps, on input cells that its hold swaps shared with shift paths.
+# where it stood. This comes before the undo below, which would otherwise
+# take back shift steps that did not cause the miss: in run 022s the shift
+# pass left a port gate's enable at -6.4 ps through input cells that its
+# hold swaps shared with shift paths, and the undo took back all four
+# register steps without mending it.
+set shift_steps $::eco_endpoint_log
+read_mode_constraints func
 if {[eco_worst max] < $eco_setup_margin} {
   set ::eco_endpoint_log {}
   set late_steps [eco_endpoint_swaps max $eco_setup_margin $eco_hold_margin 20]
@@ -471,6 +456,26 @@ if {[eco_worst max] < $eco_setup_margin} {
   puts "eco: $late_steps late func steps kept, func setup [eco_worst max] ps"
   incr swaps $late_steps
 }
+
+# The register steps of the shift session are undone, last first, while
+# func setup stays below half its margin, or where it was below already,
+# below where it was. Half the margin still covers the step from the
+# flow's extraction to sign-off's, 1.3 ps at most on run 019b's misses. On
+# run 019b the R flavour on the port data register that missed shift hold
+# by 12.8 ps took func setup from 5.5 to 4.4 ps.
+set func_floor [expr {min($eco_setup_margin / 2.0, $func_setup_before_shift)}]
+set undone 0
+foreach entry [lreverse $shift_steps] {
+  if {[eco_worst max] >= $func_floor} {
+    break
+  }
+  lassign $entry inst master
+  $inst swapMaster $master
+  incr undone
+}
+puts "eco: [expr {$shift_register_swaps - $undone}] shift register steps kept, $undone undone, func setup [eco_worst max] ps"
+incr swaps [expr {$shift_register_swaps - $undone}]
+
 
 # ----------------------------------------------------------------------------
 # Slew
