@@ -172,9 +172,11 @@ instance has views, constraints or timing exceptions of its own.
 
 VDD and VSS enter through bumps on M9 over the block's own area, each fed
 over its pad area. The M9 and M8 mesh carries both rails across the block,
-and short M7 pads join M8 to each slice's M6 straps. The bump pitch starts at
-40 um for each rail, which gives 7 x 5 bump sites of each rail, and it is set
-from the first power figure (Specification, section 9.3). The block's share
+and short M7 pads join M8 to each slice's M6 straps. Bumps of 10 um stand
+18 um apart on each rail, VSS offset from VDD by 9 um in x and y, with their
+columns placed about the slices' centre lines (Specification, section 9.3).
+The grid stage lists every bump and the M9 straps under it in
+``reports/bumps.txt`` of the top's build folder. The block's share
 of static IR drop is counted from the bumps, so the drop in the package and
 in the chip's bump feed lies outside it. The power estimate is given in
 Specification, section 9.1.
@@ -184,9 +186,9 @@ Specification, section 9.1.
 
 The following items are not yet done or not yet settled:
 
-- The outline, the bump pitch and the bump positions are planning estimates.
-  They are replaced from the first synthesis, the top's first global route
-  and the first power figure.
+- The bump pitch and positions are the block's own choice for its static IR
+  drop. The package's bump map must place bumps of each rail over those
+  positions or closer.
 - The bit order within each byte and each control bus of the south edge is
   not yet written down here. Until it is, the LEF is the reference.
 - The slice clock pin has no agreed position. A pin at the centre of the

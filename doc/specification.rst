@@ -303,6 +303,14 @@ about 40% of them. The top's own cells (planning estimate 4,300 flops and
 9,700 other cells, about 2,280 um²) and the log macros (1,404 um²) fill 26% of
 the strip.
 
+The flag queues and the log writer are held in a band on the centre line,
+filled to about a seventh, below the rows of slice boundary registers. Cells
+gather against such a region's edges from both sides, so both edges of the
+band fall midway between two M5 strap pairs of the grid, whose via stacks
+would otherwise stand in that pile. The rows of the channel between the two
+log macros start 2.7 um west of the one strap pair in it, because the rails
+there are fed from that pair alone.
+
 7.3 Pin pitch
 -------------
 
@@ -340,6 +348,11 @@ four slice clock pins and, down the vertical channel, the registers of the
 strip. The top's tree is balanced against each slice's internal insertion
 delay, so that the top's registers on slice port paths are clocked within
 50 ps of the mean arrival at the slice's port registers (section 8.2). The
+tree stage balances on placement estimates, which read the slice clock pins
+later than the routed extraction does, and with the slice's insertion as its
+Liberty gives it, the mean over all its registers. Its target therefore
+puts the slices 70 ps after the top's registers on those estimates, which
+left the two sides 94.0 ps apart at most, flat and extracted (run 022t). The
 far and near slices see nearly the same trunk length, because both face the
 middle channel. ``pclk`` enters at the west end of the strip and clocks only
 the APB side of the handshake.
@@ -486,11 +499,33 @@ top stays within its share.
 The first figure with the slices' power was 17.8% at 40 um (run 007e's
 grid), which the rule turns into 13 um. The grid was strengthened instead,
 with M8 and M9 filled close to their rules, and the pitch set to 20 um for
-each rail. The estimate for the slices' current is then 6.6% (run 008),
-which the rule turns into 11 um; sign-off read 6.36% on VDD and 6.34% on
-VSS on the routed top (run 014). Neither pitch is practical, so the top's
-share is not met by the pitch alone and remains open. At the macro powers
-of section 9.1 the same estimate is 2.5%, which the rule turns into 18 um.
+each rail. Sign-off then read 6.36% on VDD and 6.34% on VSS (run 019d), at
+the slice instances.
+
+Most of that drop lay on the last few micrometres. The analysis takes a
+slice's current at the midpoint of each of its M6 supply pins, on the
+slice's centre line, where the nearest M7 pads stood 2 to 6 um away along
+the 0.288 um strap. The grid therefore has the following features (run
+022t):
+
+- Each slice supply pin has a pad at the centre line, 0.544 um wide (the
+  widest M7 width of the deck) with six columns of V6 and V7 cuts, VDD just
+  west of the line and VSS just east.
+- The M9 straps of VDD and VSS lie 1.5 um either side of each centre line.
+- Bumps stand at an 18 um pitch. The two slice columns' centre lines lie
+  143.76 um, or eight pitches, apart, so every slice has a VDD bump column a
+  quarter pitch west of its centre line and a VSS column a quarter pitch
+  east.
+
+The estimate for the slices' current alone is 1.48% on VDD and 1.60% on
+VSS with these pads and bumps (run 022), against 6.61% and 6.76% before,
+and sign-off read 3.76% and 3.22% on run 022t. The slices' nodes then read
+1.1% to 1.2%, and the worst cells lie in the 48 rows below the slices,
+which hold the slice port registers and the port groups' clock trees, 5.4 um
+from the nearest M5 strap pair and midway between two M6 straps of their
+net. With M6 straps every 5.4 um a net and every M5 pair in those rows
+repeated half a pitch east, the estimate with run 022s's cells is 1.57% and
+1.75%. That grid is not yet in the flow, so the top's share is still open.
 
 10. Sizes and Targets
 =====================

@@ -14,9 +14,9 @@ are in `doc/interface.rst`.
 The routed slice (run 006): the eight matrix macros along the far edge, the
 port edge at the bottom, flops orange, buffers green and clock wires black.
 
-![Routed top, run 019](runs/019-top-route.png)
+![Routed top, run 022t](runs/022-top-route.png)
 
-The routed top (run 019): the four slices, near pair below and far pair
+The routed top (run 022t): the four slices, near pair below and far pair
 above the middle channel, the strip along the south edge with the log
 macros at its west end.
 
@@ -24,48 +24,36 @@ macros at its west end.
 
 The design is **not signed off**. The slice is signed off: `signoff run` on
 its routed database gave **SIGNOFF PASS** (run 006c, commit `21d7734`,
-RTL `7d05ca5`; 28 checks). The top in `build/sac_top` is run 019d: run
-019's detailed route (zero violations, no mend) with the routed ECO, final,
-GDS and views stages of the flow at `cce91d0`, which `make final-top`
-leaves as it is. `signoff run` with `--record` (figures in
-`runs/signoff.csv`) gave **SIGNOFF OPEN**, 26 checks passed, among them
-every slack item in both modes at SS, TT and FF (setup +5.1 ps, hold
-+2.9 ps at worst), routing, LVS, the kit's DRC deck, gate simulation,
-mutants, power and the scan-port window; open with their rows in
-`signoff/pending` are slew (149 pins over 320 ps at SS), port skew
-(66.1 ps against 44.4 on 3 of 2,119 port registers, the log's write data
-registers) and static IR drop (6.36% and 6.34% against 2.0%, at sign-off's
-macro count). Runs 019c and 019d took the last three slack misses of run 019b
-(-3.6, -2.2 and -3.3 ps) by flavour steps on registers and one clock gate,
-which move no wire, and took the flat top-to-slice setup from -4.5 to
-+12.3 ps (`runs/021-top-endpoint-eco.rst`). Run 019b's folder is
-kept as `build/sac_top_019b`, run 014's as `build/sac_top_014`.
+RTL `7d05ca5`; 28 checks). The top in `build/sac_top` is run 022t, built
+from synthesis by the flow at `d64327e` (run 022s) with its routed ECO,
+final, GDS and views rerun at that commit, which `make final-top` leaves
+as it is. `signoff run` with `--record` (figures in `runs/signoff.csv`)
+gave **SIGNOFF OPEN**, 27 checks passed, among them every slack item in
+both modes at SS, TT and FF (setup +5.3 ps, hold +5.1 ps at worst), port
+skew (41.5 ps against 44.4), routing, LVS, the kit's DRC deck, gate
+simulation, mutants and power; open with their rows in `signoff/pending`
+are slew (13 pins over 320 ps at SS) and static IR drop (3.76% and 3.22%
+against 2.0%).
 
-What took the top from run 014 to run 019d (`runs/017-top-clean-rebuild.rst`,
-`runs/019-top-pad-columns.rst`, `runs/021-top-endpoint-eco.rst`): the mirroring step that kept the tree
-stage from repeating is out; slew is repaired on the first global route's
-wire lengths and in the routed ECO; chain heads behind a clock gate get a
-delay cell; global route blocks M7 over the grid's pad columns on the
-slices, which it had counted free between pads, so that the detailed route
-reached zero violations in 1 h 33 min (run 018, without it, ended on 3
-markers that no mend cleared); and the routed ECO steps a clock gate's
-branch one flavour for hold between registers under two gates (func hold
--14.1 to -2.2 ps), then a register or a clock gate at each endpoint still
-below its margin (all slack met). Most of the IR figure is the kit Liberty's power of the
-slices' register files, to which sign-off adds the requirements' 1.8 mW a
-macro; at the requirements' macro powers the grid estimate is 2.5%
-(`runs/008-top-power-grid.rst`, section 5). The RTL is frozen at commit
-`7d05ca5` (Specification, section 11.5).
-
-The flat checks now time the top's port groups from the top sign-off's
-reference registers (the flat mean had put them elsewhere) and read the
-near pair's setup under the M7 cover; on run 014 func passes every group
-and shift misses top inputs hold by 5.1 ps (run 014r). The flat skew at
-slice port registers (152.1 ps on run 014) comes from the tree stage's
-balance on placement estimates, which read the slice pins 29.5 ps late
-against the top's registers; a balance target that would centre the two
-sides was tried in run 020, whose route ended on one marker that the mend
-did not clear, and is not in the flow.
+What took the top from run 019d to run 022t (`runs/022-top-grid.rst`):
+the grid feeds each slice where the IR-drop analysis takes its current
+(a wide pad on every slice supply pin at the slice's centre line, M9 straps
+beside it and an 18 um bump pitch whose columns fall about every centre
+line), which took the slices' own drop from 44.5 mV to 8.6 mV; the writer
+band's edges now fall midway between M5 strap pairs, which removed the
+marker spot that had ended the routes of runs 008c, 013, 020 and 021 (both
+runs 022 and 022s routed clean in 12 iterations, under an hour); the slew
+repair splits the nets of strong drivers (run 021's patch, 149 slew pins to
+13); the tree stage balances the slices 70 ps after the top's registers
+(run 020's target), which took the flat skew at slice port registers from
+152.8 to 94.0 ps and passed the top's port skew; and the routed ECO steps
+func endpoints that its shift pass leaves below the setup margin. The IR
+drop that remains lies in the rows below the slices, where the port groups'
+clock trees run 5.4 um from the nearest M5 strap pair; a grid for those
+rows (`runs/023-port-rows-grid.patch`, estimate 1.57% and 1.75%) is in run
+023, which had not routed clean when this was written. Run 019d's folder is
+kept as `build/sac_top_019d`. The RTL is frozen at commit `7d05ca5`
+(Specification, section 11.5).
 
 Figures marked "estimate" rest on placement or global-route parasitics, or
 on the macros' typical-only views.
@@ -74,102 +62,66 @@ on the macros' typical-only views.
 |-----------------------------------------|-------------------|--------------------------------------------|----------------------------------|
 | Tracked lines (LINES)                   | 4 to 8            | 8                                          | `rtl/sac_pkg.sv`                 |
 | Slice cells at synthesis                | about 22,000      | 14,017 (8 macros)                          | `signoff run`, run 006c          |
-| Top cells at synthesis (own)            | about 14,000      | 12,556 (2 macros)                          | `signoff run`, runs 019c, 019d   |
+| Top cells at synthesis (own)            | about 14,000      | 12,556 (2 macros)                          | `signoff run`, run 022t          |
 | Slice sign-off verdict                  | SIGNOFF PASS      | SIGNOFF PASS, 28 checks                    | run 006c                         |
 | Slice setup / hold, both modes, SS-FF   | >= 0              | +1.0 ps (func SS) / +5.7 ps (FF)           | run 006c                         |
 | Slice static IR drop                    | <= 1.0%           | 0.88% (79.5 mW)                            | run 006c                         |
 | Slice port registers from their mean    | <= 44.4 ps        | 23.0 ps                                    | run 006c                         |
 | Slice setup under the top's M7 cover    | >= 0              | -0.9 ps (open)                             | `make check-m7-cover`, run 006c  |
-| Top sign-off verdict                    | SIGNOFF PASS      | SIGNOFF OPEN, 26 passed, 3 open (slew, port skew, IR) | run 019d, flow at `cce91d0` |
-| Top setup, both modes, SS-FF            | >= 0              | +5.1 ps (func SS); run 019b: -3.6 ps       | runs 019c, 019d                  |
-| Top hold, both modes, SS-FF             | >= 0              | +2.9 ps (shift FF), +5.7 ps (func FF); run 019b: -3.3 and -2.2 ps | run 019c |
-| Top port registers from their mean      | <= 44.4 ps        | 66.1 ps at SS (3 of 2,119 over, u_log.ram_data[17]; run 014: 54.3 ps) | run 019c |
-| Top clock slew at TT                    | <= 60 ps          | 43.7 ps                                    | runs 019c, 019d                  |
-| Top slew limit (Liberty, 320 ps)        | none over         | 149 pins over at SS, worst 497.0 ps (run 014: 316, 598.0 ps) | run 019c     |
-| Top static IR drop                      | <= 2.0%           | 6.36% VDD, 6.34% VSS at sign-off's macro count (17.84% and 16.26% on run 007e's grid) | run 019c |
-| Top static IR drop, estimate            | <= 2.0%           | 6.61% VDD, 6.76% VSS (sign-off read 6.36%, 6.34%) | `runs/008-ir-estimate.tcl`, run 008 |
-| The same at the requirements' macro powers, estimate | <= 2.0% | 2.47% VDD, 2.53% VSS (29.73 mW a slice)  | run 008, scaled from the line above |
-| Top DRC                                 | no marker         | none (kit deck, 112 of 560 windows drawn)  | runs 019c, 019d                  |
-| Top LVS, routing, macros                | pass              | pass (router: 0 violations)                | runs 019c, 019d                  |
-| Setup and hold, flat across levels      | >= 0              | func: hold +9.3 ps (slice to top), setup +12.3 ps (top to slice; run 019c: -4.5 ps); shift: top inputs hold -4.2 ps (run 019b: -17.1 ps); other groups pass | `make checks`, run 019d |
-| Skew at slice port registers, flat      | <= 100 ps         | 152.8 ps SS: slices 523.4 to 579.9 ps, top 587.0 to 676.1 ps (run 014: 152.1 ps; TT and FF not run after the SS miss) | `make checks`, runs 019b and 019c |
+| Top sign-off verdict                    | SIGNOFF PASS      | SIGNOFF OPEN, 27 passed, 2 open (slew, IR) | run 022t, flow at `d64327e`      |
+| Top setup, both modes, SS-FF            | >= 0              | +5.3 ps (func SS); run 022s: -6.5 ps       | run 022t                         |
+| Top hold, both modes, SS-FF             | >= 0              | +5.1 ps (func FF and shift FF)             | run 022t                         |
+| Top port registers from their mean      | <= 44.4 ps        | 41.5 ps at SS (run 019d: 66.1 ps)          | run 022t                         |
+| Top clock slew at TT                    | <= 60 ps          | 41.6 ps                                    | run 022t                         |
+| Top slew limit (Liberty, 320 ps)        | none over         | 13 pins over at SS, worst 353.1 ps, none at TT or FF (run 019d: 149, 497.0 ps) | run 022t |
+| Top static IR drop                      | <= 2.0%           | 3.76% VDD, 3.22% VSS at sign-off's macro count (run 019d: 6.36%, 6.34%) | run 022t |
+| Top static IR drop, estimate            | <= 2.0%           | slices alone 1.48% VDD, 1.60% VSS; with the rows below the slices densified, 1.57% and 1.75% with run 022s's cells | `runs/008-ir-estimate.tcl`, runs 022 and 022s |
+| Top DRC                                 | no marker         | none (kit deck)                            | run 022t                         |
+| Top LVS, routing, macros                | pass              | pass (router: 0 violations)                | run 022t                         |
+| Setup and hold, flat across levels      | >= 0              | func: setup +16.0 ps (top inputs), hold +31.5 ps; shift: hold +6.3 ps (run 019d: shift top inputs hold -4.2 ps) | `make checks`, run 022t |
+| Skew at slice port registers, flat      | <= 100 ps         | 94.0 ps SS, 75.9 ps TT, 63.5 ps FF (run 019d: 152.8 ps SS) | `make checks`, run 022t |
 | Sustained throughput                    | >= 2,300 Gb/s     | 2,302.3 Gb/s                               | testbench run workload           |
 | Trigger latency                         | <= 8 cycles       | 4 cycles                                   | testbench run trigger            |
-| SLVT share                              | <= 28% per level  | slice 10.3%, top 3.9% (routed)             | `make checks`, runs 019c, 019d   |
-| Scan chain length                       | <= 500 flops      | slice 8 of 412 to 413; top 43 of 66 to 455 | `make checks`, runs 019c, 019d   |
+| SLVT share                              | <= 28% per level  | slice 10.3%, top 3.4% (routed)             | `make checks`, run 022t          |
+| Scan chain length                       | <= 500 flops      | slice 8 of 412 to 413; top 43 of 66 to 455 | `make checks`, run 022t          |
 | Coverage, lines and branches            | >= 90%            | 100% at both levels                        | `signoff ... --only coverage`    |
-| Mutants (all / control)                 | 85% / 70%         | pass at both levels                        | `signoff run`, runs 006c, 019d   |
-| Scan shift through every chain          | every chain shifts | slice 8, top 43 chains shift (routed)     | `make checks`, runs 019c, 019d   |
+| Mutants (all / control)                 | 85% / 70%         | pass at both levels                        | `signoff run`, runs 006c, 022t   |
+| Scan shift through every chain          | every chain shifts | slice 8, top 43 chains shift (routed)     | `make checks`, run 022t          |
 | Control outputs known after reset       | none unknown      | 0 unknown                                  | `make check-reset-x`             |
 
 ## Open items
 
-- Top slew: 149 pins over the Liberty's 320 ps at SS (worst 497.0 ps,
-  runs 019b and 019c; 316 in run 014). The worst lie on nets of drivers as strong as
-  the repair's buffer (a BUFx10 with 62 loads), which the repair leaves
-  alone since a BUFx4 after a strong driver cost setup in run 017.
-  Run 021 split such nets into runs of at most 16 loads, each behind a
-  BUFx4 (`runs/021-slew-split.patch`): on its route, before any ECO, 131
-  pins were over against run 019b's 347, but that route ended on 5
-  markers at the recurring spot by the M5 strap (below), so the split is
-  not in the flow.
-- Top port skew: 66.1 ps at SS (run 019c) against 44.4 (3 of 2,119 port registers,
-  the log's write data registers under the log data gate's slow branch).
-  A faster branch would pull them in but costs 22.6 ps of setup on the
-  writer pointer's select paths into the same registers (run 019's ECO
-  trial). Flavour steps on single buffers of that branch move its
-  registers 0 to 7 ps (one-corner session on run 019c), short of the
-  22 ps needed; the registers' own flavour does not move their clock pins.
-- Top IR drop: 6.36% on VDD and 6.34% on VSS against 2.0% (runs 014, 019b
-  and 019c), at sign-off's count of macro power, which adds the limits' 1.8 mW
-  a register file (0.9 mW a log macro) to the kit Liberty's own 6.22 mW
-  (3.16 mW). At the requirements' figures a slice draws 29.73 mW and the
-  grid estimate is 2.47% and 2.53%, still over the share. The analysis
-  takes each slice's current at one node (Specification, section 9). The
-  configuration keeps sign-off's count; `signoff/pending` lists the
-  reading of the limit.
-- Skew at slice port registers across the hierarchy: 152.8 ps at SS
-  (runs 019b and 019c; 152.1 ps on run 014) against 100 ps. The slices' port
-  registers are clocked from 523.4 to 579.9 ps and the top's from 587.0 to
-  676.1 ps, so the two sides do not overlap. The tree stage balances them
-  on placement estimates, which read the slice pins 29.5 ps late against
-  the top's registers (measured on run 014), and with the slice's
-  all-register insertion (298.0 ps) where its port registers average
-  284.2 ps. A target 70 ps later was tried (run 020) but did not route
-  clean, and is not in the flow.
-- Flat timing (the top's port groups timed from the top
-  sign-off's reference registers, the near pair's setup under the M7
-  cover, run 019d): func passes (hold +9.3 ps, setup +12.3 ps; top to slice
-  setup was -4.5 ps on run 019c, where the slices' Liberty views read the
-  reset pin's path 35.7 ps better than flat timing), and shift misses top inputs hold by 4.2 ps at the
-  port data register that passes by 2.9 ps at the top's own sign-off
-  (17.1 ps on run 019b, before the ECO's step on that register); the
-  slices' netlists and parasitics in place of their Liberty views load the
-  top's tree otherwise. On run 014 func passed in full and shift missed by
-  5.1 ps (run 014r). No rebudget was made.
+- Top IR drop: 3.76% on VDD and 3.22% on VSS against 2.0% (run 022t;
+  6.36% and 6.34% on run 019d). The slices' nodes read 1.1% to 1.2%; the
+  worst cells are the port groups' clock buffers in the row at y = 44.55 um
+  below the boundary registers, fed over 0.018 um rails from M5 strap pairs
+  10.8 um apart and from M6 straps of their net 10.8 um apart. The grid of
+  `runs/023-port-rows-grid.patch` (M6 every 5.4 um, and every M5 pair in
+  the 48 rows below the slices repeated half a pitch east) reads 1.57% and
+  1.75% in the grid estimate with run 022s's cells; its route (run 023)
+  converged more slowly and had not ended clean when this was written, so
+  it is not in the flow. Sign-off counts each register file at the kit
+  Liberty's 6.22 mW plus the limits' 1.8 mW (Specification, section 9.1).
+- Top slew: 13 pins over the Liberty's 320 ps at SS (worst 353.1 ps,
+  run 022t), none at TT or FF. Their drivers are in SL already, so only a
+  larger driver or a further split would mend them, and neither is a
+  routed ECO of flavour alone.
+- Flat timing across the hierarchy passes on run 022t (func setup
+  +16.0 ps, func hold +31.5 ps, shift hold +6.3 ps), and so does the skew at
+  slice port registers (94.0 ps at SS against 100 ps, 75.9 ps at TT,
+  63.5 ps at FF), with 6 ps of margin at SS. No rebudget of the slice ports
+  was made.
 - The slice misses setup by 0.9 ps when extracted under the top's M7 at
   64% of the tracks (Specification, section 8.4).
-- Detailed route of the top. Run 018 ended on 3 markers where the global
-  route had counted M7 tracks free beside the grid's pad columns over the
-  slices; with those columns blocked for global route, run 019 routed to
-  zero violations. Runs 020 (a later slice balance) and 021 (the slew
-  split) ended on 1 and 5 markers beside the M5 strap at (100.4, 34.7),
-  where runs 008c and 013 had theirs, and their mends did not converge
-  (run 021's rose from 5 to 832 and stood at 337); the cells there fill
-  54% of the rows in both runs 019 and 021, so the spot is one of pin
-  access rather than a pile of cells. Its cause is not yet found (a
-  spreading step crashed the detailed placer, run 015), and the mend
-  cannot move nets out of their guides.
+- The top's port skew passes by 2.9 ps at SS (41.5 ps against 44.4).
 - Repeatability. Two clean rebuilds of the top flow wrote identical
   databases up to global route (runs 017 and 017b; again in run 018);
   detailed route was not run twice, so its repeatability is not shown.
   A clean rebuild of the slice gave the signed-off slice byte for byte,
-  dates aside (run 017c). Run 019d's stages up to the tree stage come from
-  run 018's folder, its route from run 019 and its later stages from
-  HEAD's scripts; `make final-top` at HEAD reruns none of them. The
-  routed ECO and final stages, rerun from the same routed database, wrote
-  the same final database byte for byte twice (a scratch copy and
-  `build/sac_top`, run 019c).
+  dates aside (run 017c). Run 022t's stages up to the route come from run
+  022s and its later stages from `d64327e`, whose flow is run 022s's with
+  the routed ECO's changes; `make final-top` at that commit reruns none of
+  them.
 
 ## Building and testing
 
