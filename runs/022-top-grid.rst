@@ -103,7 +103,7 @@ cells at the west edge no longer fill every row.
 4. Runs 022 and 022s
 ====================
 
-Run 022 is the flow with sections 2 and 3 (``54adf1e``), built from
+Run 022 is the flow with sections 2 and 3 (``6ebc659``), built from
 synthesis in ``build/sac_top_022``. Run 022s is the same with the slew
 split of ``runs/021-slew-split.patch`` and the tree stage's balance target of
 run 020 (the slices 70 ps after the top's registers), in
@@ -206,7 +206,18 @@ Markers after iteration    Run 022s            Run 023
 13                         0 (ended)           89
 18                                             26
 22                                             21
+36                                             7
 =========================  ==================  ==================
+
+The capped stage ended after 39 iterations (2 h 7 min) on 7 markers: six
+on M2 and M6 at (95.5, 43.8 to 44.4) um and one on M3 at (181.8, 39.4) um.
+Those are the writer band's two edges (x = 95.46 and 181.86 um), inside the
+48 rows where the grid repeats each M5 strap pair half a pitch east. Section
+3 put the band's edges midway between two pairs, which is exactly where the
+repeated pairs fall, so run 023 rebuilt the spot that section 3 removed. Its
+mend destroyed the wires of 105 nets and rose to 1,748 violations within its
+second iteration, and it was stopped. A next try must keep the repeated
+pairs away from the band's edges, or move the edges a quarter pitch.
 
 .. image:: 022-top-route.png
 
@@ -248,8 +259,8 @@ The flat rows and the port skew row left ``signoff/pending``.
 ========================
 
 - The IR drop is still open (section 4). The grid for the rows below the
-  slices is estimated only; run 023's detailed route stood at 7 markers in
-  its 36th iteration, against run 022s's 0 in its 13th.
+  slices is estimated only, since run 023's route ended on 7 markers at the
+  writer band's edges (section 6).
 - The 13 slew pins at SS are not mended.
 - The top's port skew passes by 2.9 ps and the flat skew by 6 ps at SS.
 - The grid estimates of sections 2 and 4 come from scratch copies of the

@@ -65,6 +65,8 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019e,sac_top,cce91d0,flat,12.3,,-4.2,,,,make checks on run 019d: func passes (setup top to slice +12.3 ps; -4.5 on run 019c; hold +9.3); shift top inputs hold -4.2 ps; flat skew 152.8 ps; scan; reset; SLVT; chains pass
 021,sac_top,cce91d0,droute,-17.2,,8.8,0,5,,scratch: run 019's first global route with the slew split of runs/021-slew-split.patch (16 strong-driver nets over 16 loads split by 65 BUFx4); final global route -17.2/+8.8 ps; detailed route 39 iterations (2 h 50 min) ended on 5 M2/M3 shorts at (99-101; 34-45) um beside the M5 strap where runs 008c 013 and 020 ended; 131 slew pins at SS before any ECO (run 019b 347)
 021m,sac_top,cce91d0,mend,,,,,337,,run 021's mend: 58 nets' wires destroyed and a DRT-1231 retry; 832 then 486 427 369 367 361 337 violations; stopped; the split stays out of the flow
-022,sac_top,54adf1e,droute,-4.1,,5.2,0,0,,the grid of runs/022-top-grid.rst (centre pads; M9 about the slices' centre lines; 18 um bumps) with the log macros' channel rows cut and the writer band's edges between M5 pairs; detailed route 12 iterations (51 min) to 0 with no mend; sign-off trial: setup -20.4 ps; shift hold -1.1 ps; port skew 58.8 ps; 179 slew pins; IR 4.01% and 3.23%
-022s,sac_top,88600e0,droute,-6.6,,10.1,0,0,,run 022 with the slew split and run 020's balance target; detailed route 12 iterations (44 min) to 0; sign-off trial: setup -6.5 ps at a port gate's enable; port skew passes; 13 slew pins; IR 3.76% and 3.22% at the port groups' clock buffers below the boundary registers; flat: skew 94.0 ps at SS; func setup +2.6 ps; shift hold +6.2 ps
+022,sac_top,6ebc659,droute,-4.1,,5.2,0,0,,the grid of runs/022-top-grid.rst (centre pads; M9 about the slices' centre lines; 18 um bumps) with the log macros' channel rows cut and the writer band's edges between M5 pairs; detailed route 12 iterations (51 min) to 0 with no mend; sign-off trial: setup -20.4 ps; shift hold -1.1 ps; port skew 58.8 ps; 179 slew pins; IR 4.01% and 3.23%
+022s,sac_top,d6d43ec,droute,-6.6,,10.1,0,0,,run 022 with the slew split and run 020's balance target; detailed route 12 iterations (44 min) to 0; sign-off trial: setup -6.5 ps at a port gate's enable; port skew passes; 13 slew pins; IR 3.76% and 3.22% at the port groups' clock buffers below the boundary registers; flat: skew 94.0 ps at SS; func setup +2.6 ps; shift hold +6.2 ps
 022t,sac_top,d64327e,eco,5.3,,5.1,,0,,run 022s's route with the routed ECO's late func steps (port gate to L) and wider shift-pass guard; sign-off trial: every slack item passes; port skew passes; 13 slew pins; IR 3.76% and 3.22%; adopted as build/sac_top
+023,sac_top,d64327e,droute,2.2,,13.0,0,7,,scratch: run 022t's flow with runs/023-port-rows-grid.patch (M6 every 5.4 um and every M5 pair in the 48 rows below the slices repeated half a pitch east; IR estimate 1.57% and 1.75%); detailed route 39 iterations (2 h 7 min) ended on 7 markers at the writer band's edges (95.5 and 181.8 um) where the repeated pairs fall
+023m,sac_top,d64327e,mend,,,,,1748,,run 023's mend: 105 nets' wires destroyed; rose to 1748 violations in its second iteration; stopped

@@ -50,8 +50,9 @@ repair splits the nets of strong drivers (run 021's patch, 149 slew pins to
 func endpoints that its shift pass leaves below the setup margin. The IR
 drop that remains lies in the rows below the slices, where the port groups'
 clock trees run 5.4 um from the nearest M5 strap pair; a grid for those
-rows (`runs/023-port-rows-grid.patch`, estimate 1.57% and 1.75%) is in run
-023, which had not routed clean when this was written. Run 019d's folder is
+rows (`runs/023-port-rows-grid.patch`, estimate 1.57% and 1.75%) was tried
+in run 023. Its route ended on 7 markers at the writer band's edges, where
+the repeated strap pairs fall, so it is not in the flow. Run 019d's folder is
 kept as `build/sac_top_019d`. The RTL is frozen at commit `7d05ca5`
 (Specification, section 11.5).
 
@@ -98,9 +99,10 @@ on the macros' typical-only views.
   10.8 um apart and from M6 straps of their net 10.8 um apart. The grid of
   `runs/023-port-rows-grid.patch` (M6 every 5.4 um, and every M5 pair in
   the 48 rows below the slices repeated half a pitch east) reads 1.57% and
-  1.75% in the grid estimate with run 022s's cells; its route (run 023)
-  converged more slowly and had not ended clean when this was written, so
-  it is not in the flow. Sign-off counts each register file at the kit
+  1.75% in the grid estimate with run 022s's cells. Its route (run 023)
+  ended on 7 markers at the writer band's two edges, which fall exactly on
+  the repeated pairs, and its mend did not converge, so it is not in the
+  flow. A next try must keep the repeated pairs off the band's edges. Sign-off counts each register file at the kit
   Liberty's 6.22 mW plus the limits' 1.8 mW (Specification, section 9.1).
 - Top slew: 13 pins over the Liberty's 320 ps at SS (worst 353.1 ps,
   run 022t), none at TT or FF. Their drivers are in SL already, so only a
