@@ -219,7 +219,7 @@ mend destroyed the wires of 105 nets and rose to 1,748 violations within its
 second iteration, and it was stopped. A next try must keep the repeated
 pairs away from the band's edges, or move the edges a quarter pitch.
 
-Run 024 (``build/sac_top_024``) is run 023's grid with each repeated pair
+Run 024 (``build/sac_top_024``, ``runs/024-port-rows-grid.patch``) is run 023's grid with each repeated pair
 that would fall within 2 um of a band edge made two, a quarter pitch either
 side of the edge; the grid estimate is unchanged (1.57% and 1.75%). Its
 final global route read -38.5 ps of setup on the estimate (run 023: +2.2 ps,
