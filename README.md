@@ -40,9 +40,10 @@ the grid feeds each slice where the IR-drop analysis takes its current
 (a wide pad on every slice supply pin at the slice's centre line, M9 straps
 beside it and an 18 um bump pitch whose columns fall about every centre
 line), which took the slices' own drop from 44.5 mV to 8.6 mV; the writer
-band's edges now fall midway between M5 strap pairs, which removed the
-marker spot that had ended the routes of runs 008c, 013, 020 and 021 (both
-runs 022 and 022s routed clean in 12 iterations, under an hour); the slew
+band's edges now fall midway between M5 strap pairs, away from the spot
+at its west edge where the routes of runs 008c, 013, 020 and 021 had ended
+on markers (runs 022 and 022s, both with the change, routed clean in 12
+iterations, under an hour); the slew
 repair splits the nets of strong drivers (run 021's patch, 149 slew pins to
 13); the tree stage balances the slices 70 ps after the top's registers
 (run 020's target), which took the flat skew at slice port registers from
@@ -52,7 +53,9 @@ drop that remains lies in the rows below the slices, where the port groups'
 clock trees run 5.4 um from the nearest M5 strap pair; a grid for those
 rows (`runs/023-port-rows-grid.patch`, estimate 1.57% and 1.75%) was tried
 in run 023. Its route ended on 7 markers at the writer band's edges, where
-the repeated strap pairs fall, so it is not in the flow. Run 019d's folder is
+the repeated strap pairs fall, so it is not in the flow. Run 024
+(`runs/024-port-rows-grid.patch`) kept those pairs off the edges but routed
+too slowly to finish in this session. Run 019d's folder is
 kept as `build/sac_top_019d`. The RTL is frozen at commit `7d05ca5`
 (Specification, section 11.5).
 
