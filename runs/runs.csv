@@ -70,4 +70,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 022t,sac_top,d64327e,eco,5.3,,5.1,,0,,run 022s's route with the routed ECO's late func steps (port gate to L) and wider shift-pass guard; sign-off trial: every slack item passes; port skew passes; 13 slew pins; IR 3.76% and 3.22%; adopted as build/sac_top
 023,sac_top,d64327e,droute,2.2,,13.0,0,7,,scratch: run 022t's flow with runs/023-port-rows-grid.patch (M6 every 5.4 um and every M5 pair in the 48 rows below the slices repeated half a pitch east; IR estimate 1.57% and 1.75%); detailed route 39 iterations (2 h 7 min) ended on 7 markers at the writer band's edges (95.5 and 181.8 um) where the repeated pairs fall
 023m,sac_top,d64327e,mend,,,,,1748,,run 023's mend: 105 nets' wires destroyed; rose to 1748 violations in its second iteration; stopped
-024,sac_top,7205e0e,droute,-38.5,,7.8,,2772,,scratch: run 023's grid with each repeated M5 pair that falls within 2 um of a writer band edge made two a quarter pitch either side; final global route -38.5/+7.8 ps; detailed route at 2772 markers after its fourth iteration (53 min); too slow to finish this session
+024,sac_top,7205e0e,droute,-38.5,,7.8,,2772,,scratch: run 023's grid with each repeated M5 pair that falls within 2 um of a writer band edge made two a quarter pitch either side; final global route -38.5/+7.8 ps; detailed route at 2772 markers after its fourth iteration (53 min) and 572 after its tenth; stopped as too slow to finish this session
