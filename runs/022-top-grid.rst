@@ -226,7 +226,7 @@ final global route read -38.5 ps of setup on the estimate (run 023: +2.2 ps,
 run 022s: -6.6 ps), and its detailed route stood at 2,772 markers after its
 fourth iteration and 53 minutes (run 023: 1,285 after its fifth and about
 30 minutes; run 022s: 527). It stood at 572 after its tenth iteration
-(1 h 56 min from the start of the run; run 023: 445), too slow to end and
+(about 56 min into the route; run 023: 445), too slow to end and
 be signed off in this session, and was stopped there. Both runs with the denser grid route far harder than run 022s.
 The M6 straps at 5.4 um run across the whole strip, where the crossing nets
 need M6, while only the 48 rows below the slices need them, so the next try
