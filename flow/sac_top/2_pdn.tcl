@@ -77,6 +77,207 @@ add_pdn_connect -grid log_macros -layers {M4 M5}
 
 pdngen
 
+# ----------------------------------------------------------------------------
+# Port register rows
+# ----------------------------------------------------------------------------
+# The 48 rows below the slices hold the slice port registers and the port
+# groups' clock trees. On run 022t they read the worst drop of the die
+# (26.3 mV on VDD at y = 44.55 um), in the rows from 44.0 to 44.8 um where
+# the groups' BUFx12 clock buffers stand, up to 0.1 mW in 10.8 um of a row:
+# midway between two M6 straps of a net 10.8 um apart, and up to 5.4 um
+# along 0.018 um rails from the nearest M5 pair.
+#
+# So each full-width M6 strap whose copy half a pitch above falls in those
+# 48 rows is repeated there, with its V5 cuts to the M5 pairs. In the
+# copy_rows rows above the writer band's top, each M5 pair is repeated half a
+# pitch east with the via stacks of the original, down to the rails and up
+# to M6. Repeated pairs in all 48 rows (runs 023, 025a and 025b) routed far
+# slower than run 022s: 445 to 450 markers after ten iterations against 126.
+# The band's vertical edges fall midway between two pairs, where the
+# repeated pairs stand, and run 023's route ended on markers at the band's
+# top corners, so near those edges the repeated pair starts edge_copy_rise
+# above the band's top.
+#
+# Grid estimate on run 022t's routed cells and sign-off power
+# (runs/025-grid-estimate.sh): 3.84% on VDD and 3.26% on VSS before; 1.70%
+# and 1.82% with this grid; 1.64% and 1.80% with the pairs repeated in all
+# 48 rows.
+set dense_rows     48
+set copy_rows      16
+set edge_keep      1.5
+set edge_copy_rise 1.08
+set slice_bottom {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sac_slice"} {
+    set y [[$inst getBBox] yMin]
+    if {$slice_bottom eq {} || $y < $slice_bottom} {
+      set slice_bottom $y
+    }
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set dense_y0   [expr {$slice_bottom - $dense_rows * $row_height}]
+set half_pitch [dbu [expr {$strap_pitch / 2}]]
+
+proc box_via {box} {
+  if {[$box getBlockVia] ne "NULL"} {
+    return [$box getBlockVia]
+  }
+  return [$box getTechVia]
+}
+
+# M6: each full-width strap whose copy falls in the rows, with its V5 cuts
+foreach net {VDD VSS} {
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set spans {}
+  foreach old [[$block findNet $net] getSWires] {
+    if {$old eq $wire} {
+      continue
+    }
+    foreach box [$old getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" &&
+          [$box xMax] - [$box xMin] > [dbu 100]} {
+        set y [expr {([$box yMin] + [$box yMax]) / 2 + $half_pitch}]
+        if {$y > $dense_y0 && $y < $slice_bottom} {
+          lappend spans [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set copies 0
+  foreach old [[$block findNet $net] getSWires] {
+    if {$old eq $wire} {
+      continue
+    }
+    foreach box [$old getWires] {
+      set inside 0
+      foreach span $spans {
+        if {[$box yMin] >= [lindex $span 0] && [$box yMax] <= [lindex $span 1]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [box_via $box]
+        if {[[$via getBottomLayer] getName] ne "M5"} {
+          continue
+        }
+        odb::dbSBox_create $wire $via [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [expr {([$box yMin] + [$box yMax]) / 2 + $half_pitch}] STRIPE
+      } elseif {[[$box getTechLayer] getName] eq "M6"} {
+        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $half_pitch}] \
+          [$box xMax] [expr {[$box yMax] + $half_pitch}] STRIPE
+      } else {
+        continue
+      }
+      incr copies
+    }
+  }
+  puts "port register rows: [llength $spans] $net M6 straps repeated, $copies shapes"
+  if {![llength $spans]} {
+    error "no $net M6 strap repeated in the port register rows"
+  }
+}
+
+# M5: each pair with its via stacks, kept off the log macros, whose M4 pins
+# the stacks could reach
+set band_edges {}
+set band_top   {}
+foreach region [$block getRegions] {
+  if {[$region getName] ne "writer_band"} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    lappend band_edges [$box xMin] [$box xMax]
+    set band_top [$box yMax]
+  }
+}
+if {[llength $band_edges] != 2} {
+  error "writer_band: expected one box, found [expr {[llength $band_edges] / 2}]"
+}
+set copy_y0 $band_top
+set copy_y1 [expr {$band_top + $copy_rows * $row_height}]
+if {$copy_y1 > $slice_bottom} {
+  error "repeated M5 pairs would reach above the slices' bottom edge"
+}
+set macro_halo [dbu 1.08]
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set box [$inst getBBox]
+    lappend keep_out [list [expr {[$box xMin] - $macro_halo}] [expr {[$box yMin] - $macro_halo}] \
+      [expr {[$box xMax] + $macro_halo}] [expr {[$box yMax] + $macro_halo}]]
+  }
+}
+foreach net {VDD VSS} {
+  # straps reaching the rows, each with the height its copy starts from
+  set straps {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box yMax] >= $copy_y1} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2 + $half_pitch}]
+        set from $copy_y0
+        foreach edge $band_edges {
+          if {abs($x - $edge) < [dbu $edge_keep]} {
+            set from [expr {$band_top + [dbu $edge_copy_rise]}]
+          }
+        }
+        lappend straps [list [$box xMin] [$box xMax] $from]
+      }
+    }
+  }
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set copies 0
+  foreach old [[$block findNet $net] getSWires] {
+    if {$old eq $wire} {
+      continue
+    }
+    foreach box [$old getWires] {
+      set strap [expr {![$box isVia] && [[$box getTechLayer] getName] eq "M5"}]
+      set from {}
+      foreach candidate $straps {
+        lassign $candidate sx0 sx1 start
+        if {[$box xMin] >= $sx0 && [$box xMax] <= $sx1} {
+          set from $start
+        }
+      }
+      if {$from eq {} || [$box yMax] <= $from || [$box yMin] >= $copy_y1 ||
+          [$box xMax] + $half_pitch > [[$block getCoreArea] xMax]} {
+        continue
+      }
+      if {!$strap && ([$box yMin] < $from || [$box yMax] > $copy_y1)} {
+        continue
+      }
+      set kept 1
+      foreach area $keep_out {
+        lassign $area kx0 ky0 kx1 ky1
+        if {!$strap && [$box xMax] + $half_pitch > $kx0 && [$box xMin] + $half_pitch < $kx1 &&
+            [$box yMax] > $ky0 && [$box yMin] < $ky1} {
+          set kept 0
+        }
+      }
+      if {!$kept} {
+        continue
+      }
+      if {[$box isVia]} {
+        odb::dbSBox_create $wire [box_via $box] [expr {([$box xMin] + [$box xMax]) / 2 + $half_pitch}] \
+          [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
+      } elseif {$strap} {
+        odb::dbSBox_create $wire [$box getTechLayer] [expr {[$box xMin] + $half_pitch}] \
+          [expr {max([$box yMin], $from)}] [expr {[$box xMax] + $half_pitch}] \
+          [expr {min([$box yMax], $copy_y1)}] STRIPE
+      } else {
+        odb::dbSBox_create $wire [$box getTechLayer] [expr {[$box xMin] + $half_pitch}] [$box yMin] \
+          [expr {[$box xMax] + $half_pitch}] [$box yMax] STRIPE
+      }
+      incr copies
+    }
+  }
+  puts "port register rows: $copies $net M5 shapes repeated"
+}
+
 # Slice centre lines
 set centres {}
 foreach inst [$block getInsts] {

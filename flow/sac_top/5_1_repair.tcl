@@ -57,10 +57,17 @@ read_mode_constraints func
 
 # Slew on the first route's wires (slew_repair.tcl): a buffer beside the
 # driver of each net over three quarters of the limit, the port nets still
-# untouched. The final setup repair then sees the buffers' delay.
+# untouched. The final setup repair then sees the buffers' delay. Run 022t
+# kept 13 pins over the limit at SS after that, on five nets from a port
+# data register's SDFHx1 to an inverter beside a far slice, 74 um away over
+# a near slice: 229 to 244 ps on its final global route, 323 to 353 ps in
+# sign-off's extraction, up to 1.46 times as much. So nets of 70 um or more
+# get their buffer from two thirds of the limit. Two thirds on every net
+# buffered 442 nets in place of 158 (run 025a), most of them in the rows
+# below the slices, and that route converged far slower.
 source flow/sac_top/slew_repair.tcl
 file mkdir $build/reports
-buffer_slew_nets 240 BUFx4_ASAP7_75t_L $build/reports/5_1_repair.slew.txt
+buffer_slew_nets 240 BUFx4_ASAP7_75t_L $build/reports/5_1_repair.slew.txt 16 215 70
 unset_dont_touch $port_nets
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 

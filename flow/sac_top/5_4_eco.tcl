@@ -107,6 +107,222 @@ proc step_branch {branch step} {
   return $undo
 }
 
+# ----------------------------------------------------------------------------
+# Port registers far from the mean clock arrival
+# ----------------------------------------------------------------------------
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean clock arrival at every corner (44.4 ps). The route of run 025b
+# put g_port[1]'s in_valid register 48.3 ps after the mean at SS: its clock
+# comes through a BUFx4 of its own (clkbuf_far_8) from a leaf buffer 23 um
+# away. In run 025d a whole data group of g_port[2] lay 43 to 48 ps late
+# (in the session's late arrivals), behind its own clock gate.
+#
+# A port register whose late arrival lies past the limit less a margin
+# takes one flavour step, faster, on the highest cell above its clock pin
+# (buffer, inverter or clock gate) all of whose registers are port
+# registers of clk lying late by the limit less the margin and 10 ps or
+# more; one whose early arrival lies before the mean by as much takes a
+# slower step alike. The arrivals are the session's late and early ones
+# (the SS and FF corners), held against the late and early means of all
+# registers of clk, with the limit scaled by the ratio of those means to
+# sign-off's mean arrival.
+
+# Registers below a clock cell, through buffers, inverters and clock gates,
+# as {ok registers}: ok is 0 where the tree reaches anything else. The
+# tree builder's load cells (inverters with no output net) add nothing.
+proc clock_subtree_registers {cell} {
+  set registers {}
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      set inst [$sink getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master] && [[$sink getMTerm] getName] eq "CLK"} {
+        lappend registers $inst
+      } elseif {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+        lassign [clock_subtree_registers $inst] ok below
+        if {!$ok} {
+          return [list 0 {}]
+        }
+        lappend registers {*}$below
+      } else {
+        return [list 0 {}]
+      }
+    }
+  }
+  return [list 1 $registers]
+}
+
+# The highest cell above a register's clock pin whose registers all lie in
+# the dictionary far; {} where even the nearest does not.
+proc far_clock_cell {inst far} {
+  set found {}
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$iterm ne "NULL" && $depth < 12} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV|HB|ICG)} [[$cell getMaster] getName]]} {
+      break
+    }
+    lassign [clock_subtree_registers $cell] ok registers
+    if {!$ok || ![llength $registers]} {
+      break
+    }
+    foreach register $registers {
+      if {![dict exists $far [$register getName]]} {
+        return $found
+      }
+    }
+    set found $cell
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set iterm [$cell findITerm CLK]
+    } else {
+      set iterm [$cell findITerm A]
+    }
+  }
+  return $found
+}
+
+# Registers that start a path to an output or end one from an input
+proc port_registers {} {
+  set registers [dict create]
+  foreach {from to} [list [all_inputs -no_clocks] {} {} [all_outputs]] {
+    set options [list -path_delay max -group_path_count 1000000 -endpoint_path_count 64 -unique_paths_to_endpoint]
+    if {[llength $from]} {
+      lappend options -from $from
+    } else {
+      lappend options -to $to
+    }
+    foreach path_end [find_timing_paths {*}$options] {
+      foreach point [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+        if {[get_property $point is_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $point]]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+          dict set registers [$inst getName] $inst
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+# Late and early arrivals at the clock pins of the registers that clk clocks
+proc clock_pin_arrivals {insts} {
+  set arrivals {}
+  foreach inst $insts {
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "" || "clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      continue
+    }
+    lappend arrivals [list $inst [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  return $arrivals
+}
+
+proc eco_port_skew_steps {limit_ps margin_ps late_corner early_corner} {
+  set all {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend all $inst
+    }
+  }
+  set late_sum 0.0
+  set early_sum 0.0
+  set arrivals [clock_pin_arrivals $all]
+  foreach entry $arrivals {
+    set late_sum  [expr {$late_sum + [lindex $entry 1]}]
+    set early_sum [expr {$early_sum + [lindex $entry 2]}]
+  }
+  set late_mean  [expr {$late_sum / [llength $arrivals]}]
+  set early_mean [expr {$early_sum / [llength $arrivals]}]
+  set late_limit  [expr {($limit_ps - $margin_ps) * $late_mean / [mean_clock_arrival clk $late_corner]}]
+  set early_limit [expr {($limit_ps - $margin_ps) * $early_mean / [mean_clock_arrival clk $early_corner]}]
+  set ports [clock_pin_arrivals [port_registers]]
+  puts [format "eco: %d port registers of clk; late mean %.1f ps, limit %.1f ps; early mean %.1f ps, limit %.1f ps" \
+    [llength $ports] $late_mean $late_limit $early_mean $early_limit]
+
+  # registers past the limit, and those near it, on either side
+  set late_over  {}
+  set early_over {}
+  set late_near  [dict create]
+  set early_near [dict create]
+  foreach entry $ports {
+    lassign $entry inst late early
+    if {$late - $late_mean > $late_limit - 10.0} {
+      dict set late_near [$inst getName] 1
+      if {$late - $late_mean > $late_limit} {
+        lappend late_over $entry
+      }
+    }
+    if {$early_mean - $early > $early_limit - 10.0} {
+      dict set early_near [$inst getName] 1
+      if {$early_mean - $early > $early_limit} {
+        lappend early_over $entry
+      }
+    }
+  }
+
+  set steps 0
+  set unmended 0
+  set stepped [dict create]
+  foreach over [list $late_over $early_over] near [list $late_near $early_near] step {1 -1} {
+    foreach entry $over {
+      lassign $entry inst late early
+      set cell [far_clock_cell $inst $near]
+      set done 0
+      if {$cell ne {} && [dict exists $stepped [$cell getName]]} {
+        continue
+      }
+      if {$cell ne {}} {
+        dict set stepped [$cell getName] 1
+        set done [llength [step_branch [list $cell] $step]]
+      }
+      puts [format "eco: port register %s %+.1f ps late, %+.1f ps early of the mean; %s %s" \
+        [$inst getName] [expr {$late - $late_mean}] [expr {$early - $early_mean}] \
+        [expr {$cell eq {} ? "no clock cell of its own" : [$cell getName]}] \
+        [expr {$done ? ($step > 0 ? "stepped faster" : "stepped slower") : "not stepped"}]]
+      if {$done} {
+        incr steps
+      } else {
+        incr unmended
+      }
+    }
+  }
+  puts "eco: $steps port skew steps, $unmended port registers past the limit left"
+  return $steps
+}
+
+# Two rounds, so that a cell two flavours off can take both steps. The
+# limit is sign-off's, 5% of the 888.9 ps period.
+set port_skew_steps 0
+for {set round 0} {$round < 2} {incr round} {
+  set stepped [eco_port_skew_steps 44.44 4.0 SS FF]
+  incr port_skew_steps $stepped
+  if {$stepped == 0} {
+    break
+  }
+}
+puts "eco: $port_skew_steps port skew steps in all"
+
 proc eco_gate_hold_swaps {hold_margin setup_margin rounds} {
   set swaps 0
   set tried [dict create]

@@ -94,8 +94,25 @@ proc slew_drive {master} {
 # nets among them: a BUFx10 to 62 data muxes over 45 um by 24 um read
 # 497 ps, since the far muxes sit behind the whole wire's resistance
 # whatever drives it. Returns the number of buffers.
-proc buffer_slew_nets {limit cell file {group 16}} {
+#
+# Nets whose pins span at least long_span um get their buffer from the
+# lower limit long_limit on: routed, such nets gain more slew over the
+# global route than short ones (run 022t, section 2 of runs/025-top-port-rows.rst).
+proc buffer_slew_nets {limit cell file {group 16} {long_limit {}} {long_span {}}} {
   set drivers [slew_drivers [slew_violators $limit $file]]
+  if {$long_limit ne {}} {
+    set long 0
+    dict for {name pin} [slew_drivers [slew_violators $long_limit [file rootname $file].long.txt]] {
+      if {[dict exists $drivers $name]} {
+        continue
+      }
+      if {[net_span [sta::sta_to_db_net [get_nets -of_objects $pin]]] >= $long_span} {
+        dict set drivers $name $pin
+        incr long
+      }
+    }
+    puts "slew: $long nets of $long_span um or more over $long_limit ps join those over $limit ps"
+  }
   set strength [slew_drive $cell]
   set count 0
   set strong 0
@@ -123,6 +140,28 @@ proc buffer_slew_nets {limit cell file {group 16}} {
   }
   puts "slew: $count nets over $limit ps at SS get a $cell beside their driver; $split_nets with a driver as strong and over $group loads are split by $split_buffers buffers; $strong with a driver as strong and fewer loads are left"
   return [expr {$count + $split_buffers}]
+}
+
+# Half the perimeter of the box of a net's pins, in um
+proc net_span {db_net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$db_net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$db_net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {![llength $xs]} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
 }
 
 # The split of one net: returns the number of buffers.
