@@ -700,11 +700,39 @@ incr swaps [expr {$shift_register_swaps - $undone}]
 # flavour (slew_repair.tcl) where their output keeps the guard of hold
 # slack in both modes. On run 014's routed top and its sign-off
 # extraction, this took 131 drivers and left 106 of 316 pins over, with
-# hold unchanged in both modes.
+# hold unchanged in both modes. FF counts too, from 310 ps: sign-off read
+# four scan enable pins of the log writer's queue registers at 321.0 to
+# 321.7 ps at FF on run 025d2, behind a BUFx24 in R, and none over at SS.
 source flow/sac_top/slew_repair.tcl
 file mkdir $build/reports
 read_mode_constraints func
 set slew_candidates [slew_swap_candidates 320 $build/reports/5_4_eco.slew_before.txt]
+proc slew_violators_ff {limit file} {
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators -scenes FF -max_count 1000000 > $file
+  set_max_transition 320 [current_design]
+  set pins {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex [regexp -inline -all {\S+} $line] 0]]
+    if {[llength $pin] != 1} {
+      close $stream
+      error "slew report line names no single pin: $line"
+    }
+    lappend pins $pin
+  }
+  close $stream
+  return $pins
+}
+dict for {name pin} [slew_drivers [slew_violators_ff 310 $build/reports/5_4_eco.slew_before_FF.txt]] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[eco_flavour [[$inst getMaster] getName]] ni {"" SL}} {
+    dict set slew_candidates $name $pin
+  }
+}
 puts "eco: [dict size $slew_candidates] slew drivers can take a faster flavour"
 set slew_candidates [slew_hold_filter $slew_candidates $eco_guard]
 read_mode_constraints shift
