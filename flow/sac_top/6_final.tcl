@@ -51,12 +51,18 @@ foreach corner {SS FF} {
 # ----------------------------------------------------------------------------
 # Constraints as timed
 # ----------------------------------------------------------------------------
+# The parasitics come first: [at_mean_arrival] picks its reference register
+# when the constraints are read, and read before them it timed the clock
+# tree without wires. On run 025d3 it then picked a register of a data
+# group that lies 44 ps after the mean with them, and the flat check, which
+# takes its reference from this file, read the top's inputs 39 ps worse
+# than with run 022t's reference.
 set ::clock_tree_built 1
 set ::env(SAC_MODE) func
-read_constraints constraints/sac_top.sdc
-read_constraints constraints/sac_top_func.sdc
 foreach corner {SS FF} {
   read_spef -corner $corner $build/6_final.spef
 }
+read_constraints constraints/sac_top.sdc
+read_constraints constraints/sac_top_func.sdc
 write_sdc -no_timestamp $build/6_final.sdc
 report_stage_timing 6_final

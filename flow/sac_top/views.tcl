@@ -21,9 +21,11 @@ foreach lib [liberty_files $corner] {
 read_liberty [macro_liberty fakeram_256x64]
 read_liberty $::env(SLICE_LIB_$corner)
 read_db $build/6_final.odb
+# parasitics first, so that [at_mean_arrival] times the clock tree with its
+# wires (6_final.tcl)
+read_spef $build/6_final.spef
 read_constraints constraints/sac_top.sdc
 read_constraints constraints/sac_top_func.sdc
-read_spef $build/6_final.spef
 
 # The model holds the top's own insertion delay and nothing ahead of the
 # clock pins.
