@@ -55,8 +55,8 @@ foreach corner {SS FF} {
 # when the constraints are read, and read before them it timed the clock
 # tree without wires. On run 025d3 it then picked a register of a data
 # group that lies 44 ps after the mean with them, and the flat check, which
-# takes its reference from this file, read the top's inputs 39 ps worse
-# than with run 022t's reference.
+# takes its reference from this file, read the top's inputs at -33.8 ps of
+# setup.
 set ::clock_tree_built 1
 set ::env(SAC_MODE) func
 foreach corner {SS FF} {
