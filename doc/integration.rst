@@ -196,8 +196,9 @@ The following items are not yet done or not yet settled:
   but the slice pin order of Interface, section 8 places ``clk`` among the
   last pins at the east end. The position is settled before the slice pin
   order is frozen.
-- The minimum input delay of the slice waits for the top's first global
-  route, and the one revision of the slice budget waits for flat timing of
-  the assembly.
-- No view has been built and no sign-off run has been made. The block is not
-  signed off.
+- The one revision of the slice budget (Specification, section 8.3) has
+  not been made. Flat timing of the assembly passes on the first budget
+  (README, table of targets).
+- The block is not signed off. The views are built by ``make final-top``,
+  and the top's sign-off run leaves the slew limit open at SS (README,
+  Open items).

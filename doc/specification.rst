@@ -352,10 +352,16 @@ tree stage balances on placement estimates, which read the slice clock pins
 later than the routed extraction does, and with the slice's insertion as its
 Liberty gives it, the mean over all its registers. Its target therefore
 puts the slices 70 ps after the top's registers on those estimates, which
-left the two sides 94.0 ps apart at most, flat and extracted (run 022t). The
-far and near slices see nearly the same trunk length, because both face the
-middle channel. ``pclk`` enters at the west end of the strip and clocks only
-the APB side of the handshake.
+left the two sides 94.0 ps apart at most, flat and extracted (run 022t;
+89.0 ps on run 025d3). The far and near slices see nearly the same trunk
+length, because both face the middle channel. The top's own registers on port paths must lie within 5%
+of the period (44.4 ps) of the mean arrival of ``clk``. Where the route
+leaves one past that less 4 ps, the routed ECO steps the flavour of the
+highest clock cell that clocks only registers near the limit, faster for a
+late register and slower for an early one (runs 025b2 and 025d2, whose
+routes had put the two ``in_valid`` registers and one data group of
+``g_port[2]`` up to 48.3 ps late). ``pclk`` enters at the west end of the
+strip and clocks only the APB side of the handshake.
 
 8. Timing Budgets
 =================
@@ -520,12 +526,28 @@ the 0.288 um strap. The grid therefore has the following features (run
 The estimate for the slices' current alone is 1.48% on VDD and 1.60% on
 VSS with these pads and bumps (run 022), against 6.61% and 6.76% before,
 and sign-off read 3.76% and 3.22% on run 022t. The slices' nodes then read
-1.1% to 1.2%, and the worst cells lie in the 48 rows below the slices,
-which hold the slice port registers and the port groups' clock trees, 5.4 um
-from the nearest M5 strap pair and midway between two M6 straps of their
-net. With M6 straps every 5.4 um a net and every M5 pair in those rows
-repeated half a pitch east, the estimate with run 022s's cells is 1.57% and
-1.75%. That grid is not yet in the flow, so the top's share is still open.
+1.1% to 1.2%, and the worst cells lay in the rows from y = 44.0 to 44.8 um
+below the slices, where the port groups' clock buffers stand, midway
+between two M6 straps of their net and up to 5.4 um from the nearest M5
+strap pair along the 0.018 um rails.
+
+The grid therefore has two more features in the 48 rows below the slices
+(run 025d, ``runs/025-top-port-rows.rst``):
+
+- Each full-width M6 strap whose copy half a pitch above falls in those
+  rows is repeated there, with its cuts to the M5 pairs.
+- In the 16 rows above the writer band's top, each M5 strap pair is
+  repeated half a pitch east with the via stacks of the original. Near the
+  band's two vertical edges, which fall midway between two pairs, the
+  repeated pair starts 1.08 um above the band's top. Repeated pairs in all
+  48 rows read about the same drop but routed far slower (runs 023, 025a
+  and 025b).
+
+The estimate with run 022t's cells is 1.70% on VDD and 1.82% on VSS, and
+sign-off read 1.72% and 1.80% on run 025d3, within the top's share of
+2.0%. The worst cells are now a buffer in the log macros' channel and a
+port register above the west log macro, where the repeated pairs are kept
+off the macros.
 
 10. Sizes and Targets
 =====================

@@ -71,3 +71,11 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 023,sac_top,d64327e,droute,2.2,,13.0,0,7,,scratch: run 022t's flow with runs/023-port-rows-grid.patch (M6 every 5.4 um and every M5 pair in the 48 rows below the slices repeated half a pitch east; IR estimate 1.57% and 1.75%); detailed route 39 iterations (2 h 7 min) ended on 7 markers at the writer band's edges (95.5 and 181.8 um) where the repeated pairs fall
 023m,sac_top,d64327e,mend,,,,,1748,,run 023's mend: 105 nets' wires destroyed; rose to 1748 violations in its second iteration; stopped
 024,sac_top,7205e0e,droute,-38.5,,7.8,,2772,,scratch: run 023's grid with each repeated M5 pair that falls within 2 um of a writer band edge made two a quarter pitch either side; final global route -38.5/+7.8 ps; detailed route at 2772 markers after its fourth iteration (53 min) and 572 after its tenth; stopped as too slow to finish this session
+025a,sac_top,c1c27e3,droute,-16.6,,6.8,0,6454,,scratch (runs/025-top-port-rows.rst): M6 straps repeated half a pitch above and M5 pairs half a pitch east in the 48 rows below the slices; pairs at the writer band's edges from 1.08 um above its top; slew buffers from 215 ps (442 nets); stopped after route iteration 2 on run 024's course
+025b,sac_top,c1c27e3,droute,-2.2,,9.6,0,0,,scratch: run 025a's grid with no repeated pair at the band's edges; detailed route 0 after iteration 16 (1 h 15 min); sign-off trial: slack passes; IR 1.78% and 1.81%; port skew 48.3 ps at two in_valid registers; 74 slew pins at SS (worst 494.1 ps)
+025b2,sac_top,c1c27e3,eco,5.4,,7.0,,0,,scratch (runs/025b-port-rows-grid.patch): run 025b's route with the routed ECO's port skew steps on the in_valid registers' own clock buffers; sign-off trial: port skew passes; IR 1.78% and 1.81%; 74 slew pins at SS
+025c,sac_top,c1c27e3,groute,-41.9,,1.7,0,,,scratch: run 025b's first route with slew buffers from 240 ps and from 215 ps on nets of 70 um or more; final global route -41.9 ps on the APB read data; stopped in route iteration 0
+025d,sac_top,7151f8d,droute,-13.0,,10.0,0,0,,M6 straps repeated in the 48 rows below the slices and M5 pairs only in the 16 rows above the writer band's top (grid estimate 1.70% and 1.82%); run 025c's slew rule; detailed route 0 after iteration 14 (60 min) with no mend
+025d2,sac_top,7151f8d,eco,5.4,,6.6,,0,,run 025d's route with port skew steps on the highest clock cell above late port registers (clkbuf_far_7 and 8 and delaybuf_19_clk); sign-off trial: slack and port skew pass; IR 1.72% and 1.80%; 11 slew pins at SS (worst 345.4 ps) and 4 scan enable pins at FF (321.7 ps)
+025d3,sac_top,7ec3365,eco,5.4,,6.6,,0,,run 025d2 with the routed ECO's slew step also over 310 ps at FF; adopted as build/sac_top
+025e,sac_top,c1c27e3,droute,-18.8,,-22.7,0,229,,scratch (runs/025e-crossing-drivers.patch): run 025b's first route with 2367 drivers of nets across a near slice made stronger (SDFHx1 to SDFHx2; BUFx2 and BUFx3 to BUFx4); route at 229 markers after iteration 11; stopped

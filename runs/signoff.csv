@@ -17,16 +17,16 @@ sac_slice,wire_length_um,170871
 sac_top,bench_throughput_gbps,2302.3
 sac_top,bench_window_end_ns,9121.31
 sac_top,bench_window_start_ns,8055.64
-sac_top,cell_area_um2,3417.29
+sac_top,cell_area_um2,3434.64
 sac_top,core_area_um2,53866.9
 sac_top,die_area_um2,55920.4
 sac_top,excepted_endpoints,308
 sac_top,exceptions,16
-sac_top,hold_slack_ns,0.005062
+sac_top,hold_slack_ns,0.006638
 sac_top,max_delays_ns,2.6664
 sac_top,period_ns,0.8888
-sac_top,power_mw,352.166
-sac_top,setup_slack_ns,0.005276
+sac_top,power_mw,352.351
+sac_top,setup_slack_ns,0.006693
 sac_top,synth_cells,12556
 sac_top,timed_endpoints,23390
-sac_top,wire_length_um,651325
+sac_top,wire_length_um,654618

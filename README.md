@@ -14,9 +14,9 @@ are in `doc/interface.rst`.
 The routed slice (run 006): the eight matrix macros along the far edge, the
 port edge at the bottom, flops orange, buffers green and clock wires black.
 
-![Routed top, run 022t](runs/022-top-route.png)
+![Routed top, run 025d3](runs/025-top-route.png)
 
-The routed top (run 022t): the four slices, near pair below and far pair
+The routed top (run 025d3): the four slices, near pair below and far pair
 above the middle channel, the strip along the south edge with the log
 macros at its west end.
 
@@ -24,40 +24,36 @@ macros at its west end.
 
 The design is **not signed off**. The slice is signed off: `signoff run` on
 its routed database gave **SIGNOFF PASS** (run 006c, commit `21d7734`,
-RTL `7d05ca5`; 28 checks). The top in `build/sac_top` is run 022t, built
-from synthesis by the flow at `d64327e` (run 022s) with its routed ECO,
-final, GDS and views rerun at that commit, which `make final-top` leaves
-as it is. `signoff run` with `--record` (figures in `runs/signoff.csv`)
-gave **SIGNOFF OPEN**, 27 checks passed, among them every slack item in
-both modes at SS, TT and FF (setup +5.3 ps, hold +5.1 ps at worst), port
-skew (41.5 ps against 44.4), routing, LVS, the kit's DRC deck, gate
-simulation, mutants and power; open with their rows in `signoff/pending`
-are slew (13 pins over 320 ps at SS) and static IR drop (3.76% and 3.22%
-against 2.0%).
+RTL `7d05ca5`; 28 checks). The top in `build/sac_top` is run 025d3, built
+by the flow at `7151f8d` with `make TOP_THREADS=6 final-top` from run
+022t's synthesis and floorplan (whose stages' inputs are unchanged since),
+its routed ECO rerun at `7ec3365` and its final stage, GDS and views at
+`f3f8fdc`; `make TOP_THREADS=6 final-top` at this commit leaves it as it
+is. `signoff run` with `--record` (figures in `runs/signoff.csv`) gave
+**SIGNOFF OPEN**, 28 checks passed, among them every slack item in both
+modes at SS, TT and FF (setup +6.7 ps, hold +6.6 ps at worst), port skew
+(42.6 ps against 44.4), static IR drop (1.72% and 1.80% against 2.0%),
+routing, LVS, the kit's DRC deck, gate simulation, mutants and power;
+open, with its row in `signoff/pending`, is the slew limit at SS alone (11
+pins over 320 ps, worst 345.4 ps).
 
-What took the top from run 019d to run 022t (`runs/022-top-grid.rst`):
-the grid feeds each slice where the IR-drop analysis takes its current
-(a wide pad on every slice supply pin at the slice's centre line, M9 straps
-beside it and an 18 um bump pitch whose columns fall about every centre
-line), which took the slices' own drop from 44.5 mV to 8.6 mV; the writer
-band's edges now fall midway between M5 strap pairs, away from the spot
-at its west edge where the routes of runs 008c, 013, 020 and 021 had ended
-on markers (runs 022 and 022s, both with the change, routed clean in 12
-iterations, under an hour); the slew
-repair splits the nets of strong drivers (run 021's patch, 149 slew pins to
-13); the tree stage balances the slices 70 ps after the top's registers
-(run 020's target), which took the flat skew at slice port registers from
-152.8 to 94.0 ps and passed the top's port skew; and the routed ECO steps
-func endpoints that its shift pass leaves below the setup margin. The IR
-drop that remains lies in the rows below the slices, where the port groups'
-clock trees run 5.4 um from the nearest M5 strap pair; a grid for those
-rows (`runs/023-port-rows-grid.patch`, estimate 1.57% and 1.75%) was tried
-in run 023. Its route ended on 7 markers at the writer band's edges, where
-the repeated strap pairs fall, so it is not in the flow. Run 024
-(`runs/024-port-rows-grid.patch`) kept those pairs off the edges but routed
-too slowly to finish in this session. Run 019d's folder is
-kept as `build/sac_top_019d`. The RTL is frozen at commit `7d05ca5`
-(Specification, section 11.5).
+What took the top from run 022t to run 025d3
+(`runs/025-top-port-rows.rst`): the grid repeats each full-width M6 strap
+half a pitch above in the 48 rows below the slices, and each M5 strap pair
+half a pitch east in the 16 rows above the writer band's top, where the
+port groups' clock buffers had read the die's worst drop; static IR drop
+went from 3.76% and 3.22% to 1.72% and 1.80% (run 025d3). The same pairs in
+all 48 rows (runs 025a and 025b) routed far slower. The route of the new
+grid left a few top port registers just past the 44.4 ps port skew limit
+(48.3 ps on run 025b), and the routed ECO now steps the flavour of the
+highest clock cell that clocks only registers near the limit. The ECO's
+slew step also looks at FF, where run 025d2 had four scan enable pins at
+321.7 ps. The 11 slew pins at SS lie on five nets that run from a port data
+register in the strip across a near slice on M7 to an inverter beside a
+far slice; the route lays them over up to twice their span, and the global
+route does not single them out (section 2 of the record). Run 025e, which
+gives every such net a stronger driver, was stopped before its route
+ended. The RTL is frozen at commit `7d05ca5` (Specification, section 11.5).
 
 Figures marked "estimate" rest on placement or global-route parasitics, or
 on the macros' typical-only views.
@@ -66,67 +62,67 @@ on the macros' typical-only views.
 |-----------------------------------------|-------------------|--------------------------------------------|----------------------------------|
 | Tracked lines (LINES)                   | 4 to 8            | 8                                          | `rtl/sac_pkg.sv`                 |
 | Slice cells at synthesis                | about 22,000      | 14,017 (8 macros)                          | `signoff run`, run 006c          |
-| Top cells at synthesis (own)            | about 14,000      | 12,556 (2 macros)                          | `signoff run`, run 022t          |
+| Top cells at synthesis (own)            | about 14,000      | 12,556 (2 macros)                          | `signoff run`, run 025d3         |
 | Slice sign-off verdict                  | SIGNOFF PASS      | SIGNOFF PASS, 28 checks                    | run 006c                         |
 | Slice setup / hold, both modes, SS-FF   | >= 0              | +1.0 ps (func SS) / +5.7 ps (FF)           | run 006c                         |
 | Slice static IR drop                    | <= 1.0%           | 0.88% (79.5 mW)                            | run 006c                         |
 | Slice port registers from their mean    | <= 44.4 ps        | 23.0 ps                                    | run 006c                         |
 | Slice setup under the top's M7 cover    | >= 0              | -0.9 ps (open)                             | `make check-m7-cover`, run 006c  |
-| Top sign-off verdict                    | SIGNOFF PASS      | SIGNOFF OPEN, 27 passed, 2 open (slew, IR) | run 022t, flow at `d64327e`      |
-| Top setup, both modes, SS-FF            | >= 0              | +5.3 ps (func SS); run 022s: -6.5 ps       | run 022t                         |
-| Top hold, both modes, SS-FF             | >= 0              | +5.1 ps (func FF and shift FF)             | run 022t                         |
-| Top port registers from their mean      | <= 44.4 ps        | 41.5 ps at SS (run 019d: 66.1 ps)          | run 022t                         |
-| Top clock slew at TT                    | <= 60 ps          | 41.6 ps                                    | run 022t                         |
-| Top slew limit (Liberty, 320 ps)        | none over         | 13 pins over at SS, worst 353.1 ps, none at TT or FF (run 019d: 149, 497.0 ps) | run 022t |
-| Top static IR drop                      | <= 2.0%           | 3.76% VDD, 3.22% VSS at sign-off's macro count (run 019d: 6.36%, 6.34%) | run 022t |
-| Top static IR drop, estimate            | <= 2.0%           | slices alone 1.48% VDD, 1.60% VSS; with the rows below the slices densified, 1.57% and 1.75% with run 022s's cells | `runs/008-ir-estimate.tcl`, runs 022 and 022s |
-| Top DRC                                 | no marker         | none (kit deck)                            | run 022t                         |
-| Top LVS, routing, macros                | pass              | pass (router: 0 violations)                | run 022t                         |
-| Setup and hold, flat across levels      | >= 0              | func: setup +16.0 ps (top inputs), hold +31.5 ps; shift: hold +6.3 ps (run 019d: shift top inputs hold -4.2 ps) | `make checks`, run 022t |
-| Skew at slice port registers, flat      | <= 100 ps         | 94.0 ps SS, 75.9 ps TT, 63.5 ps FF (run 019d: 152.8 ps SS) | `make checks`, run 022t |
+| Top sign-off verdict                    | SIGNOFF PASS      | SIGNOFF OPEN, 28 passed, 1 open (slew)     | run 025d3, flow at `e3b7903`     |
+| Top setup, both modes, SS-FF            | >= 0              | +6.7 ps (run 022t: +5.3 ps)                | run 025d3                        |
+| Top hold, both modes, SS-FF             | >= 0              | +6.6 ps (run 022t: +5.1 ps)                | run 025d3                        |
+| Top port registers from their mean      | <= 44.4 ps        | 42.6 ps SS, 41.1 ps TT, 41.3 ps FF (run 025b: 48.3 ps at SS before the ECO's port skew steps) | run 025d3 |
+| Top clock slew at TT                    | <= 60 ps          | 46.7 ps                                    | run 025d3                        |
+| Top slew limit (Liberty, 320 ps)        | none over         | 11 pins over at SS, worst 345.4 ps, none at TT or FF (run 022t: 13, 353.1 ps) | run 025d3 |
+| Top static IR drop                      | <= 2.0%           | 1.72% VDD, 1.80% VSS at sign-off's macro count (run 022t: 3.76%, 3.22%) | run 025d3 |
+| Top static IR drop, estimate            | <= 2.0%           | run 025d's grid with run 022t's cells and sign-off power: 1.70% VDD, 1.82% VSS | `runs/025-grid-estimate.sh` |
+| Top DRC                                 | no marker         | none (kit deck)                            | run 025d3                        |
+| Top LVS, routing, macros                | pass              | pass (router: 0 violations)                | run 025d3                        |
+| Setup and hold, flat across levels      | >= 0              | func: setup +5.4 ps (top inputs), hold +27.9 ps; shift: hold +9.2 ps (run 022t: +16.0, +31.5, +6.3 ps) | `make checks`, run 025d3 |
+| Skew at slice port registers, flat      | <= 100 ps         | 89.0 ps SS, 71.5 ps TT, 62.2 ps FF (run 022t: 94.0 ps SS) | `make checks`, run 025d3 |
 | Sustained throughput                    | >= 2,300 Gb/s     | 2,302.3 Gb/s                               | testbench run workload           |
 | Trigger latency                         | <= 8 cycles       | 4 cycles                                   | testbench run trigger            |
-| SLVT share                              | <= 28% per level  | slice 10.3%, top 3.4% (routed)             | `make checks`, run 022t          |
-| Scan chain length                       | <= 500 flops      | slice 8 of 412 to 413; top 43 of 66 to 455 | `make checks`, run 022t          |
+| SLVT share                              | <= 28% per level  | slice 10.3%, top 3.3% (routed)             | `make checks`, run 025d3         |
+| Scan chain length                       | <= 500 flops      | slice 8 of 412 to 413; top 43 of 66 to 455 | `make checks`, run 025d3         |
 | Coverage, lines and branches            | >= 90%            | 100% at both levels                        | `signoff ... --only coverage`    |
-| Mutants (all / control)                 | 85% / 70%         | pass at both levels                        | `signoff run`, runs 006c, 022t   |
-| Scan shift through every chain          | every chain shifts | slice 8, top 43 chains shift (routed)     | `make checks`, run 022t          |
+| Mutants (all / control)                 | 85% / 70%         | pass at both levels                        | `signoff run`, runs 006c, 025d3  |
+| Scan shift through every chain          | every chain shifts | slice 8, top 43 chains shift (routed)     | `make checks`, run 025d3         |
 | Control outputs known after reset       | none unknown      | 0 unknown                                  | `make check-reset-x`             |
 
 ## Open items
 
-- Top IR drop: 3.76% on VDD and 3.22% on VSS against 2.0% (run 022t;
-  6.36% and 6.34% on run 019d). The slices' nodes read 1.1% to 1.2%; the
-  worst cells are the port groups' clock buffers in the row at y = 44.55 um
-  below the boundary registers, fed over 0.018 um rails from M5 strap pairs
-  10.8 um apart and from M6 straps of their net 10.8 um apart. The grid of
-  `runs/023-port-rows-grid.patch` (M6 every 5.4 um, and every M5 pair in
-  the 48 rows below the slices repeated half a pitch east) reads 1.57% and
-  1.75% in the grid estimate with run 022s's cells. Its route (run 023)
-  ended on 7 markers at the writer band's two edges, which fall exactly on
-  the repeated pairs, and its mend did not converge, so it is not in the
-  flow. A next try must keep the repeated pairs off the band's edges. Sign-off counts each register file at the kit
-  Liberty's 6.22 mW plus the limits' 1.8 mW (Specification, section 9.1).
-- Top slew: 13 pins over the Liberty's 320 ps at SS (worst 353.1 ps,
-  run 022t), none at TT or FF. Their drivers are in SL already, so only a
-  larger driver or a further split would mend them, and neither is a
-  routed ECO of flavour alone.
-- Flat timing across the hierarchy passes on run 022t (func setup
-  +16.0 ps, func hold +31.5 ps, shift hold +6.3 ps), and so does the skew at
-  slice port registers (94.0 ps at SS against 100 ps, 75.9 ps at TT,
-  63.5 ps at FF), with 6 ps of margin at SS. No rebudget of the slice ports
-  was made.
+- Top slew: 11 pins over the Liberty's 320 ps at SS (worst 345.4 ps, run
+  025d3), none at TT or FF. They lie on five nets from a port data
+  register's SDFHx1 in the strip to an inverter beside a far slice, across
+  a near slice on M7, routed over up to twice their span. Their drivers are
+  in SL already. The global route's figures do not single such nets out
+  (`runs/025-top-port-rows.rst`, section 2), so the 70 um rule of the
+  first-route slew repair does not catch them, although it stays in the
+  flow. Giving all 2,372 such nets a stronger driver before the route (run
+  025e, `runs/025e-crossing-drivers.patch`) routed slower and was stopped;
+  a stronger driver or a buffer on the routed top needs a new route of the
+  nets it touches, for which the flow has no stage.
+- The top's port skew passes by 1.8 ps at SS (42.6 ps against 44.4, run
+  025d3); the routed ECO's flavour steps hold it there (Specification,
+  section 7.5). Flat timing passes by 5.4 ps of setup at the top's inputs.
+- Flat timing across the hierarchy passes on run 025d3 (func setup +5.4 ps,
+  func hold +27.9 ps, shift hold +9.2 ps), and
+  so does the skew at slice port registers (89.0 ps at SS against 100 ps,
+  71.5 ps at TT, 62.2 ps at FF). No rebudget of the slice ports was made.
 - The slice misses setup by 0.9 ps when extracted under the top's M7 at
   64% of the tracks (Specification, section 8.4).
-- The top's port skew passes by 2.9 ps at SS (41.5 ps against 44.4).
+- Static IR drop passes with 0.2% to spare on VSS (1.80% against 2.0%). The
+  worst cells are a buffer in the log macros' channel (VDD, x = 22.8 um)
+  and a port register above the west log macro (VSS, x = 9.3 um,
+  y = 48.6 um), where the macros' keep-out leaves the repeated M5 pairs
+  out. Sign-off counts each register file at the kit
+  Liberty's 6.22 mW plus the limits' 1.8 mW (Specification, section 9.1).
 - Repeatability. Two clean rebuilds of the top flow wrote identical
-  databases up to global route (runs 017 and 017b; again in run 018);
-  detailed route was not run twice, so its repeatability is not shown.
-  A clean rebuild of the slice gave the signed-off slice byte for byte,
-  dates aside (run 017c). Run 022t's stages up to the route come from run
-  022s and its later stages from `d64327e`, whose flow is run 022s's with
-  the routed ECO's changes; `make final-top` at that commit reruns none of
-  them.
+  databases up to global route (runs 017 and 017b; again in run 018), at
+  four threads; detailed route was not run twice, so its repeatability is
+  not shown. Run 025d3 was built at six threads from the grid stage on, and
+  a build at the flow's default of four was not run. A clean rebuild of the slice
+  gave the signed-off slice byte for byte, dates aside (run 017c).
 
 ## Building and testing
 
@@ -149,10 +145,12 @@ levels. It prints one line per step and a closing count.
 Stages rerun when the content of their inputs changes. `build/` may be a
 link to a folder outside the checkout. `TOP_BUILD` selects another folder
 for the top, so that two top runs can stand side by side; the top's
-stages run on four threads (`TOP_CPUS`), its detailed route and mend on
-six (`TOP_ROUTE_CPUS`). Top synthesis reruns when `flow/sac_top/top.mk`
-changes, since its settings live there; the later stages rerun only if its
-netlist changes.
+stages run on `TOP_THREADS` threads (four by default) on the cores of
+`TOP_CPUS`, its detailed route and mend on six threads on those of
+`TOP_ROUTE_CPUS`. The top in `build/sac_top` (run 025d3) was built from its
+grid stage on with `TOP_THREADS=6`, so that is the count that repeats it.
+Top synthesis reruns when `flow/sac_top/top.mk` changes, since its
+settings live there; the later stages rerun only if its netlist changes.
 
 ## Tools
 
