@@ -240,6 +240,14 @@ Bump sources against the bump list     pass                pass
   the record sign-off, so whether it mends the slew is not shown. Its
   final global route read -18.8 ps of setup and -22.7 ps of hold. It is
   not in the flow (``runs/025e-crossing-drivers.patch``).
+- Run 026 (``runs/026-crossing-registers.patch``) gave only the 993
+  SDFHx1 registers that drive such nets an SDFHx2, on run 025d3's first
+  global route. The shift-mode hold repair then found 455 endpoints below
+  its margin and could not mend them all (RSZ-0064), the repair stage ended
+  at -72.0 ps of setup (run 025d: 0.0 ps), and the final global route read
+  -57.1 ps of setup, on port data inputs behind hold cells, and -26.8 ps of
+  hold. It was stopped at the start of its detailed route, so its slew is
+  not known either.
 - The 70 um slew rule of runs 025c and 025d is in the flow, though section
   2 shows that the global route's figures do not single out the nets it
   was meant for.

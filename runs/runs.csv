@@ -79,3 +79,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025d2,sac_top,7151f8d,eco,5.4,,6.6,,0,,run 025d's route with port skew steps on the highest clock cell above late port registers (clkbuf_far_7 and 8 and delaybuf_19_clk); sign-off trial: slack and port skew pass; IR 1.72% and 1.80%; 11 slew pins at SS (worst 345.4 ps) and 4 scan enable pins at FF (321.7 ps)
 025d3,sac_top,7ec3365,eco,5.4,,6.6,,0,,run 025d2 with the routed ECO's slew step also over 310 ps at FF; adopted as build/sac_top
 025e,sac_top,c1c27e3,droute,-18.8,,-22.7,0,229,,scratch (runs/025e-crossing-drivers.patch): run 025b's first route with 2367 drivers of nets across a near slice made stronger (SDFHx1 to SDFHx2; BUFx2 and BUFx3 to BUFx4); route at 229 markers after iteration 11; stopped
+026,sac_top,844537f,groute,-57.1,,-26.8,0,,,scratch (runs/026-crossing-registers.patch): run 025d3's first route with SDFHx2 for the 993 registers that drive nets across a near slice; shift hold repair left endpoints below its margin (RSZ-0064); repair ended at -72.0 ps; stopped at the start of detailed route
