@@ -3,6 +3,7 @@
 # Second detailed route of the nets at the last markers
 # ----------------------------------------------------------------------------
 source flow/sac_top/top_stage.tcl
+source flow/sac_top/reroute.tcl
 
 read_libraries [list $log_macro]
 read_liberty -corner SS $::env(SLICE_LIB_SS)
@@ -10,12 +11,6 @@ read_liberty -corner FF $::env(SLICE_LIB_FF)
 read_db $build/5_2_route.failed.odb
 set block [ord::get_db_block]
 set report_dir $build/reports
-
-proc destroy_net_wires {net} {
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Nets at the markers
@@ -98,48 +93,9 @@ proc nets_near {names boxes margin} {
   return $nets
 }
 
-proc destroy_net_wires {net} {
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
-# The router can stop at a pin with no access point (DRT-1231) on a net
-# that was not touched. That net loses its wires too, and the route runs
-# again, up to five times a round.
-proc route_round {round iterations} {
-  global block report_dir build
-  for {set attempt 1} {1} {incr attempt} {
-    set route_log ""
-    if {![catch {
-      tee -variable route_log [list detailed_route \
-        -output_drc $report_dir/5_2_mend_drc.rpt \
-        -output_maze $build/logs/5_2_mend_maze.log \
-        -droute_end_iter $iterations \
-        -verbose 1]
-    } message]} {
-      return
-    }
-    # The error carries only its number, so the pin is read from the
-    # router's own lines.
-    set found [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $route_log]
-    if {$attempt >= 5 || ![string match *DRT-1231* $message] || [llength $found] == 0} {
-      error $message
-    }
-    lassign [lrange $found end-2 end] -> inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL"} {
-      error "DRT-1231 names no pin of the design: $message"
-    }
-    set net [$iterm getNet]
-    destroy_net_wires $net
-    puts "mend: round $round: DRT-1231 at $inst_name/$pin_name, wires of [$net getName] destroyed, route again"
-  }
-}
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report $report_dir/5_2_route_drc.rpt
 set markers -1
@@ -154,7 +110,7 @@ for {set round 1} {$round <= [llength $round_margin]} {incr round} {
     destroy_net_wires $net
   }
   puts "mend: round $round: [llength $boxes] markers, wires of [dict size $nets] nets within $margin um destroyed: [join [lrange [dict keys $nets] 0 39] {, }]"
-  route_round $round $round_iters
+  route_round $round $round_iters $report_dir/5_2_mend_drc.rpt $build/logs/5_2_mend_maze.log
   set markers [detailed_route_num_drvs]
   puts "mend: round $round: detailed route violations: $markers"
   if {$markers == 0} {

@@ -17,7 +17,7 @@ set eco_rounds       20
 read_libraries [list $log_macro]
 read_liberty -corner SS $::env(SLICE_LIB_SS)
 read_liberty -corner FF $::env(SLICE_LIB_FF)
-read_db $build/5_3_ports.odb
+read_db $build/5_3_buffer.odb
 set_parasitics
 
 # The parasitics come from 5_4_extract.tcl, run just before on the same

@@ -196,7 +196,7 @@ $(TOP_BUILD)/5_2_route.done: $(TOP_BUILD)/stamps/5_2_detail_route.sha256
 # Where the route ended on a few markers that its last iterations no longer
 # moved (4 in run 008), the nets at them are routed once more, on the same
 # cores. A clean route is taken as it is.
-$(eval $(call top_stamp,5_2_mend,$(TOP_BUILD)/5_2_route.done $(TOP_FLOW)/5_2_mend.tcl $(TOP_TIMING)))
+$(eval $(call top_stamp,5_2_mend,$(TOP_BUILD)/5_2_route.done $(TOP_FLOW)/5_2_mend.tcl $(TOP_FLOW)/reroute.tcl $(TOP_TIMING)))
 
 $(TOP_BUILD)/5_2_mended.odb: private override TOP_CPUS := $(TOP_ROUTE_CPUS)
 $(TOP_BUILD)/5_2_mended.odb: private override TOP_THREADS := 6
@@ -212,8 +212,20 @@ $(eval $(call top_stamp,5_3_ports,$(TOP_BUILD)/5_2_mended.odb $(TOP_FLOW)/5_3_po
 $(TOP_BUILD)/5_3_ports.odb: $(TOP_BUILD)/stamps/5_3_ports.sha256
 	$(call TOP_OPENROAD,5_3_ports)
 
+# Buffers on the long nets that no flavour swap brings under the slew
+# limit, on the routed top's own extraction, and a new route of the nets
+# that they touch. The route runs on the route's cores and thread count.
+$(eval $(call top_stamp,5_3_buffer,$(TOP_BUILD)/5_3_ports.odb $(TOP_FLOW)/5_4_extract.tcl $(TOP_FLOW)/5_3_buffer.tcl $(TOP_FLOW)/reroute.tcl $(TOP_FLOW)/slew_repair.tcl flow/common/eco.tcl $(TOP_TIMING)))
+
+$(TOP_BUILD)/5_3_buffer.odb: private override TOP_CPUS := $(TOP_ROUTE_CPUS)
+$(TOP_BUILD)/5_3_buffer.odb: private override TOP_THREADS := 6
+$(TOP_BUILD)/5_3_buffer.odb: $(TOP_BUILD)/stamps/5_3_buffer.sha256
+	rm -f $@ $(TOP_BUILD)/5_3_buffer.failed.odb
+	$(call TOP_OPENROAD,5_4_extract,5_3_extract,EXTRACT_INPUT=5_3_ports.odb EXTRACT_SPEF=5_3_buffer.spef)
+	$(call TOP_OPENROAD,5_3_buffer)
+
 .PHONY: route-top
-route-top: $(TOP_BUILD)/5_3_ports.odb
+route-top: $(TOP_BUILD)/5_3_buffer.odb
 
 # ----------------------------------------------------------------------------
 # Final database, views and GDS
@@ -222,10 +234,10 @@ TOP_FINAL := $(addprefix $(TOP_BUILD)/6_final.,odb def v spef sdc) \
   $(TOP_BUILD)/6_final_SS.spef $(TOP_BUILD)/6_final_FF.spef $(TOP_BUILD)/sac_top.lef
 
 # Flavour-swap ECO on the routed top, on its own extraction
-$(eval $(call top_stamp,5_4_eco,$(TOP_BUILD)/5_3_ports.odb $(TOP_FLOW)/5_4_extract.tcl $(TOP_FLOW)/5_4_eco.tcl flow/common/eco.tcl $(TOP_FLOW)/slew_repair.tcl $(TOP_TIMING)))
+$(eval $(call top_stamp,5_4_eco,$(TOP_BUILD)/5_3_buffer.odb $(TOP_FLOW)/5_4_extract.tcl $(TOP_FLOW)/5_4_eco.tcl flow/common/eco.tcl $(TOP_FLOW)/slew_repair.tcl $(TOP_TIMING)))
 
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco.sha256
-	$(call TOP_OPENROAD,5_4_extract)
+	$(call TOP_OPENROAD,5_4_extract,,EXTRACT_INPUT=5_3_buffer.odb EXTRACT_SPEF=5_4_eco.spef)
 	$(call TOP_OPENROAD,5_4_eco)
 
 .PHONY: eco-top
