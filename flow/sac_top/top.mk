@@ -7,8 +7,11 @@
 TOP_BUILD   ?= build/sac_top
 TOP_FLOW    := flow/sac_top
 TOP_LOGS    := $(TOP_BUILD)/logs
-TOP_CPUS    ?= 8-11
-TOP_THREADS ?= 4
+# The top in build/sac_top was built at six threads from its grid stage
+# on (run 025d3), and the route stages always run at six: that count is
+# the default, so that make repeats it.
+TOP_CPUS    ?= 4-9
+TOP_THREADS ?= 6
 
 # ----------------------------------------------------------------------------
 # Slice views
