@@ -28,71 +28,6 @@ set local_span   12.0
 set round_margin {0.0 0.5 1.0}
 set round_iters  12
 
-proc read_markers {report} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set names {}
-  set boxes {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[regsub {^net:} $source {} name]} {
-          lappend names $name
-        }
-      }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend boxes [list $x1 $y1 $x2 $y2]
-    }
-  }
-  if {[llength $boxes] == 0} {
-    error "$report lists no marker"
-  }
-  return [list $names $boxes]
-}
-
-# Signal nets named at the markers, and signal nets of at most
-# local_span um each way whose pins' extent comes within margin um of one.
-proc nets_near {names boxes margin} {
-  global block local_span
-  set dbu [$block getDbUnitsPerMicron]
-  set nets [dict create]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-  set windows {}
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    lappend windows [list [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
-                          [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]]
-  }
-  set span [expr {$local_span * $dbu}]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set extent [$net getTermBBox]
-    if {[$extent dx] > $span || [$extent dy] > $span} {
-      continue
-    }
-    foreach window $windows {
-      lassign $window wx1 wy1 wx2 wy2
-      if {[$extent xMax] >= $wx1 && [$extent xMin] <= $wx2 && [$extent yMax] >= $wy1 && [$extent yMin] <= $wy2} {
-        dict set nets [$net getName] $net
-        break
-      }
-    }
-  }
-  return $nets
-}
-
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
@@ -102,7 +37,7 @@ set markers -1
 for {set round 1} {$round <= [llength $round_margin]} {incr round} {
   lassign [read_markers $report] names boxes
   set margin [lindex $round_margin [expr {$round - 1}]]
-  set nets [nets_near $names $boxes $margin]
+  set nets [nets_near $names $boxes $margin $local_span]
   if {[dict size $nets] == 0} {
     error "$report names no signal net"
   }

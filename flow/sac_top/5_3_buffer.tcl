@@ -152,11 +152,149 @@ if {[llength $buffers] != $count} {
   error "[llength $buffers] buffers found for $count inserted"
 }
 
-# Only the new cells move: every other cell is locked around the
-# legalisation and then given its old status again.
+# The rows next to most port data registers are full, and the writer band
+# below them is a placement region: the legaliser, which keeps cells out of
+# regions they do not belong to, put buffers up to 30 um from their drivers
+# in a trial on run 025d3, four of them in the channel between the near
+# slices, where the route then stood at 234 violations after 12 iterations.
+# Each buffer goes instead to the free place nearest its driver, in any
+# row within reach, and joins the region's group where that place lies in
+# a region.
+set reach 20.0
+
+proc row_spot {width height cx cy reach taken} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {round($reach * $dbu)}]
+  # Cells and buffers already placed near the driver
+  set boxes $taken
+  foreach other [$block getInsts] {
+    if {[string match slew_eco_buffer_* [$other getName]]} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMax] < $cx - $span || [$box xMin] > $cx + $span ||
+        [$box yMax] < $cy - $span || [$box yMin] > $cy + $span} {
+      continue
+    }
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set ry [$rbox yMin]
+    if {abs($ry + $height / 2 - $cy) > $span || [$rbox dy] != $height} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set busy {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$y1 > $ry && $y0 < $ry + $height} {
+        lappend busy [list $x0 $x1]
+      }
+    }
+    set free_from [expr {max([$rbox xMin], $cx - $span)}]
+    set row_end [expr {min([$rbox xMax], $cx + $span)}]
+    foreach interval [concat [lsort -integer -index 0 $busy] [list [list $row_end $row_end]]] {
+      lassign $interval a b
+      if {$a - $free_from >= $width} {
+        # the site-aligned place in [free_from, a - width] nearest the driver
+        set want [expr {$cx - $width / 2}]
+        set want [expr {min(max($want, $free_from), $a - $width)}]
+        set x [expr {$origin + (($want - $origin + $site - 1) / $site) * $site}]
+        if {$x + $width > $a} {
+          set x [expr {$origin + (($want - $origin) / $site) * $site}]
+        }
+        if {$x >= $free_from && $x + $width <= $a} {
+          set cost [expr {abs($x + $width / 2 - $cx) + abs($ry + $height / 2 - $cy)}]
+          if {![llength $best] || $cost < [lindex $best 0]} {
+            set best [list $cost $x $ry [$row getOrient]]
+          }
+        }
+      }
+      if {$b > $free_from} {
+        set free_from $b
+      }
+      if {$free_from >= $row_end} {
+        break
+      }
+    }
+  }
+  return $best
+}
+
+# The region whose boxes hold a box entirely, {} for none, and an error
+# where a box crosses a region's edge (such a place is not taken).
+proc region_of {x0 y0 x1 y1} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x1 <= [$box xMin] || $x0 >= [$box xMax] || $y1 <= [$box yMin] || $y0 >= [$box yMax]} {
+        continue
+      }
+      if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} {
+        return $region
+      }
+      return CROSSES
+    }
+  }
+  return {}
+}
+
+set taken {}
+foreach inst $buffers {
+  set driver ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set dbox [$driver getBBox]
+  set cx [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
+  set cy [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  # Places that cross a region's edge are marked taken and searched again
+  for {set tries 0} {$tries < 20} {incr tries} {
+    set spot [row_spot $width $height $cx $cy $reach $taken]
+    if {![llength $spot]} {
+      error "no free place within $reach um of [$driver getName]"
+    }
+    lassign $spot cost x y orient
+    set region [region_of $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    if {$region ne "CROSSES"} {
+      break
+    }
+    lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  }
+  if {$region eq "CROSSES"} {
+    error "no free place within $reach um of [$driver getName] outside a region's edge"
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  if {$region ne ""} {
+    set group [[ord::get_db_block] findGroup [$region getName]]
+    if {$group eq "NULL"} {
+      error "region [$region getName] has no group"
+    }
+    $group addInst $inst
+  }
+  lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+}
+
+# Only the new cells may move in the legalisation, which must leave them
+# where they stand: every other cell is locked around it and then given its
+# old status again.
+set placed [dict create]
+foreach inst $buffers {
+  dict set placed [$inst getName] [$inst getLocation]
+}
 set status [dict create]
 foreach inst [$block getInsts] {
-  if {[string match slew_eco_buffer_* [$inst getName]]} {
+  if {[dict exists $placed [$inst getName]]} {
     continue
   }
   dict set status [$inst getName] [$inst getPlacementStatus]
@@ -169,8 +307,12 @@ dict for {name placement} $status {
   [$block findInst $name] setPlacementStatus $placement
 }
 check_placement -verbose
-# The rows below the slices are full beside most port data registers, so
-# a buffer can land some way off (up to 24 um in a trial on run 025d3).
+foreach inst $buffers {
+  if {[$inst getLocation] ne [dict get $placed [$inst getName]]} {
+    error "the legaliser moved [$inst getName] from [dict get $placed [$inst getName]] to [$inst getLocation]"
+  }
+}
+
 foreach inst $buffers {
   lassign [$inst getLocation] x y
   set driver ""
@@ -196,9 +338,31 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 route_round 1 $route_iters $report_dir/5_3_buffer_drc.rpt $build/logs/5_3_buffer_maze.log
 set markers [detailed_route_num_drvs]
 puts "buffer: detailed route violations: $markers"
+
+# Markers that the route leaves are mended as in 5_2_mend.tcl: the nets at
+# them, and then the local nets near them too, lose their wires and are
+# routed once more.
+set report $report_dir/5_3_buffer_drc.rpt
+set round 1
+foreach margin {0.0 0.5 1.0} {
+  if {$markers == 0} {
+    break
+  }
+  incr round
+  file copy -force $report $report_dir/5_3_buffer_round$round.rpt
+  lassign [read_markers $report_dir/5_3_buffer_round$round.rpt] names boxes
+  set nets [nets_near $names $boxes $margin 12.0]
+  dict for {name net} $nets {
+    destroy_net_wires $net
+  }
+  puts "buffer: round $round: [llength $boxes] markers, wires of [dict size $nets] nets within $margin um destroyed"
+  route_round $round $route_iters $report $build/logs/5_3_buffer_maze.log
+  set markers [detailed_route_num_drvs]
+  puts "buffer: round $round: detailed route violations: $markers"
+}
 if {$markers > 0} {
   save_stage $build/5_3_buffer.failed.odb
-  error "the buffer ECO's route ends with $markers violations, see $report_dir/5_3_buffer_drc.rpt"
+  error "the buffer ECO's route ends with $markers violations, see $report"
 }
 if {![design_is_routed]} {
   error "the top has unrouted nets"

@@ -44,3 +44,69 @@ proc route_round {round iterations drc_report maze_log} {
     puts "reroute: round $round: DRT-1231 at $inst_name/$pin_name, wires of [$net getName] destroyed, route again"
   }
 }
+
+# Markers of a router report: the nets named and the boxes, in um
+proc read_markers {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  set boxes {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regsub {^net:} $source {} name]} {
+          lappend names $name
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    error "$report lists no marker"
+  }
+  return [list $names $boxes]
+}
+
+# Signal nets named at the markers, and signal nets of at most
+# local_span um each way whose pins' extent comes within margin um of one.
+proc nets_near {names boxes margin local_span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set windows {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    lappend windows [list [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
+                          [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]]
+  }
+  set span [expr {$local_span * $dbu}]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set extent [$net getTermBBox]
+    if {[$extent dx] > $span || [$extent dy] > $span} {
+      continue
+    }
+    foreach window $windows {
+      lassign $window wx1 wy1 wx2 wy2
+      if {[$extent xMax] >= $wx1 && [$extent xMin] <= $wx2 && [$extent yMax] >= $wy1 && [$extent yMin] <= $wy2} {
+        dict set nets [$net getName] $net
+        break
+      }
+    }
+  }
+  return $nets
+}
