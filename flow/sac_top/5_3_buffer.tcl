@@ -95,23 +95,19 @@ dict for {name pin} $drivers {
 # Buffers and their placement
 # ----------------------------------------------------------------------------
 # The incremental global route follows the nets that change from here on.
-# It routes on the layers and adjustments of 5_1_global_route.tcl, with
-# the slices' own abstract.
-set_routing_layers -signal M2-M8 -clock $clock_layers
-set_global_routing_layer_adjustment M8 1.0
-set_global_routing_layer_adjustment M7 0.0
-set_global_routing_layer_adjustment M2 0.15
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M5 0.05
-set_global_routing_layer_adjustment M6 0.0
-
+# It routes on the layers of 5_1_global_route.tcl, with the slices' routing
+# twin: with the slices' own abstract it took the new nets around the near
+# slices through the channel between them (trial on run 025d3), where the
+# detailed route then stood at 219 markers after 12 iterations.
 if {[llength $buffered] == 0} {
   puts "buffer: no net needs a buffer"
   save_stage $build/5_3_buffer.odb
   exit
 }
 
+source flow/sac_top/route_twin.tcl
+route_layers
+route_twin_enter
 global_route -start_incremental
 
 # Each buffer stands at its driver's centre, and drives every load of the
@@ -285,47 +281,11 @@ foreach inst $buffers {
   lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
 }
 
-# Only the new cells may move in the legalisation, which must leave them
-# where they stand: every other cell is locked around it and then given its
-# old status again.
-set placed [dict create]
-foreach inst $buffers {
-  dict set placed [$inst getName] [$inst getLocation]
-}
-set status [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]]} {
-    continue
-  }
-  dict set status [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {name placement} $status {
-  [$block findInst $name] setPlacementStatus $placement
-}
+# Each place is legal by construction: on a row's site grid, free of every
+# cell, and inside a region only with the region's group. The legaliser is
+# not run inside the incremental route (run 005 stopped there with signal
+# 11 in the router's dirty-net callback); the placement check stands.
 check_placement -verbose
-foreach inst $buffers {
-  if {[$inst getLocation] ne [dict get $placed [$inst getName]]} {
-    error "the legaliser moved [$inst getName] from [dict get $placed [$inst getName]] to [$inst getLocation]"
-  }
-}
-
-foreach inst $buffers {
-  lassign [$inst getLocation] x y
-  set driver ""
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  lassign [$driver getLocation] dx dy
-  puts [format "buffer: %s at (%.3f, %.3f), %.1f um from its driver %s" [$inst getName] \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-    [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]] [$driver getName]]
-}
 
 # ----------------------------------------------------------------------------
 # Route
@@ -334,6 +294,7 @@ foreach net $touched {
   destroy_net_wires $net
 }
 global_route -end_incremental -congestion_report_file $report_dir/5_3_buffer_congestion.rpt
+restore_slices
 set_routing_layers -signal $signal_layers -clock $clock_layers
 route_round 1 $route_iters $report_dir/5_3_buffer_drc.rpt $build/logs/5_3_buffer_maze.log
 set markers [detailed_route_num_drvs]

@@ -150,7 +150,7 @@ cts-top: $(TOP_BUILD)/4_cts.odb
 # A first pass routes the clocked top, the repair stage works on its
 # parasitics, and a final pass routes the repaired top, which must leave
 # no overflow.
-$(eval $(call top_stamp,5_1_first_route,$(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/5_1_global_route.tcl $(TOP_CLOCK) $(TOP_TIMING) $(TOP_TWIN)))
+$(eval $(call top_stamp,5_1_first_route,$(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/5_1_global_route.tcl $(TOP_FLOW)/route_twin.tcl $(TOP_CLOCK) $(TOP_TIMING) $(TOP_TWIN)))
 
 $(TOP_BUILD)/5_1_first_route.odb: $(TOP_BUILD)/stamps/5_1_first_route.sha256
 	$(call TOP_OPENROAD,5_1_global_route,5_1_first_route,ROUTE_PASS=first)
@@ -160,7 +160,7 @@ $(eval $(call top_stamp,5_1_repair,$(TOP_BUILD)/5_1_first_route.odb $(TOP_FLOW)/
 $(TOP_BUILD)/5_1_repair.odb: $(TOP_BUILD)/stamps/5_1_repair.sha256
 	$(call TOP_OPENROAD,5_1_repair)
 
-$(eval $(call top_stamp,5_1_global_route,$(TOP_BUILD)/5_1_repair.odb $(TOP_FLOW)/5_1_global_route.tcl $(TOP_CLOCK) $(TOP_TIMING) $(TOP_TWIN)))
+$(eval $(call top_stamp,5_1_global_route,$(TOP_BUILD)/5_1_repair.odb $(TOP_FLOW)/5_1_global_route.tcl $(TOP_FLOW)/route_twin.tcl $(TOP_CLOCK) $(TOP_TIMING) $(TOP_TWIN)))
 
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/stamps/5_1_global_route.sha256
 	$(call TOP_OPENROAD,5_1_global_route,,ROUTE_PASS=final)
@@ -218,7 +218,7 @@ $(TOP_BUILD)/5_3_ports.odb: $(TOP_BUILD)/stamps/5_3_ports.sha256
 # Buffers on the long nets that no flavour swap brings under the slew
 # limit, on the routed top's own extraction, and a new route of the nets
 # that they touch. The route runs on the route's cores and thread count.
-$(eval $(call top_stamp,5_3_buffer,$(TOP_BUILD)/5_3_ports.odb $(TOP_FLOW)/5_4_extract.tcl $(TOP_FLOW)/5_3_buffer.tcl $(TOP_FLOW)/reroute.tcl $(TOP_FLOW)/slew_repair.tcl flow/common/eco.tcl $(TOP_TIMING)))
+$(eval $(call top_stamp,5_3_buffer,$(TOP_BUILD)/5_3_ports.odb $(TOP_FLOW)/5_4_extract.tcl $(TOP_FLOW)/5_3_buffer.tcl $(TOP_FLOW)/reroute.tcl $(TOP_FLOW)/route_twin.tcl $(TOP_FLOW)/slew_repair.tcl flow/common/eco.tcl $(TOP_TIMING)))
 
 $(TOP_BUILD)/5_3_buffer.odb: private override TOP_CPUS := $(TOP_ROUTE_CPUS)
 $(TOP_BUILD)/5_3_buffer.odb: private override TOP_THREADS := 6
