@@ -279,6 +279,10 @@ foreach inst $buffers {
     $group addInst $inst
   }
   lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  puts [format "buffer: %s at (%.3f, %.3f)%s, %.1f um from its driver %s" [$inst getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [expr {$region eq "" ? "" : " in region [$region getName]"}] \
+    [ord::dbu_to_microns [expr {abs($x + $width / 2 - $cx) + abs($y + $height / 2 - $cy)}]] [$driver getName]]
 }
 
 # Each place is legal by construction: on a row's site grid, free of every
