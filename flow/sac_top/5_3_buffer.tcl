@@ -21,9 +21,12 @@ source flow/common/eco.tcl
 
 # The margin covers the new route of the buffered nets' neighbours and the
 # gap between the flow's extraction and sign-off's (12 pins over against
-# 11 on run 025d3, the worst 345.42 ps in both).
+# 11 on run 025d3, the worst 345.42 ps in both). Each buffer adds a net
+# through the full port register rows below the near slices, where the
+# route's last markers stood: at 20 ps, 15 buffers left 120 markers after
+# 12 iterations (run 027c); at 10 ps, 8 nets take one.
 set slew_limit   320.0
-set slew_margin  20.0
+set slew_margin  10.0
 set buffer_cell  BUFx4_ASAP7_75t_SL
 set route_iters  12
 
