@@ -159,7 +159,14 @@ if {[llength $buffers] != $count} {
 # Each buffer goes instead to the free place nearest its driver, in any
 # row within reach, and joins the region's group where that place lies in
 # a region.
-set reach 20.0
+set reach 40.0
+
+# Rows shorter than this (in um) lie in a channel between macros: the log
+# macros' channel (7.8 um across) and the one between the near slices
+# (12 um). Crossing nets crowd both, and the route of run 027d ended on 45
+# markers, 33 of them at the three buffers that stood in the log macros'
+# channel, where their nets climb on M5 past the macros' top edge.
+set min_row_length 20.0
 
 proc row_spot {width height cx cy reach taken} {
   set block [ord::get_db_block]
@@ -182,7 +189,8 @@ proc row_spot {width height cx cy reach taken} {
   foreach row [$block getRows] {
     set rbox [$row getBBox]
     set ry [$rbox yMin]
-    if {abs($ry + $height / 2 - $cy) > $span || [$rbox dy] != $height} {
+    if {abs($ry + $height / 2 - $cy) > $span || [$rbox dy] != $height ||
+        [$rbox dx] < $::min_row_length * $dbu} {
       continue
     }
     set site [[$row getSite] getWidth]
