@@ -13,7 +13,9 @@
 # a pin stays over, a buffer goes beside the driver and drives all the
 # net's loads, the nets touched lose their wires and are routed again,
 # globally and then in detail. The flavour ECO (5_4_eco.tcl) then works on
-# the new route as on any other.
+# the new route as on any other. The stage runs only with TOP_BUFFER_ECO=1
+# (top.mk): its route has not yet ended without markers (runs 027a to 027e,
+# runs/027-top-buffer-eco.rst).
 source flow/sac_top/top_stage.tcl
 source flow/sac_top/reroute.tcl
 source flow/sac_top/slew_repair.tcl

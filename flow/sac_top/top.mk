@@ -218,14 +218,29 @@ $(TOP_BUILD)/5_3_ports.odb: $(TOP_BUILD)/stamps/5_3_ports.sha256
 # Buffers on the long nets that no flavour swap brings under the slew
 # limit, on the routed top's own extraction, and a new route of the nets
 # that they touch. The route runs on the route's cores and thread count.
-$(eval $(call top_stamp,5_3_buffer,$(TOP_BUILD)/5_3_ports.odb $(TOP_FLOW)/5_4_extract.tcl $(TOP_FLOW)/5_3_buffer.tcl $(TOP_FLOW)/reroute.tcl $(TOP_FLOW)/route_twin.tcl $(TOP_FLOW)/slew_repair.tcl flow/common/eco.tcl $(TOP_TIMING)))
+# The stage runs with TOP_BUFFER_ECO=1. Its route has not yet ended
+# without markers (runs 027a to 027e, runs/027-top-buffer-eco.rst), so by
+# default the routed top passes through unchanged. The setting is part of
+# the stage's stamp.
+TOP_BUFFER_ECO ?= 0
+
+$(TOP_BUILD)/stamps/5_3_buffer.setting: top-force
+	@mkdir -p $(@D)
+	@echo "TOP_BUFFER_ECO=$(TOP_BUFFER_ECO)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call top_stamp,5_3_buffer,$(TOP_BUILD)/5_3_ports.odb $(TOP_BUILD)/stamps/5_3_buffer.setting $(TOP_FLOW)/5_4_extract.tcl $(TOP_FLOW)/5_3_buffer.tcl $(TOP_FLOW)/reroute.tcl $(TOP_FLOW)/route_twin.tcl $(TOP_FLOW)/slew_repair.tcl flow/common/eco.tcl $(TOP_TIMING)))
 
 $(TOP_BUILD)/5_3_buffer.odb: private override TOP_CPUS := $(TOP_ROUTE_CPUS)
 $(TOP_BUILD)/5_3_buffer.odb: private override TOP_THREADS := 6
 $(TOP_BUILD)/5_3_buffer.odb: $(TOP_BUILD)/stamps/5_3_buffer.sha256
 	rm -f $@ $(TOP_BUILD)/5_3_buffer.failed.odb
-	$(call TOP_OPENROAD,5_4_extract,5_3_extract,EXTRACT_INPUT=5_3_ports.odb EXTRACT_SPEF=5_3_buffer.spef)
-	$(call TOP_OPENROAD,5_3_buffer)
+	if test "$(TOP_BUFFER_ECO)" = 1; then \
+	  ( $(call TOP_OPENROAD,5_4_extract,5_3_extract,EXTRACT_INPUT=5_3_ports.odb EXTRACT_SPEF=5_3_buffer.spef) ) && \
+	  ( $(call TOP_OPENROAD,5_3_buffer) ); \
+	else \
+	  cp $(TOP_BUILD)/5_3_ports.odb $@; \
+	fi
 
 .PHONY: route-top
 route-top: $(TOP_BUILD)/5_3_buffer.odb
