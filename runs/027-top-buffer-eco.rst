@@ -84,8 +84,12 @@ Run    Commit    Change                                              Route
                                                                      mend round 2: 138;
                                                                      stopped
 027d   d5bc849   10 ps margin: 8 buffers                             200, then 45 from
-                                                                     iteration 5; see below
-027e   f332052   no buffer in rows under 20 um                       see below
+                                                                     iteration 5; mend
+                                                                     round 2: 45; stopped
+027e   f332052   no buffer in rows under 20 um                       347, then 58 from
+                                                                     iteration 5; mend
+                                                                     round 2: 850 after
+                                                                     its iteration 0
 =====  ========  ==================================================  =====================
 
 Run 027a. The placer keeps cells out of regions they do not belong to, and
@@ -117,6 +121,9 @@ the ``g_port[0]`` buffers' nets climb on M5 past the macros' top edge.
 Run 027e keeps buffers out of rows shorter than 20 um, which lie in the
 channels between macros. The three ``g_port[0]`` buffers moved to
 x = 47 to 48 um, east of the log macros, 33 to 37 um from their drivers.
+The route stopped at 58 markers: the ``g_port[0]`` nets now met them at
+x = 30 to 50 um below the slice edge, and 23 named ``net6605``, whose
+buffer stood one row lower than in run 027d, along the middle channel.
 
 4. Run 027r: Clean Rebuild
 ==========================
@@ -129,3 +136,34 @@ run 025d3's (sha256 compared stage by stage). The detailed route took
 counts as run 025d's (13,326 after iteration 0). Detailed route therefore
 repeats at a fixed thread count, which the record had not shown before
 (README, open items). The rebuild was not carried past the route.
+
+5. The Flow at ``768087f`` on Run 025d3
+=======================================
+
+The buffer ECO is off by default (``TOP_BUFFER_ECO=0``), and the top's
+stages run at six threads by default. In ``build/sac_top`` (run 025d3),
+``make final-top`` at ``768087f`` reran the three global-route stages,
+whose script had changed (``route_twin.tcl``), and wrote the same
+databases, so the detailed route did not run. The buffer stage passed the
+routed top through, and the flavour ECO, final stage, GDS and views ran
+again on it. Every file they wrote equals run 025d3's by sha256:
+``5_4_eco.odb``, ``6_final.odb``, ``.gds``, ``.v``, ``.def``, ``.sdc``,
+``.spef``, ``sac_top.lef`` and the SS, TT and FF Liberty. Run 025d3's
+sign-off record (``runs/signoff.csv``) therefore stands for this flow. A
+second ``make final-top`` ran no stage.
+
+6. What Is Left
+===============
+
+- The slew misses stand (``signoff/pending``). Every variant ended on
+  markers where a buffer's two nets pass the port register rows between
+  the writer band and the near slices' edge, which are full: a buffer
+  there adds two nets through those rows to the one that the register's
+  own net took. Moving the buffers moved the markers (runs 027c to 027e)
+  but did not clear them, and the mend rounds of ``5_2_mend.tcl``, which
+  cleared a few stubborn markers on the first route, did not either.
+- Not tried: room in the port rows for the buffers, made before the
+  route (the placement stage could keep sites free beside the registers
+  that drive nets across a near slice), or the buffers themselves inserted
+  before the route, which run 025c's 70 um rule on the first global route
+  attempted without catching these nets (``runs/025-top-port-rows.rst``).

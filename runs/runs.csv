@@ -80,3 +80,9 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025d3,sac_top,7ec3365,eco,5.4,,6.6,,0,,run 025d2 with the routed ECO's slew step also over 310 ps at FF; adopted as build/sac_top
 025e,sac_top,c1c27e3,droute,-18.8,,-22.7,0,229,,scratch (runs/025e-crossing-drivers.patch): run 025b's first route with 2367 drivers of nets across a near slice made stronger (SDFHx1 to SDFHx2; BUFx2 and BUFx3 to BUFx4); route at 229 markers after iteration 11; stopped
 026,sac_top,844537f,groute,-57.1,,-26.8,0,,,scratch (runs/026-crossing-registers.patch): run 025d3's first route with SDFHx2 for the 993 registers that drive nets across a near slice; shift hold repair left endpoints below its margin (RSZ-0064); repair ended at -72.0 ps; stopped at the start of detailed route
+027a,sac_top,1410384,eco-route,,,,,234,,scratch: run 025d3's routed top with 15 buffers (20 ps slew margin) placed by the legaliser 15 to 30 um from their drivers; incremental global route on the slices' own abstract; 970 violations after iteration 0 and 234 after 12 mostly in the channel between the near slices; stopped
+027b,sac_top,09c88c8,eco-route,,,,,219,,buffers placed by the stage nearest their drivers; global route still on the slices' own abstract took the new nets through the channel between the near slices; 942 then 219 after 12 iterations; mend round 2 began at 3591; stopped
+027c,sac_top,4422e19,eco-route,,,,,138,,routing twin in the incremental global route; 456 then 120 from iteration 5 to 12 below the near slices; mend round 2 ended at 138; stopped in round 3
+027d,sac_top,d5bc849,eco-route,,,,,45,,10 ps slew margin: 8 buffers; 200 then 45 from iteration 5; mend round 2 ended at 45 again (33 of them at the three buffers in the log macros' channel); stopped in round 3
+027e,sac_top,f332052,eco-route,,,,,58,,no buffer in rows under 20 um: the three g_port[0] buffers 33 to 37 um east of their drivers; 347 then 58 from iteration 5; markers moved to those buffers' nets and to net6605 in the middle channel
+027r,sac_top,aff8ff8,droute,,,,0,0,,clean build in an empty folder at the new default of six threads: every database from synthesis to 5_2_route.odb equal to run 025d3's by sha256; detailed route 1 h 01 min with 0 violations

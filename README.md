@@ -28,8 +28,11 @@ RTL `7d05ca5`; 28 checks). The top in `build/sac_top` is run 025d3, built
 by the flow at `7151f8d` with `make TOP_THREADS=6 final-top` from run
 022t's synthesis and floorplan (whose stages' inputs are unchanged since),
 its routed ECO rerun at `7ec3365` and its final stage, GDS and views at
-`f3f8fdc`; `make TOP_THREADS=6 final-top` at this commit leaves it as it
-is. `signoff run` with `--record` (figures in `runs/signoff.csv`) gave
+`f3f8fdc`. At `768087f`, whose defaults are six threads and the buffer ECO
+off, `make final-top` reran the global route and every stage after the
+detailed route and wrote the same databases, GDS, netlist, SPEF, SDC, LEF
+and Liberty, byte for byte (`runs/027-top-buffer-eco.rst`, section 5); it
+leaves them as they are at this commit. `signoff run` with `--record` (figures in `runs/signoff.csv`) gave
 **SIGNOFF OPEN**, 28 checks passed, among them every slack item in both
 modes at SS, TT and FF (setup +6.7 ps, hold +6.6 ps at worst), port skew
 (42.6 ps against 44.4), static IR drop (1.72% and 1.80% against 2.0%),
@@ -99,9 +102,15 @@ on the macros' typical-only views.
   (`runs/025-top-port-rows.rst`, section 2), so the 70 um rule of the
   first-route slew repair does not catch them, although it stays in the
   flow. Giving all 2,372 such nets a stronger driver before the route (run
-  025e, `runs/025e-crossing-drivers.patch`) routed slower and was stopped;
-  a stronger driver or a buffer on the routed top needs a new route of the
-  nets it touches, for which the flow has no stage.
+  025e, `runs/025e-crossing-drivers.patch`) routed slower and was stopped.
+  The flow now has a buffer ECO on the routed top (`5_3_buffer.tcl`): it
+  buffers the nets that the SL flavour leaves over 310 ps (8 nets) and
+  routes the nets it touches again, with the routing twin in an
+  incremental global route. In runs 027a to 027e its detailed route stopped
+  moving at 45 to 234 markers, shorts and end-of-line spacing where each
+  buffer's nets pass the full port register rows below the near slices,
+  and the mend rounds did not clear them (`runs/027-top-buffer-eco.rst`).
+  The stage is therefore off by default (`TOP_BUFFER_ECO`).
 - The top's port skew passes by 1.8 ps at SS (42.6 ps against 44.4, run
   025d3); the routed ECO's flavour steps hold it there (Specification,
   section 7.5). Flat timing passes by 5.4 ps of setup at the top's inputs.
@@ -117,12 +126,13 @@ on the macros' typical-only views.
   y = 48.6 um), where the macros' keep-out leaves the repeated M5 pairs
   out. Sign-off counts each register file at the kit
   Liberty's 6.22 mW plus the limits' 1.8 mW (Specification, section 9.1).
-- Repeatability. Two clean rebuilds of the top flow wrote identical
-  databases up to global route (runs 017 and 017b; again in run 018), at
-  four threads; detailed route was not run twice, so its repeatability is
-  not shown. Run 025d3 was built at six threads from the grid stage on, and
-  a build at the flow's default of four was not run. A clean rebuild of the slice
-  gave the signed-off slice byte for byte, dates aside (run 017c).
+- Repeatability. A clean build of the top at the flow's defaults (six
+  threads) wrote every database from synthesis to the detailed route byte
+  for byte as run 025d3's (run 027r, `runs/027-top-buffer-eco.rst`,
+  section 4); it was not carried past the route in that folder. The stages
+  after the route were rerun in `build/sac_top` at the same commit and
+  wrote the same files (section 5 of that record). A clean rebuild of the
+  slice gave the signed-off slice byte for byte, dates aside (run 017c).
 
 ## Building and testing
 
@@ -145,12 +155,17 @@ levels. It prints one line per step and a closing count.
 Stages rerun when the content of their inputs changes. `build/` may be a
 link to a folder outside the checkout. `TOP_BUILD` selects another folder
 for the top, so that two top runs can stand side by side; the top's
-stages run on `TOP_THREADS` threads (four by default) on the cores of
-`TOP_CPUS`, its detailed route and mend on six threads on those of
-`TOP_ROUTE_CPUS`. The top in `build/sac_top` (run 025d3) was built from its
-grid stage on with `TOP_THREADS=6`, so that is the count that repeats it.
-Top synthesis reruns when `flow/sac_top/top.mk` changes, since its
-settings live there; the later stages rerun only if its netlist changes.
+stages run on `TOP_THREADS` threads (six by default, the count that run
+025d3 was built at) on the cores of `TOP_CPUS` (4 to 9 by default), its
+detailed route, mend and buffer ECO on six threads on those of
+`TOP_ROUTE_CPUS`. A clean build at these defaults wrote every database up
+to the detailed route byte for byte as run 025d3's (run 027r). The buffer
+ECO on the routed top (`flow/sac_top/5_3_buffer.tcl`) runs only with
+`TOP_BUFFER_ECO=1`, since its route has not yet ended without markers
+(`runs/027-top-buffer-eco.rst`); by default the routed top passes through
+it unchanged. Top synthesis reruns when `flow/sac_top/top.mk` changes,
+since its settings live there; the later stages rerun only if its netlist
+changes.
 
 ## Tools
 
