@@ -88,8 +88,7 @@ Run    Commit    Change                                              Route
                                                                      round 2: 45; stopped
 027e   f332052   no buffer in rows under 20 um                       347, then 58 from
                                                                      iteration 5; mend
-                                                                     round 2: 850 after
-                                                                     its iteration 0
+                                                                     round 2: 58; stopped
 =====  ========  ==================================================  =====================
 
 Run 027a. The placer keeps cells out of regions they do not belong to, and
@@ -135,7 +134,15 @@ run 025d3's (sha256 compared stage by stage). The detailed route took
 1 h 01 min on six threads and ended at 0 violations, through the same
 counts as run 025d's (13,326 after iteration 0). Detailed route therefore
 repeats at a fixed thread count, which the record had not shown before
-(README, open items). The rebuild was not carried past the route.
+(README, open items).
+
+``make final-top`` at ``b54b603`` then carried the same folder to the end
+(global route again, since its script had changed, then the mend, port
+rename, buffer stage with the ECO off, flavour ECO, final stage, GDS and
+views). Every file equals run 025d3's in ``build/sac_top`` by sha256 but
+two: the SPEF differs in its ``*DATE`` line alone, and the GDS in its
+timestamps alone (``strmcmp`` found no difference in the layout). A clean
+build of the top by ``make`` therefore gives run 025d3.
 
 5. The Flow at ``768087f`` on Run 025d3
 =======================================

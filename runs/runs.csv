@@ -84,5 +84,5 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027b,sac_top,09c88c8,eco-route,,,,,219,,buffers placed by the stage nearest their drivers; global route still on the slices' own abstract took the new nets through the channel between the near slices; 942 then 219 after 12 iterations; mend round 2 began at 3591; stopped
 027c,sac_top,4422e19,eco-route,,,,,138,,routing twin in the incremental global route; 456 then 120 from iteration 5 to 12 below the near slices; mend round 2 ended at 138; stopped in round 3
 027d,sac_top,d5bc849,eco-route,,,,,45,,10 ps slew margin: 8 buffers; 200 then 45 from iteration 5; mend round 2 ended at 45 again (33 of them at the three buffers in the log macros' channel); stopped in round 3
-027e,sac_top,f332052,eco-route,,,,,58,,no buffer in rows under 20 um: the three g_port[0] buffers 33 to 37 um east of their drivers; 347 then 58 from iteration 5; markers moved to those buffers' nets and to net6605 in the middle channel
-027r,sac_top,aff8ff8,droute,,,,0,0,,clean build in an empty folder at the new default of six threads: every database from synthesis to 5_2_route.odb equal to run 025d3's by sha256; detailed route 1 h 01 min with 0 violations
+027e,sac_top,f332052,eco-route,,,,,58,,no buffer in rows under 20 um: the three g_port[0] buffers 33 to 37 um east of their drivers; 347 then 58 from iteration 5; markers moved to those buffers' nets and to net6605 in the middle channel; mend round 2 ended at 58 again
+027r,sac_top,b54b603,final,,,,0,0,,clean build in an empty folder at the new default of six threads (to the route at aff8ff8): every database from synthesis to the views equal to run 025d3's by sha256; SPEF and GDS differ only in dates (strmcmp); detailed route 1 h 01 min with 0 violations

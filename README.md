@@ -127,12 +127,11 @@ on the macros' typical-only views.
   out. Sign-off counts each register file at the kit
   Liberty's 6.22 mW plus the limits' 1.8 mW (Specification, section 9.1).
 - Repeatability. A clean build of the top at the flow's defaults (six
-  threads) wrote every database from synthesis to the detailed route byte
-  for byte as run 025d3's (run 027r, `runs/027-top-buffer-eco.rst`,
-  section 4); it was not carried past the route in that folder. The stages
-  after the route were rerun in `build/sac_top` at the same commit and
-  wrote the same files (section 5 of that record). A clean rebuild of the
-  slice gave the signed-off slice byte for byte, dates aside (run 017c).
+  threads), from synthesis to the views, wrote run 025d3's databases,
+  netlist, SDC, LEF and Liberty byte for byte, and its SPEF and GDS but for
+  their dates (run 027r, `runs/027-top-buffer-eco.rst`, section 4). A clean
+  rebuild of the slice gave the signed-off slice byte for byte, dates aside
+  (run 017c). Both were run on this machine only.
 
 ## Building and testing
 
@@ -158,8 +157,7 @@ for the top, so that two top runs can stand side by side; the top's
 stages run on `TOP_THREADS` threads (six by default, the count that run
 025d3 was built at) on the cores of `TOP_CPUS` (4 to 9 by default), its
 detailed route, mend and buffer ECO on six threads on those of
-`TOP_ROUTE_CPUS`. A clean build at these defaults wrote every database up
-to the detailed route byte for byte as run 025d3's (run 027r). The buffer
+`TOP_ROUTE_CPUS`. A clean build at these defaults gave run 025d3 (run 027r). The buffer
 ECO on the routed top (`flow/sac_top/5_3_buffer.tcl`) runs only with
 `TOP_BUFFER_ECO=1`, since its route has not yet ended without markers
 (`runs/027-top-buffer-eco.rst`); by default the routed top passes through
