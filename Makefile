@@ -243,6 +243,7 @@ check-floorplan-bad:
 	  echo "the bad floorplan passed the check"; exit 1; fi
 	@grep -q '^FAIL  macros' $(SLICE_LOGS)/bad_floorplan.log
 	@grep -q '^FAIL  pins' $(SLICE_LOGS)/bad_floorplan.log
+	@grep -q '^FAIL  outline' $(SLICE_LOGS)/bad_floorplan.log
 	@echo "bad floorplan refused as expected:"
 	@grep '^FAIL' $(SLICE_LOGS)/bad_floorplan.log
 

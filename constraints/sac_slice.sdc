@@ -49,12 +49,13 @@ if {$sdc_mode eq "flow"} {
 # ----------------------------------------------------------------------------
 # Boundary loads and drivers
 # ----------------------------------------------------------------------------
-# Outputs see about one slice height (68 um) of M7 over the near pair plus
-# the top's register pin. The drivers model a repeater ahead of every pin.
+# Outputs carry the heaviest net that the top hangs on a slice output in
+# flat timing of run 025d3 (27.3 fF, a record bit of an east slice), plus
+# 10%. The drivers model a repeater ahead of every pin.
 set boundary_inputs [all_inputs -no_clocks]
 set boundary_outputs [all_outputs]
 
-set_load 11.0 $boundary_outputs
+set_load 30.0 $boundary_outputs
 if {!$sdc_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
@@ -62,28 +63,50 @@ if {!$sdc_views} {
 # ----------------------------------------------------------------------------
 # Boundary budget
 # ----------------------------------------------------------------------------
-# Every port is a register-to-register path through the top, in the order
-# of the slice port edge. Maximum: 500 ps outside in each direction, leaving
-# 888.8 - 500 - 27 = 361.8 ps inside. Shift mode gives half its period to
-# each side.
+# Every port is a register-to-register path through the top, and its delays
+# count from the mean clock arrival at the slice's registers. The outside
+# share of each group is the worst that flat timing of run 025d3 read over
+# the four positions, plus 50 ps for the top's clock moving between builds
+# (Specification, section 8.3). Scan ports keep the first set's 500 ps, and
+# shift mode gives half its period to each side.
 #
-# Minimum: the top's clock at its port registers lies within 50 ps of this
-# slice's mean arrival. The fastest outside launch is an SDFHx4 (LVT, FF)
-# into 11 fF, 32.8 ps, so the earliest input is 0.95 * 32.8 - 50 = -18.8 ps.
-# The largest top register hold is 12.0 ps (SDFHx2, FF), so outputs must stay
-# stable until 12.0 + 50 = 62 ps after the mean edge, counting no wire delay.
-if {$sdc_mode eq "shift"} {
-  set input_budget 5000.0
-  set output_budget 5000.0
-} else {
-  set input_budget 500.0
-  set output_budget 500.0
-}
+# Minimum: the top's port registers were clocked from 34.7 ps before to
+# 19.9 ps after the slice mean at FF, and 45 ps and 25 ps are allowed. The
+# fastest outside launch is an SDFHx4 (LVT, FF) into 11 fF, 32.8 ps, so the
+# earliest input is 0.95 * 32.8 - 45 = -13.8 ps. The largest top register
+# hold is 12.0 ps (SDFHx2, FF), so outputs must stay stable until
+# 12.0 + 25 = 37 ps after the mean edge, counting no wire delay.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max $input_budget $boundary_inputs
-set_input_delay {*}$outside -min -19.0 $boundary_inputs
-set_output_delay {*}$outside -max $output_budget $boundary_outputs
-set_output_delay {*}$outside -min -62.0 $boundary_outputs
+set observation_data    [get_ports in_data*]
+set observation_control [get_ports {in_valid in_kind in_agent* in_line* in_field*}]
+set configuration_in    [get_ports {cfg_map_we cfg_map_agent* cfg_map_slot cfg_map_wdata* cfg_clear}]
+set reset_in            [get_ports rst]
+set ready_out           [get_ports in_ready]
+set flag_out            [get_ports flag_hit]
+set record_out          [get_ports {flag_valid flag_agent* flag_line* flag_kind flag_mask* flag_value* flag_bound*}]
+set unmapped_out        [get_ports unmapped]
+set configuration_out   [get_ports cfg_map_rdata*]
+set scan_in_ports       [get_ports {scan_en scan_in*}]
+set scan_out_ports      [get_ports scan_out*]
+
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$outside -max 5000.0 $boundary_inputs
+  set_output_delay {*}$outside -max 5000.0 $boundary_outputs
+} else {
+  set_input_delay {*}$outside -max 420.0 $observation_data
+  set_input_delay {*}$outside -max 330.0 $observation_control
+  set_input_delay {*}$outside -max 220.0 $configuration_in
+  set_input_delay {*}$outside -max 520.0 $reset_in
+  set_output_delay {*}$outside -max 230.0 $ready_out
+  set_output_delay {*}$outside -max 430.0 $flag_out
+  set_output_delay {*}$outside -max 350.0 $record_out
+  set_output_delay {*}$outside -max 270.0 $unmapped_out
+  set_output_delay {*}$outside -max 330.0 $configuration_out
+  set_input_delay {*}$outside -max 500.0 $scan_in_ports
+  set_output_delay {*}$outside -max 500.0 $scan_out_ports
+}
+set_input_delay {*}$outside -min -14.0 $boundary_inputs
+set_output_delay {*}$outside -min -37.0 $boundary_outputs
 
 # ----------------------------------------------------------------------------
 # On-chip variation

@@ -3,7 +3,7 @@
 # Floorplan, pin and scan rules of the placed slice
 # ----------------------------------------------------------------------------
 # Run with: openroad -python -exit scripts/check_floorplan.py --settings
-# flow/sac_slice/config.tcl [--start FLOORPLAN.odb] DESIGN.odb|DESIGN.def
+# flow/sac_slice/config.tcl [--start FLOORPLAN.odb] [--outline-only] DESIGN.odb|DESIGN.def
 
 import argparse
 import os
@@ -35,7 +35,7 @@ def read_settings(path):
     for name, value in re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", text, re.M):
         settings[name] = value
     block = re.search(r"^set\s+port_order\s+\{(.*?)\}", text, re.M | re.S)
-    settings["port_order"] = block.group(1).split()
+    settings["port_order"] = block.group(1).split() if block else []
     return settings
 
 
@@ -83,6 +83,18 @@ def box_of(rect):
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
+def check_outline(block, settings):
+    for key in ("die_width", "die_height"):
+        if key not in settings:
+            report("outline", False, f" the settings give no {key}")
+            return
+    die = block.getDieArea()
+    width, height = microns(block, die.dx()), microns(block, die.dy())
+    frozen = (float(settings["die_width"]), float(settings["die_height"]))
+    report("outline", abs(width - frozen[0]) < 0.0005 and abs(height - frozen[1]) < 0.0005 and die.xMin() == 0 and die.yMin() == 0,
+           f"die {width:.3f} x {height:.3f} um, frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+
+
 def check_utilization(block, target):
     core = block.getCoreArea()
     area = 0
@@ -356,11 +368,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--start")
+    parser.add_argument("--outline-only", action="store_true")
     parser.add_argument("design")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     _, block = read_design(args.design)
+    check_outline(block, settings)
+    if args.outline_only:
+        if failures:
+            print(f"floorplan check failed: {', '.join(failures)}")
+            sys.exit(1)
+        print("floorplan check passed")
+        return
     if args.start:
         _, start_block = read_design(args.start)
     else:

@@ -27,7 +27,7 @@ define bad_case
 endef
 
 .PHONY: checks checks-bad
-checks: check-scan check-reset-x check-slvt check-chains check-skew check-flat check-m7-cover check-bumps
+checks: check-floorplan check-floorplan-top check-scan check-reset-x check-slvt check-chains check-skew check-flat check-m7-cover check-bumps
 checks-bad: check-scan-bad check-reset-x-bad check-slvt-bad check-chains-bad check-skew-bad check-flat-bad check-m7-cover-bad check-bumps-bad
 
 # ============================================================================
@@ -286,3 +286,25 @@ bumps_REASON := ^FAIL  bumps  .*bump sources differ from tests/cases/bumps_bad.t
 check-bumps-bad:
 	$(call bad_case,bumps,$(CHECK_BUILD)/bad/bumps.log,\
 	  $(BUMP_SOURCES) tests/cases/bumps_bad.txt signoff/sac_top.toml --check)
+
+# ----------------------------------------------------------------------------
+# Budget table per slice position
+# ----------------------------------------------------------------------------
+# A report, not a check: flat slack and the boundary delays per slice port
+# group and instance, setup at SS with the near pair under the M7 cover and
+# hold at FF as extracted alone, in both modes (scripts/flat_budget.tcl).
+# scripts/budget_table.py folds the four tables into one.
+BUDGET_BUILD := $(CHECK_BUILD)/budget
+
+.PHONY: budget-table
+budget-table: check-flat-views $(FLAT_COVER)
+	@mkdir -p $(BUDGET_BUILD)
+	@status=0; \
+	for mode in func shift; do \
+	  $(call flat_env_cover,$$mode) CHECK_CORNERS=SS CHECK_TABLE=$(BUDGET_BUILD)/$${mode}_SS.csv \
+	    $(CHECK_STA) scripts/flat_budget.tcl > $(BUDGET_BUILD)/$${mode}_SS.log 2>&1 & \
+	  $(call flat_env,$$mode) CHECK_CORNERS=FF CHECK_TABLE=$(BUDGET_BUILD)/$${mode}_FF.csv \
+	    $(CHECK_STA) scripts/flat_budget.tcl > $(BUDGET_BUILD)/$${mode}_FF.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h -E '^(PASS|FAIL)' $(BUDGET_BUILD)/*.log; exit $$status

@@ -33,32 +33,25 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-
-# Die width W and height H satisfy 2W + channel = aspect (2H + channel + strip),
-# so W = aspect H + offset. With the margins taken off, the core follows
-# width = aspect height + core_offset and width * height = core_area.
-set offset [expr {($top_aspect * ($top_channel + $top_strip) - $top_channel) / 2.0}]
-set core_offset [expr {$offset + 2.0 * $core_margin * ($top_aspect - 1.0)}]
-set core_height [expr {(-$core_offset + sqrt($core_offset ** 2 + 4.0 * $top_aspect * $core_area)) / (2.0 * $top_aspect)}]
-set core_width [expr {$core_area / $core_height}]
+set core_width  [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
 
 # Every port sits on the south edge at pin_min_tracks M5 tracks or more.
 set track_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_layer] getPitch]]
 set port_count [llength [$block getBTerms]]
 set pin_span [expr {($port_count + 1) * $pin_min_tracks * $track_pitch}]
-if {$core_width + 2.0 * $core_margin < $pin_span} {
-  set core_width [expr {$pin_span - 2.0 * $core_margin}]
-  set core_height [expr {$core_area / $core_width}]
+if {$die_width < $pin_span} {
+  error [format "%d ports need %.3f um of edge, the die is %.3f um wide" $port_count $pin_span $die_width]
 }
 
-# Width to a multiple of both the site and the M5 pitch, height to row pairs.
+# The core must stay on the M5 pitch and on row pairs.
 set width_step [expr {9 * $track_pitch}]
 set height_step [expr {2 * $row_height}]
-set core_width [expr {ceil($core_width / $width_step - 1e-6) * $width_step}]
-set core_height [expr {ceil($core_height / $height_step - 1e-6) * $height_step}]
-set die_width [expr {$core_width + 2.0 * $core_margin}]
-set die_height [expr {$core_height + 2.0 * $core_margin}]
+foreach {size step} [list $core_width $width_step $core_height $height_step] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error [format "core size %.3f um is off its %.3f um step" $size $step]
+  }
+}
 
 puts [format "cell area     %9.1f um2" $cell_area]
 puts [format "macro area    %9.1f um2" $macro_area]

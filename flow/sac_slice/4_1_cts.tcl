@@ -52,6 +52,57 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets
 
+# ----------------------------------------------------------------------------
+# Late clock at the record's value registers
+# ----------------------------------------------------------------------------
+# The value registers capture the macros' read data after the field select,
+# the slice's longest path, which run 006c missed by 0.9 ps under the top's
+# M7. The next stage is one mux into the flag value register, so their clock
+# is taken through a buffer of its own, about 35 ps at SS.
+set late_registers {}
+foreach inst [$block getInsts] {
+  if {[string match $late_clock_registers [$inst getName]]} {
+    lappend late_registers $inst
+  }
+}
+if {![llength $late_registers]} {
+  error "no register matches $late_clock_registers"
+}
+
+set late_nets [dict create]
+foreach inst $late_registers {
+  dict lappend late_nets [[[$inst findITerm CLK] getNet] getName] [$inst findITerm CLK]
+}
+
+# Each buffer goes between the loads and their net, and the next one ahead
+# of it.
+proc net_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "no driver on the net of [[$iterm getInst] getName]"
+}
+
+set late_count 0
+dict for {net iterms} $late_nets {
+  set loads $iterms
+  foreach cell $late_clock_buffers {
+    set pins [lmap iterm $loads {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    insert_buffer -load_pins $pins -buffer_cell $cell \
+      -buffer_name clkbuf_late_$late_count -net_name clknet_late_$late_count
+    set buffer [net_driver [lindex $loads 0]]
+    if {[[$buffer getMaster] getName] ne $cell} {
+      error "the new net of [[[lindex $loads 0] getInst] getName] is driven by [$buffer getName]"
+    }
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    set loads [list [$buffer findITerm A]]
+    incr late_count
+  }
+}
+puts "late clock: [llength $late_registers] registers on [dict size $late_nets] leaf nets, $late_count buffers"
+
 detailed_placement
 check_placement -verbose
 

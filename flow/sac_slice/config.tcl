@@ -13,14 +13,12 @@ set macros    {fakeregfile_128x64}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# Outline frozen at RTL freeze (Specification, section 7.1). The start
+# utilization stays a rule of the floorplan check.
+set die_width         131.760
+set die_height        67.500
 set start_utilization 0.53
 set core_margin       1.08
-
-# The outline follows the top: two rows of two slices with a 12 um channel
-# between them, over a 50 um strip, in a die 1.4 times as wide as tall.
-set top_aspect  1.4
-set top_channel 12.0
-set top_strip   50.0
 
 set pin_layer      M5
 set pin_min_tracks 4
@@ -64,6 +62,10 @@ set clock_buffer_pins      {A Y}
 set clock_buffer_macro     BUFx16f_ASAP7_75t_L
 set clock_cluster_size     20
 set clock_cluster_diameter 40
+
+# Registers clocked late through delay buffers of their own (4_1_cts.tcl)
+set late_clock_registers u_record.p2_value_*
+set late_clock_buffers   {BUFx4_ASAP7_75t_L}
 
 # Hold keeps 10 ps over the fast corner, since hold inside the slice reads
 # a few ps worse in flat timing of the assembly than alone. Setup keeps

@@ -55,11 +55,12 @@ puts "scan: [swap_scan_flops scan_en] flops swapped"
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The slices set the width: two columns and one channel between the core
-# edges. The height follows from the aspect ratio, and the strip takes what
-# is left below the slices. It must still hold the log macros and the top's
-# own cells at the strip utilization.
-set aspect_ratio      1.4
+# The outline is the one frozen at RTL freeze (Specification, section 7.2).
+# The slices' two columns and the channel must fit its core, and the strip
+# below them must still hold the log macros and the top's own cells at the
+# strip utilization.
+set die_width         279.882
+set die_height        199.800
 set channel           12.0
 set edge              2.16
 set macro_halo        1.08
@@ -81,22 +82,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_width [snap_up [expr {2 * $slice_width + $channel}] $site_width]
-set die_width  [expr {$core_width + 2 * $edge}]
-set die_height [expr {$die_width / $aspect_ratio}]
+set core_width  [snap_down [expr {$die_width - 2 * $edge}] $site_width]
 set core_height [snap_down [expr {$die_height - 2 * $edge}] $row_height]
+if {abs($core_width + 2 * $edge - $die_width) > 1e-6 || abs($core_height + 2 * $edge - $die_height) > 1e-6} {
+  error "the frozen outline $die_width x $die_height um is off the site and row grid"
+}
+if {$core_width < 2 * $slice_width + $channel} {
+  error [format "two slices of %.3f um and the channel need %.3f um, the core is %.3f um wide" \
+    $slice_width [expr {2 * $slice_width + $channel}] $core_width]
+}
 
 set strip_needed [expr {max($ram_height + 2 * $macro_halo, $cell_area / $strip_utilization / $core_width)}]
 set strip_height [expr {$core_height - 2 * $slice_height - $channel}]
 if {$strip_height < $strip_needed} {
-  set core_height [snap_up [expr {$strip_needed + 2 * $slice_height + $channel}] $row_height]
-  set die_height  [expr {$core_height + 2 * $edge}]
-  set die_width   [expr {$die_height * $aspect_ratio}]
-  set core_width  [snap_down [expr {$die_width - 2 * $edge}] $site_width]
-  set strip_height [expr {$core_height - 2 * $slice_height - $channel}]
+  error [format "the strip is %.3f um high, %.3f um are needed" $strip_height $strip_needed]
 }
-set die_width  [expr {$core_width + 2 * $edge}]
-set die_height [expr {$core_height + 2 * $edge}]
 
 puts [format "outline: die %.3f x %.3f um (ratio %.4f), slice %.3f x %.3f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $slice_width $slice_height]

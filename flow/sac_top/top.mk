@@ -305,3 +305,9 @@ $(TOP_BUILD)/sac_top_route.png: $(TOP_BUILD)/6_final.odb flow/sac_slice/image.py
 image-top: $(TOP_BUILD)/sac_top_route.png
 views-top: $(TOP_LIBS)
 final-top: $(TOP_FINAL) $(TOP_BUILD)/6_final.gds $(TOP_LIBS)
+
+# The frozen outline, held by the floorplan rules' outline check
+.PHONY: check-floorplan-top
+check-floorplan-top: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/6_final.odb
+	openroad -python -exit scripts/check_floorplan.py --settings $(TOP_FLOW)/2_floorplan.tcl --outline-only $(TOP_BUILD)/2_floorplan.odb
+	openroad -python -exit scripts/check_floorplan.py --settings $(TOP_FLOW)/2_floorplan.tcl --outline-only $(TOP_BUILD)/6_final.odb
