@@ -36,12 +36,13 @@ $(SLICE_BUILD)/stamps/$(1).sha256: $(2) slice-force
 endef
 
 # Each stage logs its run time and peak memory beside its log, which is
-# named after the script unless a second argument names it. Stages run on
-# eight cores of their own, set by SLICE_CPUS.
-SLICE_CPUS ?= 0-7
+# named after the script unless a second argument names it. Stages run at
+# eight threads, and SLICE_CPUS, when given, pins them to those cores.
+SLICE_CPUS ?=
+SLICE_TASKSET = $(if $(SLICE_CPUS),taskset -c $(SLICE_CPUS))
 SLICE_OPENROAD = mkdir -p $(SLICE_LOGS) && \
   /usr/bin/time -v -o $(SLICE_LOGS)/$(or $(2),$(1)).time \
-  taskset -c $(SLICE_CPUS) openroad -no_init -no_splash -exit $(SLICE_FLOW)/$(1).tcl \
+  $(SLICE_TASKSET) openroad -no_init -no_splash -exit $(SLICE_FLOW)/$(1).tcl \
   > $(SLICE_LOGS)/$(or $(2),$(1)).log 2>&1 || (tail -n 30 $(SLICE_LOGS)/$(or $(2),$(1)).log; exit 1)
 
 # ----------------------------------------------------------------------------
@@ -220,7 +221,7 @@ views-slice: $(SLICE_VIEWS)
 # and its verdict is the command's own.
 .PHONY: signoff-slice
 signoff-slice: $(SLICE_FINAL) $(SLICE_BUILD)/6_final.gds
-	taskset -c $(SLICE_CPUS) signoff run signoff/sac_slice.toml -j 8 --out build/signoff/sac_slice
+	$(SLICE_TASKSET) signoff run signoff/sac_slice.toml -j 8 --out build/signoff/sac_slice
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -270,7 +271,7 @@ clean-slice:
 # is run after the slice, since the check 'levels' reads the slice's run.
 .PHONY: signoff signoff-top
 signoff-top: final-top
-	taskset -c $(SLICE_CPUS) signoff run signoff/sac_top.toml -j 8 --out build/signoff/sac_top
+	$(SLICE_TASKSET) signoff run signoff/sac_top.toml -j 8 --out build/signoff/sac_top
 
 signoff:
 	$(MAKE) signoff-slice

@@ -61,10 +61,19 @@ proc place_boundary_registers {} {
   }
   set band_top [expr {($strip_top - [ord::microns_to_dbu 1.08]) / $row * $row}]
 
+  # The far row's pins lie above the near slices.
+  set near_top 0
+  foreach slice $slices {
+    if {[[$slice getBBox] yMin] == $strip_top} {
+      set near_top [expr {max($near_top, [[$slice getBBox] yMax])}]
+    }
+  }
+
   # one register a pin, skipping the shared nets (clock, reset, scan enable),
   # the configuration port and the flag outputs
   set placed {}
   set wanted {}
+  set launches 0
   foreach slice $slices {
     foreach iterm [$slice getITerms] {
       set net [$iterm getNet]
@@ -75,17 +84,37 @@ proc place_boundary_registers {} {
       if {[string match cfg_* $pin] || [string match flag_* $pin] || $pin eq "unmapped"} {
         continue
       }
-      set pin_x [lindex [$iterm getAvgXY] 1]
+      lassign [$iterm getAvgXY] found pin_x pin_y
       foreach other [$net getITerms] {
-        if {[$other getInst] eq $slice} {
+        set cell [$other getInst]
+        if {$cell eq $slice} {
           continue
         }
-        set flop [boundary_flop [$other getInst]]
+        set flop [boundary_flop $cell]
         if {$flop eq "" || [lsearch -exact $placed $flop] >= 0} {
           continue
         }
         lappend placed $flop
-        lappend wanted [list $pin_x $flop]
+
+        # An inverter or buffer between a register and a far slice pin
+        # would sit beside that pin, so that the register's QN drove the
+        # whole crossing of the near slice. The 11 slew misses of run
+        # 025d3 were such nets, routed over up to twice their span. The
+        # cell goes beside its register instead, four times as strong,
+        # and drives the crossing itself.
+        set launch ""
+        if {$cell ne $flop && $pin_y > $near_top && [$iterm getIoType] eq "INPUT"} {
+          set launch $cell
+          set stronger [regsub {x[0-9p]+(f?)_ASAP7} [[$cell getMaster] getName] {x4\1_ASAP7}]
+          set master [[ord::get_db] findMaster $stronger]
+          if {$master eq "NULL"} {
+            error "no master $stronger for launch cell [$cell getName]"
+          }
+          $cell swapMaster $master
+          lappend placed $cell
+          incr launches
+        }
+        lappend wanted [list $pin_x $flop $launch]
       }
     }
   }
@@ -96,8 +125,11 @@ proc place_boundary_registers {} {
     set next_free($index) 0
   }
   foreach item [lsort -integer -index 0 $wanted] {
-    lassign $item pin_x flop
+    lassign $item pin_x flop launch
     set width [[$flop getMaster] getWidth]
+    if {$launch ne ""} {
+      set width [expr {$width + [[$launch getMaster] getWidth]}]
+    }
     set x [expr {($pin_x - $width / 2) / $site * $site}]
     set chosen -1
     for {set index 0} {$index < $rows} {incr index} {
@@ -117,10 +149,16 @@ proc place_boundary_registers {} {
     }
     set next_free($chosen) [expr {$x + $width}]
     set y [expr {$band_top - ($chosen + 1) * $row}]
-    $flop setOrient [expr {(($y / $row) % 2) ? "MX" : "R0"}]
+    set orient [expr {(($y / $row) % 2) ? "MX" : "R0"}]
+    $flop setOrient $orient
     $flop setLocation $x $y
     $flop setPlacementStatus FIRM
+    if {$launch ne ""} {
+      $launch setOrient $orient
+      $launch setLocation [expr {$x + [[$flop getMaster] getWidth]}] $y
+      $launch setPlacementStatus FIRM
+    }
   }
-  puts "boundary: [llength $placed] registers in columns under the slice pins"
+  puts "boundary: [expr {[llength $placed] - $launches}] registers in columns under the slice pins, $launches launch cells for the far row beside them"
   return $placed
 }

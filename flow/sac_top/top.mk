@@ -7,11 +7,11 @@
 TOP_BUILD   ?= build/sac_top
 TOP_FLOW    := flow/sac_top
 TOP_LOGS    := $(TOP_BUILD)/logs
-# The top in build/sac_top was built at six threads from its grid stage
-# on (run 025d3), and the route stages always run at six: that count is
-# the default, so that make repeats it.
-TOP_CPUS    ?= 4-9
+# Every stage runs at six threads, so that make repeats a run exactly.
+# TOP_CPUS, when given, pins the stages to those cores (taskset).
+TOP_CPUS    ?=
 TOP_THREADS ?= 6
+TOP_TASKSET  = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
 
 # ----------------------------------------------------------------------------
 # Slice views
@@ -56,7 +56,7 @@ TOP_OPENROAD = mkdir -p $(TOP_LOGS) && $(3) TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$
   SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) SLICE_LIB_TT=$(TOP_SLICE_LIB_TT) \
   SLICE_ROUTE_VIEWS="$(TOP_TWIN)" \
   /usr/bin/time -v -o $(TOP_LOGS)/$(or $(2),$(1)).time \
-  taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit $(TOP_FLOW)/$(1).tcl \
+  $(TOP_TASKSET) openroad -no_init -no_splash -exit $(TOP_FLOW)/$(1).tcl \
   > $(TOP_LOGS)/$(or $(2),$(1)).log 2>&1 || (tail -n 30 $(TOP_LOGS)/$(or $(2),$(1)).log; exit 1)
 
 # ----------------------------------------------------------------------------
@@ -82,7 +82,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/1_synth.sha256
 	SYNTH_NETLIST=$@ \
 	SYNTH_REPORTS=$(TOP_BUILD)/reports \
 	/usr/bin/time -v -o $(TOP_LOGS)/1_synth.time \
-	taskset -c $(TOP_CPUS) yosys -q -l $(TOP_LOGS)/1_synth.log -c flow/yosys/synth.tcl
+	$(TOP_TASKSET) yosys -q -l $(TOP_LOGS)/1_synth.log -c flow/yosys/synth.tcl
 
 .PHONY: synth-top
 synth-top: $(TOP_BUILD)/1_synth.v
@@ -168,7 +168,7 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/stamps/5_1_global_route.sha256
 # The pictures need the GUI, drawn off screen.
 $(TOP_BUILD)/reports/5_1_congestion.png: $(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/5_2_images.tcl
 	for image in place congestion; do \
-	  IMAGE=$$image TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) openroad -gui -no_init -no_splash $(TOP_FLOW)/5_2_images.tcl \
+	  IMAGE=$$image TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) QT_QPA_PLATFORM=offscreen $(TOP_TASKSET) openroad -gui -no_init -no_splash $(TOP_FLOW)/5_2_images.tcl \
 	    > $(TOP_LOGS)/5_2_images_$$image.log 2>&1 || exit 1; \
 	done
 
@@ -180,15 +180,13 @@ groute-top: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/reports/5_1_congestio
 # ----------------------------------------------------------------------------
 $(eval $(call top_stamp,5_2_detail_route,$(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/5_2_detail_route.tcl $(TOP_TIMING)))
 
-# Detailed route is most of the top's run time, so it runs on six cores
-# with a thread count of its own, fixed like the others; private keeps it
+# Detailed route is most of the top's run time. It keeps six threads and
+# takes its cores from TOP_ROUTE_CPUS when given; private keeps the setting
 # from the stages that it depends on, and override from a TOP_CPUS on the
-# command line, which put eight threads on four cores in run 008. Six
-# threads routed run 014 in 1 h 40 min, and leave room for a second run
-# beside it on this machine's fifteen cores.
+# command line, which put eight threads on four cores in run 008.
 # A route that ends on markers saves 5_2_route.failed.odb and still counts
 # as done here; the hashes of what it saved mark the stage.
-TOP_ROUTE_CPUS ?= 4-9
+TOP_ROUTE_CPUS ?=
 $(TOP_BUILD)/5_2_route.done: private override TOP_CPUS := $(TOP_ROUTE_CPUS)
 $(TOP_BUILD)/5_2_route.done: private override TOP_THREADS := 6
 $(TOP_BUILD)/5_2_route.done: $(TOP_BUILD)/stamps/5_2_detail_route.sha256
@@ -283,7 +281,7 @@ $(TOP_BUILD)/klayout.lyt: $(TOP_KIT)/KLayout/asap7.lyt $(TOP_SLICE_LEF)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_SLICE_GDS)
 	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -v -o $(TOP_LOGS)/6_gds.time \
-	taskset -c $(TOP_CPUS) klayout -zz -rd design_name=sac_top -rd in_def=$< \
+	$(TOP_TASKSET) klayout -zz -rd design_name=sac_top -rd in_def=$< \
 	  -rd in_files="$(TOP_GDS_CELLS) $(TOP_SLICE_GDS)" -rd seal_file="" -rd layer_map="" \
 	  -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/6_gds.log 2>&1 || (tail -n 30 $(TOP_LOGS)/6_gds.log; exit 1)
