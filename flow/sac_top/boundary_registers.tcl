@@ -61,14 +61,6 @@ proc place_boundary_registers {} {
   }
   set band_top [expr {($strip_top - [ord::microns_to_dbu 1.08]) / $row * $row}]
 
-  # The far row's pins lie above the near slices.
-  set near_top 0
-  foreach slice $slices {
-    if {[[$slice getBBox] yMin] == $strip_top} {
-      set near_top [expr {max($near_top, [[$slice getBBox] yMax])}]
-    }
-  }
-
   # one register a pin, skipping the shared nets (clock, reset, scan enable),
   # the configuration port and the flag outputs
   set placed {}
@@ -84,7 +76,7 @@ proc place_boundary_registers {} {
       if {[string match cfg_* $pin] || [string match flag_* $pin] || $pin eq "unmapped"} {
         continue
       }
-      lassign [$iterm getAvgXY] found pin_x pin_y
+      set pin_x [lindex [$iterm getAvgXY] 1]
       foreach other [$net getITerms] {
         set cell [$other getInst]
         if {$cell eq $slice} {
@@ -96,14 +88,14 @@ proc place_boundary_registers {} {
         }
         lappend placed $flop
 
-        # An inverter or buffer between a register and a far slice pin
-        # would sit beside that pin, so that the register's QN drove the
-        # whole crossing of the near slice. The 11 slew misses of run
-        # 025d3 were such nets, routed over up to twice their span. The
-        # cell goes beside its register instead, four times as strong,
-        # and drives the crossing itself.
+        # Every port edge faces the middle channel, so an inverter or
+        # buffer between a register and a slice input would sit beside the
+        # pin, and the register's QN would drive the whole crossing of the
+        # near slice. The 11 slew misses of run 025d3 were such nets,
+        # routed over up to twice their span. The cell goes beside its
+        # register instead, four times as strong, and drives the crossing.
         set launch ""
-        if {$cell ne $flop && $pin_y > $near_top && [$iterm getIoType] eq "INPUT"} {
+        if {$cell ne $flop && [$iterm getIoType] eq "INPUT"} {
           set launch $cell
           set stronger [regsub {x[0-9p]+(f?)_ASAP7} [[$cell getMaster] getName] {x4\1_ASAP7}]
           set master [[ord::get_db] findMaster $stronger]
@@ -159,6 +151,6 @@ proc place_boundary_registers {} {
       $launch setPlacementStatus FIRM
     }
   }
-  puts "boundary: [expr {[llength $placed] - $launches}] registers in columns under the slice pins, $launches launch cells for the far row beside them"
+  puts "boundary: [expr {[llength $placed] - $launches}] registers in columns under the slice pins, $launches launch cells beside them"
   return $placed
 }
