@@ -152,7 +152,7 @@ $(eval $(call slice_stamp,5_3_ports,$(SLICE_BUILD)/5_2_route.odb $(SLICE_TCL) $(
 $(SLICE_BUILD)/5_3_ports.odb: $(SLICE_BUILD)/stamps/5_3_ports.sha256
 	$(call SLICE_OPENROAD,5_3_ports)
 
-$(eval $(call slice_stamp,5_4_eco,$(SLICE_BUILD)/5_3_ports.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/5_4_extract.tcl $(SLICE_FLOW)/5_4_eco.tcl flow/common/eco.tcl,openroad -version))
+$(eval $(call slice_stamp,5_4_eco,$(SLICE_BUILD)/5_3_ports.odb $(SLICE_SDC) $(SLICE_TCL) $(SLICE_FLOW)/5_4_extract.tcl $(SLICE_FLOW)/5_4_eco.tcl flow/common/eco.tcl flow/common/m7_cover.tcl,openroad -version))
 
 $(SLICE_BUILD)/5_4_eco.odb: $(SLICE_BUILD)/stamps/5_4_eco.sha256
 	$(call SLICE_OPENROAD,5_4_extract)
@@ -289,4 +289,7 @@ include model/murphi/model.mk
 endif
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
+endif
+ifneq ($(wildcard scripts/handoff.mk),)
+include scripts/handoff.mk
 endif

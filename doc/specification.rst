@@ -370,16 +370,17 @@ strip and clocks only the APB side of the handshake.
 -----------
 
 The period of ``clk`` is 888.8 ps, and 861.8 ps remain after the setup
-uncertainty. The main paths are budgeted as follows.
+uncertainty. The main paths are budgeted as follows. The slice's port
+groups have the revised split of section 8.3.
 
 ==================================  ===================================  =========================
 Path                                Arithmetic                           Budget
 ==================================  ===================================  =========================
 Top input to port register          888.8 - 360 - 27                     501.8 ps
-Port register to slice pin          500 + 361.8 = 861.8                  500 ps outside the slice,
-                                                                         361.8 ps inside
-Slice flag or record to top         500 + 361.8 = 861.8                  500 ps outside the slice,
-register                                                                 361.8 ps inside
+Port register to slice pin          420 + 441.8 = 861.8                  420 ps outside the slice,
+(observation data)                                                       441.8 ps inside
+Slice flag to trigger register      430 + 431.8 = 861.8                  430 ps outside the slice,
+                                                                         431.8 ps inside
 Slice merge, macro read to macro    861.8 - 240 (read) - 55 (setup)      566.8 ps
 write
 Trigger register to pin             888.8 - 400 - 27                     461.8 ps
@@ -388,58 +389,81 @@ APB input to register               10,000 - 5,000 - 27                  4,973 p
 
 The 566.8 ps of the merge cover the forward select, one 32-bit compare (the 16
 fields compare in parallel), the maximum select and the wire across the macro
-row. This is the tightest path of the slice.
+row. The record's value registers capture the macro read data after the
+field select, which is the slice's longest path in practice. Their clock
+comes through a buffer of its own, about 35 ps after the other registers at
+SS, and the stage after them is one multiplexer into the flag value
+register.
 
 8.2 Slice constraint set
 ------------------------
 
 One constraint set serves the slice at all four positions. Its port delays
-count from the mean clock arrival at the slice's port registers, and every
-port starts with the first budget of section 8.1. The set also bounds the
-top's clock at its registers on slice port paths to within 50 ps of that mean.
+count from the mean clock arrival over the slice's registers (the reference
+register that ``at_mean_arrival`` picks), and each port group has the
+outside share of section 8.3. Drivers on the slice inputs and loads on its
+outputs are those of the worst position. Scan ports keep 500 ps outside in
+mode func, and mode shift gives half its 10 ns period to each side.
 
-For setup, the 500 ps outside the slice include up to 50 ps of clock offset,
-so in the worst case the top has 450 ps from its own clock edge to the slice
-pin.
+For hold, the minimum input delay is the fastest outside launch less the
+earliest the top's port registers are clocked before the slice mean, with
+the 5% early derate:
 
-For hold, the minimum input delay is the shortest outside path over the four
-positions, less the 50 ps offset and the 5% early derate:
+    d_min = 0.95 x t_out - t_early = 0.95 x 32.8 - 45 = -13.8 ps
 
-    d_min = 0.95 x t_out - 50 ps
-
-where t_out is the fastest path at the FF corner from the clock pin of the
-top's port register to the slice pin. Because the near and far slices see
-nearly the same wire, t_out differs little between positions. It is measured
-on the top's first global route and recorded in its run record. Until then
-t_out = 0 is the safe value, which gives d_min = -50 ps. Hold at the slice
-inputs is repaired inside the slice, so the repair is the same in every
-instance. Drivers on the slice inputs and loads on its outputs are those of
-the worst position.
-
-The 50 ps offset also leaves 50 ps of the 100 ps skew target for the spread of
-the slice's own port registers about their mean.
+where t_out = 32.8 ps is the clock-to-output of an ``SDFHx4`` (LVT, FF)
+into 11 fF, counting no wire, and t_early = 45 ps. The outputs must stay
+stable until the largest top register hold (12.0 ps, ``SDFHx2``, FF) after
+the latest the top's registers are clocked after the slice mean,
+t_late = 25 ps, so the minimum output delay is -(12.0 + 25) = -37 ps. Hold
+at the slice inputs is repaired inside the slice, so the repair is the same
+in every instance.
 
 8.3 Revision
 ------------
 
-The first budget is revised once, from flat timing of the assembly with
-extracted parasitics at both levels, and the slice is then closed again. The
-run record of the revision gives the flat setup and hold slack of each port
-group before and after. The groups are listed below.
+The first budget gave every port 500 ps outside and 361.8 ps inside, assumed
+the top's port registers within 50 ps of the slice mean (d_min = -19 ps,
+minimum output delay -62 ps) and loaded every output with 11 fF. It was
+revised once, from flat timing of run 025d3 with every level extracted and
+the near pair under the M7 cover of section 8.4 for setup
+(``scripts/flat_budget.tcl``, ``make budget-table``). The run record
+``runs/028-slice-budget.rst`` holds the per-position tables. Each figure of
+the revision comes from the worst of the four positions, as follows.
 
-===================  ===============================================================  ====================
-Group                Slice ports                                                      Top register
-===================  ===============================================================  ====================
-Observation data     ``in_data``                                                      Port data register
-Observation control  ``in_valid``, ``in_kind``, ``in_agent``, ``in_line``,            Port control
-                     ``in_field``                                                     register
-Ready                ``in_ready``                                                     Ready register
-Flag                 ``flag_hit``                                                     Trigger register
-Record               ``flag_valid``, ``flag_agent``, ``flag_line``, ``flag_kind``,    Record queue
+===================  ===============================================================  ==========  ==========
+Group                Slice ports                                                      Measured    Outside
+===================  ===============================================================  ==========  ==========
+Observation data     ``in_data``                                                      362.6 ps    420 ps
+Observation control  ``in_valid``, ``in_kind``, ``in_agent``, ``in_line``,            277.4 ps    330 ps
+                     ``in_field``
+Configuration in     ``cfg_map_we``, ``cfg_map_agent``, ``cfg_map_slot``,             169.9 ps    220 ps
+                     ``cfg_map_wdata``, ``cfg_clear``
+Reset                ``rst``                                                          464.9 ps    520 ps
+Ready                ``in_ready``                                                     177.0 ps    230 ps
+Flag                 ``flag_hit``                                                     378.1 ps    430 ps
+Record               ``flag_valid``, ``flag_agent``, ``flag_line``, ``flag_kind``,    297.7 ps    350 ps
                      ``flag_mask``, ``flag_value``, ``flag_bound``
-Unmapped             ``unmapped``                                                     UNMAPPED counter
-Configuration        ``cfg_*``                                                        Register file
-===================  ===============================================================  ====================
+Unmapped             ``unmapped``                                                     216.2 ps    270 ps
+Configuration out    ``cfg_map_rdata``                                                276.3 ps    330 ps
+===================  ===============================================================  ==========  ==========
+
+For an input, the measured figure is the latest arrival at the pin after the
+slice mean at SS. For an output, it is the outside share that the top's
+capture left, period + mean - uncertainty - arrival - slack. The outside
+share is that figure plus 50 ps, rounded up to 10 ps, because the top's
+clock at its port registers moves by tens of ps between builds (run 014 read
+them 80 ps after the slices, run 025d3 from 68 ps before to 26 ps after).
+The inside share is 861.8 ps less the outside.
+
+The clock window comes from the same runs. At FF the top's port registers
+were clocked from 34.7 ps before to 19.9 ps after the slice mean, at any of
+the four positions, so t_early = 45 ps and t_late = 25 ps allow 10 ps and
+5 ps more. The earliest input measured at FF was 6.0 ps after the mean
+(``cfg_map_we``), against the -13.8 ps assumed, and the latest output hold
+requirement 29.1 ps after it (``flag_bound``), against 37 ps. The heaviest
+output net was 27.3 fF (a record bit of an east slice), so every output
+now carries 30 fF.
 
 8.4 Coupling under the top's M7
 -------------------------------
@@ -623,12 +647,19 @@ flood      All four ports flagging for many cycles, queue drops, a full log, log
            during writes and the stamps
 map        Map access, unmapped stores and remapping during traffic
 clear      Clears in mid-traffic on every port
-reset      Each reset alone and both together in mid-traffic from a random start state,
-           valid held high through each reset, an access in the first cycle after each
-           reset, and ``rst_n`` at its minimum length in each cycle of an APB transfer
+reset      Each reset alone and both together in mid-traffic at 40 ns, with valid held high
+           through each check reset, an APB access across each pulse, and an access in the
+           first cycle after each reset
 trigger    Trigger latency, hold and clear, with a flag at the clearing edge
 registers  Register values, strobes and error responses
-review     The failing case of each design review finding
+review     The failing case of each design review finding, then the second review's cases
+           bound, lines, retrigger and logwait
+apb        Cases A1 to A4 of the APB model: ``rst_n`` falling in each clk cycle of a MAP
+           read and of a MAP write, ``presetn`` falling in each pclk cycle of an ID read,
+           and reads with ``apb_psel`` held high
+port       Cases P1 to P3, P6 and P7 of the pipeline model, seen at the pins
+sweep      A clear whose request reaches a port 100 to 140 edges after a check reset ends
+           (case P8)
 =========  ================================================================================
 
 The workload run prints ``FIGURE throughput_gbps N``, which sign-off reads as
@@ -640,6 +671,71 @@ with no clear, reset or map write, and the stores of the run lie outside it.
 At 888.8 ps the figure can reach 2,304.2 Gb/s, so the specification's goal of
 2,300 Gb/s allows at most 0.18% of port cycles in the stretch to go without a
 load.
+
+A second bench drives the slice alone (``sac_slice_tb``, run boundary) with
+the slice-boundary cases P1 to P5, each from a reset of the slice and with
+the first load in the first cycle after the sweep. Sign-off counts it for the
+slice's coverage and mutants, but not as a bench run.
+
+Sign-off runs every run of the top-level testbench on the RTL at both
+levels, and on the synthesised and final netlists from three random start
+states and from all ones. All passed on runs 006c and 025d3. Both resets
+last their minimum of 40 ns in the pulses that the reset tests apply
+(Interface, section 7). The first reset of every run holds both for 60 ns,
+and run sweep uses a check reset of 50 ns.
+
+The reset tests are listed below with the runs that cover them.
+
+======  ==============================  ==============  ================================================
+Reset   Test                            Run             Coverage
+======  ==============================  ==============  ================================================
+Check   Alone, in mid-traffic           reset, review   Covered. Twelve pulses while all four ports
+                                                        carry traffic, each meeting a MAP read or write
+APB     Alone, in mid-traffic           reset, review   Covered. Seven pulses while all four ports carry
+                                                        traffic. No ready may fall, and the counters and
+                                                        log must match the model, which runs through the
+                                                        pulse
+Both    Together, in mid-traffic        reset           Covered. Six pulses of both resets
+Check   Access in the first cycle       reset, apb      Covered. Valid is held high through the reset
+        after the reset ends                            and the sweep, so the first observation is taken
+                                                        at the first edge at which ready is high, and a
+                                                        regression on the same row follows it. An APB
+                                                        transfer held across the reset completes after
+                                                        it, within ten pclk cycles
+APB     Access in the first cycle       reset, apb,     Covered. The setup phase of a read is taken at
+        after the reset ends            review          the first pclk edge after ``presetn`` rises
+Check   At 40 ns, from a random start                   Missing. No run applies this reset alone to a
+        state                                           random start state
+APB     At 40 ns, from a random start                   Missing. No run applies this reset alone to a
+        state                                           random start state
+Both    At 40 ns, from a random start   Four-state      Partly covered. Both resets are held for 40 ns
+        state                           simulation      from time zero with every register unknown, and
+                                                        no control output may be unknown for 2,000 ns
+                                                        after release. The function after that reset is
+                                                        not checked. The gate-level runs start from
+                                                        random states, but their first reset lasts 60 ns
+Check   At 40 ns, in each cycle of a    apb, reset      Covered. The pulse starts at each of 80 clk
+        transfer between clocks                         periods from the pclk edge before the setup
+                                                        phase of a MAP read, and of a MAP write, to
+                                                        about two pclk cycles after it completes
+APB     At 40 ns, in each cycle of a    apb, reset,     Covered. The pulse starts in each of the five
+        transfer between clocks         review          pclk cycles of an ID read, and at 52 points
+                                                        around the grant of a waiting LOG_WORD read
+                                                        (review, case logwait)
+Both    At 40 ns, in each cycle of a    reset           Partly covered. The pulses start in six
+        transfer between clocks                         successive pclk cycles from the setup phase of a
+                                                        MAP access, a write in the first, third and
+                                                        fifth and a read in the others. Each of the five
+                                                        cycles of a transfer is met by one kind of
+                                                        access only, and not at every clk period
+======  ==============================  ==============  ================================================
+
+Four of the tests above are missing or covered only in part: each reset
+alone at 40 ns from a random start state, the function after both resets at
+40 ns from a random start state, and both resets in every cycle of a transfer
+for reads and writes alike. Sign-off's mutant check on run 025d3 also left one
+survivor in reset logic, the check reset of the port's ``in_valid`` register
+stuck inactive (``sac_port``), which no run catches.
 
 11.3 Project scripts
 --------------------

@@ -11,6 +11,7 @@
 # and setup at SS is timed with those parasitics. Hold is not judged here,
 # since the cover only adds load.
 source [file dirname [info script]]/../flow/common/session.tcl
+source [file dirname [info script]]/../flow/common/m7_cover.tcl
 
 set check_name m7_cover
 set macros     {fakeregfile_128x64}
@@ -49,31 +50,10 @@ if {$density <= 0.0 || $density > 1.0} {
 # ============================================================================
 read_libraries $macros
 read_db $database
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set m7    [$tech findLayer M7]
-set vss   [$block findNet VSS]
-if {$m7 eq "NULL" || $vss eq "NULL"} {
-  fail "the database has no M7 layer or no VSS net"
+if {[catch {draw_m7_cover $density} result]} {
+  fail $result
 }
-
-# Each filled track gets one wire of the layer's width over the die's
-# height. The tracks are filled evenly, as the density asks.
-set pitch [$m7 getPitch]
-set width [$m7 getWidth]
-set die   [$block getDieArea]
-set x0    [expr {[$die xMin] + $pitch / 2}]
-set swire [odb::dbSWire_create $vss ROUTED]
-set tracks 0
-set filled 0
-for {set x $x0} {$x + $width / 2 <= [$die xMax]} {incr x $pitch} {
-  if {int(($tracks + 1) * $density) > int($tracks * $density)} {
-    odb::dbSBox_create $swire $m7 [expr {$x - $width / 2}] [$die yMin] \
-      [expr {$x + $width / 2}] [$die yMax] STRIPE
-    incr filled
-  }
-  incr tracks
-}
+lassign $result filled tracks
 if {$filled == 0} {
   fail "no M7 track was filled"
 }

@@ -8,7 +8,8 @@ source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/../common/eco.tcl
 
 # A few ps of margin on the extracted slack, since sign-off's own extraction
-# read within 0.1 ps of the flow's on this slice (run 006).
+# read within 0.1 ps of the flow's on this slice (run 006). The cover cost
+# up to 2.2 ps of setup on run 006c, so the setup margin holds it twice.
 set eco_setup_margin 5.0
 set eco_hold_margin  5.0
 set eco_rounds       20
@@ -22,12 +23,11 @@ set db    [ord::get_db]
 # Extracted timing
 # ----------------------------------------------------------------------------
 # The parasitics come from 5_4_extract.tcl, run just before on the same
-# database.
+# database. Setup is read under the top's M7 cover, hold without it.
 set ::clock_tree_built 1
 read_constraints $sdc_file
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/5_4_eco.spef
-}
+read_spef -corner SS $build_dir/5_4_eco_cover.spef
+read_spef -corner FF $build_dir/5_4_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 
