@@ -137,7 +137,7 @@ parasitics and then the level's constraints with ``SAC_MODE`` set, so that
 every port delay names the reference register of that mode. The check
 excerpts come from running the checks again on the same databases and on the
 flat views that ``make check-flat-views`` wrote from the sign-off runs. A
-check that fails is kept with its verdict. The target takes about 13 minutes
+check that fails is kept with its verdict. The target takes about 12 minutes
 on three cores.
 
 The pin-order tables of the current databases are kept in ``doc/pins``
