@@ -13,8 +13,7 @@
 # The global route's parasitics sort these nets out better than any margin
 # on placement: at 260 ps they flag 362 pins, 164 of the 316 (run 014).
 
-# Pins and ports over a limit in ps at SS, from the check report, which is
-# kept; a port stands for its net. The
+# Pins over a limit in ps at SS, from the check report, which is kept. The
 # limit is set on the design for the report alone, and set back to the
 # libraries' 320 ps after it.
 proc slew_violators {limit file} {
@@ -29,8 +28,12 @@ proc slew_violators {limit file} {
     }
     set name [lindex [regexp -inline -all {\S+} $line] 0]
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      set pin [get_ports -quiet $name]
+    if {![llength $pin] && [llength [get_ports -quiet $name]] == 1} {
+      # An output port stands for the cell that drives it.
+      set pin [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"]
+      if {![llength $pin]} {
+        continue
+      }
     }
     if {[llength $pin] != 1} {
       close $stream
