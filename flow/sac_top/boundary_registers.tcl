@@ -61,6 +61,14 @@ proc place_boundary_registers {} {
   }
   set band_top [expr {($strip_top - [ord::microns_to_dbu 1.08]) / $row * $row}]
 
+  # the near row, below the middle channel
+  set near_slices {}
+  foreach slice $slices {
+    if {[[$slice getBBox] yMin] == $strip_top} {
+      lappend near_slices $slice
+    }
+  }
+
   # one register a pin, skipping the shared nets (clock, reset, scan enable),
   # the configuration port and the flag outputs
   set placed {}
@@ -88,14 +96,17 @@ proc place_boundary_registers {} {
         }
         lappend placed $flop
 
-        # Every port edge faces the middle channel, so an inverter or
-        # buffer between a register and a slice input would sit beside the
+        # A near slice's port edge faces the middle channel, so an inverter
+        # or buffer between a register and its input would sit beside the
         # pin, and the register's QN would drive the whole crossing of the
-        # near slice. The 11 slew misses of run 025d3 were such nets,
+        # slice, 74 um. The 11 slew misses of run 025d3 were such nets,
         # routed over up to twice their span. The cell goes beside its
         # register instead, four times as strong, and drives the crossing.
+        # The far row's nets are longer and get repair buffers of their
+        # own; with launch cells as well they detoured on the global
+        # route (run 028b).
         set launch ""
-        if {$cell ne $flop && [$iterm getIoType] eq "INPUT"} {
+        if {$cell ne $flop && $slice in $near_slices && [$iterm getIoType] eq "INPUT"} {
           set launch $cell
           set stronger [regsub {x[0-9p]+(f?)_ASAP7} [[$cell getMaster] getName] {x4\1_ASAP7}]
           set master [[ord::get_db] findMaster $stronger]
