@@ -61,19 +61,10 @@ proc place_boundary_registers {} {
   }
   set band_top [expr {($strip_top - [ord::microns_to_dbu 1.08]) / $row * $row}]
 
-  # the near row, below the middle channel
-  set near_slices {}
-  foreach slice $slices {
-    if {[[$slice getBBox] yMin] == $strip_top} {
-      lappend near_slices $slice
-    }
-  }
-
   # one register a pin, skipping the shared nets (clock, reset, scan enable),
   # the configuration port and the flag outputs
   set placed {}
   set wanted {}
-  set launches 0
   foreach slice $slices {
     foreach iterm [$slice getITerms] {
       set net [$iterm getNet]
@@ -86,38 +77,15 @@ proc place_boundary_registers {} {
       }
       set pin_x [lindex [$iterm getAvgXY] 1]
       foreach other [$net getITerms] {
-        set cell [$other getInst]
-        if {$cell eq $slice} {
+        if {[$other getInst] eq $slice} {
           continue
         }
-        set flop [boundary_flop $cell]
+        set flop [boundary_flop [$other getInst]]
         if {$flop eq "" || [lsearch -exact $placed $flop] >= 0} {
           continue
         }
         lappend placed $flop
-
-        # A near slice's port edge faces the middle channel, so an inverter
-        # or buffer between a register and its input would sit beside the
-        # pin, and the register's QN would drive the whole crossing of the
-        # slice, 74 um. The 11 slew misses of run 025d3 were such nets,
-        # routed over up to twice their span. The cell goes beside its
-        # register instead, four times as strong, and drives the crossing.
-        # The far row's nets are longer and get repair buffers of their
-        # own; with launch cells as well they detoured on the global
-        # route (run 028b).
-        set launch ""
-        if {$cell ne $flop && $slice in $near_slices && [$iterm getIoType] eq "INPUT"} {
-          set launch $cell
-          set stronger [regsub {x[0-9p]+(f?)_ASAP7} [[$cell getMaster] getName] {x4\1_ASAP7}]
-          set master [[ord::get_db] findMaster $stronger]
-          if {$master eq "NULL"} {
-            error "no master $stronger for launch cell [$cell getName]"
-          }
-          $cell swapMaster $master
-          lappend placed $cell
-          incr launches
-        }
-        lappend wanted [list $pin_x $flop $launch]
+        lappend wanted [list $pin_x $flop]
       }
     }
   }
@@ -128,11 +96,8 @@ proc place_boundary_registers {} {
     set next_free($index) 0
   }
   foreach item [lsort -integer -index 0 $wanted] {
-    lassign $item pin_x flop launch
+    lassign $item pin_x flop
     set width [[$flop getMaster] getWidth]
-    if {$launch ne ""} {
-      set width [expr {$width + [[$launch getMaster] getWidth]}]
-    }
     set x [expr {($pin_x - $width / 2) / $site * $site}]
     set chosen -1
     for {set index 0} {$index < $rows} {incr index} {
@@ -152,16 +117,10 @@ proc place_boundary_registers {} {
     }
     set next_free($chosen) [expr {$x + $width}]
     set y [expr {$band_top - ($chosen + 1) * $row}]
-    set orient [expr {(($y / $row) % 2) ? "MX" : "R0"}]
-    $flop setOrient $orient
+    $flop setOrient [expr {(($y / $row) % 2) ? "MX" : "R0"}]
     $flop setLocation $x $y
     $flop setPlacementStatus FIRM
-    if {$launch ne ""} {
-      $launch setOrient $orient
-      $launch setLocation [expr {$x + [[$flop getMaster] getWidth]}] $y
-      $launch setPlacementStatus FIRM
-    }
   }
-  puts "boundary: [expr {[llength $placed] - $launches}] registers in columns under the slice pins, $launches launch cells beside them"
+  puts "boundary: [llength $placed] registers in columns under the slice pins"
   return $placed
 }
