@@ -636,31 +636,36 @@ stimulus and expected results of each run into tests/cases/. The
 self-checking top-level testbench is written from the specification by an
 engineer other than the RTL's author. Its runs are listed below.
 
-=========  ================================================================================
-Run        Cases
-=========  ================================================================================
-workload   Sustained traffic on all four ports. Prints the throughput and gives the
-           activity for power
-order      Loads on one row zero to three cycles apart, and a store then a load of its
-           field in the next cycle
-flood      All four ports flagging for many cycles, queue drops, a full log, log reads
-           during writes and the stamps
-map        Map access, unmapped stores and remapping during traffic
-clear      Clears in mid-traffic on every port
-reset      Each reset alone and both together in mid-traffic at 40 ns, with valid held high
-           through each check reset, an APB access across each pulse, and an access in the
-           first cycle after each reset
-trigger    Trigger latency, hold and clear, with a flag at the clearing edge
-registers  Register values, strobes and error responses
-review     The failing case of each design review finding, then the second review's cases
-           bound, lines, retrigger and logwait
-apb        Cases A1 to A4 of the APB model: ``rst_n`` falling in each clk cycle of a MAP
-           read and of a MAP write, ``presetn`` falling in each pclk cycle of an ID read,
-           and reads with ``apb_psel`` held high
-port       Cases P1 to P3, P6 and P7 of the pipeline model, seen at the pins
-sweep      A clear whose request reaches a port 100 to 140 edges after a check reset ends
-           (case P8)
-=========  ================================================================================
+===========  ================================================================================
+Run          Cases
+===========  ================================================================================
+workload     Sustained traffic on all four ports. Prints the throughput and gives the
+             activity for power
+order        Loads on one row zero to three cycles apart, and a store then a load of its
+             field in the next cycle
+flood        All four ports flagging for many cycles, queue drops, a full log, log reads
+             during writes and the stamps
+map          Map access, unmapped stores and remapping during traffic
+clear        Clears in mid-traffic on every port
+reset        From a random start, both resets released together after 40 ns and every
+             register's reset value read. Then each reset alone and both together in
+             mid-traffic at 40 ns, with valid held high through each check reset, an APB
+             access across each pulse, and an access in the first cycle after each reset.
+             Last, both resets together at 40 ns in each clk cycle of a MAP read and of a
+             MAP write
+reset_start  From a random start, the APB reset alone at 40 ns with ``clk`` held still, then
+             the check reset alone at 40 ns from the first ``clk`` edge
+trigger      Trigger latency, hold and clear, with a flag at the clearing edge
+registers    Register values, strobes and error responses
+review       The failing case of each design review finding, then the second review's cases
+             bound, lines, retrigger and logwait
+apb          Cases A1 to A4 of the APB model: ``rst_n`` falling in each clk cycle of a MAP
+             read and of a MAP write, ``presetn`` falling in each pclk cycle of an ID read,
+             and reads with ``apb_psel`` held high
+port         Cases P1 to P3, P6 and P7 of the pipeline model, seen at the pins, then case P8
+             from a fresh reset: a clear whose request reaches a port 100 to 140 edges after
+             a check reset ends
+===========  ================================================================================
 
 The workload run prints ``FIGURE throughput_gbps N``, which sign-off reads as
 ``bench_throughput_gbps``. N is the number of loads taken on the four ports
@@ -679,10 +684,20 @@ slice's coverage and mutants, but not as a bench run.
 
 Sign-off runs every run of the top-level testbench on the RTL at both
 levels, and on the synthesised and final netlists from three random start
-states and from all ones. All passed on runs 006c and 025d3. Both resets
-last their minimum of 40 ns in the pulses that the reset tests apply
-(Interface, section 7). The first reset of every run holds both for 60 ns,
-and run sweep uses a check reset of 50 ns.
+states and from all ones. All passed on runs 006c and 025d3, before the runs
+reset and reset_start took their present form (below). Both resets last
+their minimum of 40 ns in the pulses that the reset tests apply (Interface,
+section 7). The first reset of the other runs holds both for 60 ns, and the
+P8 case of run port uses a check reset of 50 ns.
+
+The runs reset and reset_start start from random registers on the RTL as
+well. Their plusargs add ``+verilator+rand+reset+2`` with a fixed seed (16
+and 24), which gives every register, memory and testbench variable without
+an initial value a random value at time zero, by the same means as the
+gate-level runs. There the sign-off command's own start options come later
+on the command line and take precedence. Each of the two runs prints the
+outputs that it sees before the first clock edge, and fails if they are all
+zero. Run reset_start replays the stimulus of run reset.
 
 The reset tests are listed below with the runs that cover them.
 
@@ -704,16 +719,30 @@ Check   Access in the first cycle       reset, apb      Covered. Valid is held h
                                                         it, within ten pclk cycles
 APB     Access in the first cycle       reset, apb,     Covered. The setup phase of a read is taken at
         after the reset ends            review          the first pclk edge after ``presetn`` rises
-Check   At 40 ns, from a random start                   Missing. No run applies this reset alone to a
-        state                                           random start state
-APB     At 40 ns, from a random start                   Missing. No run applies this reset alone to a
-        state                                           random start state
-Both    At 40 ns, from a random start   Four-state      Partly covered. Both resets are held for 40 ns
-        state                           simulation      from time zero with every register unknown, and
-                                                        no control output may be unknown for 2,000 ns
-                                                        after release. The function after that reset is
-                                                        not checked. The gate-level runs start from
-                                                        random states, but their first reset lasts 60 ns
+Check   At 40 ns, from a random start   reset_start     Covered. ``clk`` stands still from time zero
+        state                                           until ``rst_n`` falls, so the ``clk`` domain
+                                                        still holds its random start at the pulse.
+                                                        ``presetn`` stays high, after the APB reset of
+                                                        the next row. Ready, the trigger, every
+                                                        register's reset value and the traffic that
+                                                        follows, with a zero load on every row, must
+                                                        match the model
+APB     At 40 ns, from a random start   reset_start     Covered. ``presetn`` is low from time zero with
+        state                                           every register random, ``rst_n`` high and
+                                                        ``clk`` still. ``apb_pready``, ``apb_prdata``
+                                                        and ``apb_pslverr`` must be 0 while it acts and
+                                                        after it. The ``clk`` domain has had no reset
+                                                        then, so the register accesses and traffic that
+                                                        check the function follow the check reset of
+                                                        the row above
+Both    At 40 ns, from a random start   reset,          Covered. Both resets are low from time zero
+        state                           four-state      with every register random and rise together
+                                        simulation      at 40 ns. Every register's reset value is read,
+                                                        and the traffic, log, counters and CYCLE that
+                                                        follow must match the model. The four-state
+                                                        simulation holds both for 40 ns with every
+                                                        register unknown, and no control output may be
+                                                        unknown for 2,000 ns after release
 Check   At 40 ns, in each cycle of a    apb, reset      Covered. The pulse starts at each of 80 clk
         transfer between clocks                         periods from the pclk edge before the setup
                                                         phase of a MAP read, and of a MAP write, to
@@ -722,20 +751,27 @@ APB     At 40 ns, in each cycle of a    apb, reset,     Covered. The pulse start
         transfer between clocks         review          pclk cycles of an ID read, and at 52 points
                                                         around the grant of a waiting LOG_WORD read
                                                         (review, case logwait)
-Both    At 40 ns, in each cycle of a    reset           Partly covered. The pulses start in six
-        transfer between clocks                         successive pclk cycles from the setup phase of a
-                                                        MAP access, a write in the first, third and
-                                                        fifth and a read in the others. Each of the five
-                                                        cycles of a transfer is met by one kind of
-                                                        access only, and not at every clk period
+Both    At 40 ns, in each cycle of a    reset           Covered. Both pins fall together at each of 80
+        transfer between clocks                         clk periods from the pclk edge before the setup
+                                                        phase of a MAP read, and of a MAP write, to
+                                                        about two pclk cycles after it completes, in
+                                                        mid-traffic. The first six pulses come before
+                                                        the setup phase is driven, so the transfer
+                                                        follows them. The next 50 meet it and abandon
+                                                        it, and the rest follow its completion. A read
+                                                        that completes returns the entry, or 0 when it
+                                                        followed the pulse. A written slot holds 0 or
+                                                        the value when the pulse met the write, the
+                                                        value when the write followed, and 0 when it
+                                                        came first. The post-reset traffic must match
+                                                        the model
 ======  ==============================  ==============  ================================================
 
-Four of the tests above are missing or covered only in part: each reset
-alone at 40 ns from a random start state, the function after both resets at
-40 ns from a random start state, and both resets in every cycle of a transfer
-for reads and writes alike. Sign-off's mutant check on run 025d3 also left one
-survivor in reset logic, the check reset of the port's ``in_valid`` register
-stuck inactive (``sac_port``), which no run catches.
+Every reset test above is covered on the RTL. The runs reset and
+reset_start in their present form have not yet run on the netlists.
+Sign-off's mutant check on run 025d3 left one survivor in reset logic, the
+check reset of the port's ``in_valid`` register stuck inactive
+(``sac_port``). It still survives the present runs, random starts included.
 
 11.3 Project scripts
 --------------------

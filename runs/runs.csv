@@ -86,3 +86,6 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027d,sac_top,d5bc849,eco-route,,,,,45,,10 ps slew margin: 8 buffers; 200 then 45 from iteration 5; mend round 2 ended at 45 again (33 of them at the three buffers in the log macros' channel); stopped in round 3
 027e,sac_top,f332052,eco-route,,,,,58,,no buffer in rows under 20 um: the three g_port[0] buffers 33 to 37 um east of their drivers; 347 then 58 from iteration 5; markers moved to those buffers' nets and to net6605 in the middle channel; mend round 2 ended at 58 again
 027r,sac_top,b54b603,final,,,,0,0,,clean build in an empty folder at the new default of six threads (to the route at aff8ff8): every database from synthesis to the views equal to run 025d3's by sha256; SPEF and GDS differ only in dates (strmcmp); detailed route 1 h 01 min with 0 violations
+028a,sac_top,38bf2a7,groute,7.1,0,11.5,0,,,scratch on run 006c's slice views: the inverter between a register and a far slice input (1050) placed beside its register as an INVx4; global route clean; 1004 crossing nets still driven by an SDFHx1 since the near slices' pins face the middle channel too; stopped at global route
+028b,sac_top,6bc6169,groute,-93.8,-210.9,3.6,0,,,launch cells on all 2100 slice inputs; 565 crossing nets routed over 1.2 times their span on the global route (208 on run 025d3) as the far row's nets detoured through the channel between the near slices; register file read at -93.8 ps; stopped at the start of detailed route
+028c,sac_top,539042b,groute,2.6,0,12.2,0,,,launch cells for the near slices' 1050 inputs only; the INVx4 nets left the full port register rows downward and detoured up to 3.9 times their span; 61 pins over 320 ps on the global route's parasitics (11 on run 025d3); launch cells taken out again; stopped at global route

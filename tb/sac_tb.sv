@@ -131,12 +131,19 @@ module sac_tb;
   // ==========================================================================
   real    clk_period;
   real    pclk_period;
+  real    clk_origin;
+  bit     clk_held;
   longint edge_count;
 
+  // Run reset_start holds clk still until its check reset pulse, so that the
+  // clk domain keeps its random start through the APB reset before it.
   initial begin
     clk = 0;
     clk_period = 0.8888;
     void'($value$plusargs("period_ns=%f", clk_period));
+    clk_held = $test$plusargs("test=reset_start");
+    wait (!clk_held);
+    clk_origin = $realtime;
     forever begin
       #(clk_period / 2.0);
       clk = ~clk;
@@ -156,9 +163,9 @@ module sac_tb;
 
   always @(posedge clk) edge_count <= edge_count + 1;
 
-  // the first rising edge comes half a period after time zero
+  // the first rising edge comes half a period after clk starts
   function automatic real edge_time(longint number);
-    return (real'(number) - 0.5) * clk_period;
+    return clk_origin + (real'(number) - 0.5) * clk_period;
   endfunction
 
   // ==========================================================================
@@ -1062,6 +1069,46 @@ module sac_tb;
     forget_maps();
   endtask
 
+  // Runs that start from random registers are given +verilator+rand+reset+2.
+  // Their pins before the first edge show that the start is not all zeros.
+  task automatic check_random_start();
+    logic [38:0] pins;
+    #0.1;
+    pins = {apb_prdata, apb_pready, apb_pslverr, obs_ready, trigger};
+    $display("start state at the pins: prdata %h, pready %b, pslverr %b, ready %b, trigger %b",
+             apb_prdata, apb_pready, apb_pslverr, obs_ready, trigger);
+    if (pins === '0) fail("the design starts from zeros, not from random registers");
+  endtask
+
+  task automatic check_reset_values();
+    check_cycle();
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after reset");
+    reg_expect(ADDR_TRIGGER, 32'h0, "TRIGGER after reset");
+    reg_expect(ADDR_LOG_INDEX, 32'h0, "LOG_INDEX after reset");
+    check_status_idle();
+    check_all_counters();
+    for (int g = 0; g < 64; g++) begin
+      reg_expect(ADDR_MAP + 12'(8 * g), 32'h0, "MAP after reset");
+      reg_expect(ADDR_MAP + 12'(8 * g + 4), 32'h0, "MAP after reset");
+    end
+  endtask
+
+  // both resets from a random start, falling at time zero and rising
+  // together at their minimum length
+  task automatic startup_together();
+    rst_n = 0;
+    presetn = 0;
+    check_random_start();
+    #(40.0 - $realtime);
+    rst_n = 1;
+    presetn = 1;
+    wait_ready_all();
+    idle_cycles(2);
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    forget_maps();
+    check_reset_values();
+  endtask
+
   function automatic void compare_python_log(int segment);
     longint base;
     base = segment_first_take[segment];
@@ -1363,8 +1410,12 @@ module sac_tb;
   endtask
 
   task automatic test_reset();
-    startup();
+    startup_together();
     play(1);
+    wait_quiet();
+    check_all_counters();
+    check_log();
+
     // offsets run from before the setup edge to past the completing edge
     for (int i = 0; i < 12; i++) reset_event(i, 1, 0, i % 3 == 2, 2.0 + 6.9 * i);
     for (int i = 12; i < 19; i++) reset_event(i, 0, 1, i % 2, 5.0 + 10.0 * (i - 12));
@@ -1373,6 +1424,49 @@ module sac_tb;
     wait_quiet();
     check_all_counters();
     check_log();
+    both_resets_across_slot();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_start: each reset alone at its minimum length from a random start
+  // --------------------------------------------------------------------------
+  task automatic test_reset_start();
+    logic [31:0] data;
+
+    // APB reset alone, with clk still held
+    rst_n = 1;
+    presetn = 0;
+    check_random_start();
+    #(40.0 - $realtime);
+    presetn = 1;
+    repeat (3) @(posedge pclk);
+    #1.0;
+    if (apb_pready !== 1'b0 || apb_prdata !== 32'h0 || apb_pslverr !== 1'b0)
+      fail($sformatf("after the APB reset alone: pready %b, prdata %h, pslverr %b", apb_pready, apb_prdata, apb_pslverr));
+
+    // Check reset alone, from the first clk edge. No edge has sampled rst_n
+    // yet, so the bench takes it as high until then.
+    @(negedge pclk);
+    rst_previous = 1'b1;
+    rst_n = 0;
+    clk_held = 0;
+    #40.0;
+    rst_n = 1;
+    wait_ready_all();
+    idle_cycles(2);
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    forget_maps();
+    check_reset_values();
+
+    // traffic against the model, then a MAP entry written and read back
+    play(1);
+    wait_quiet();
+    check_all_counters();
+    check_log();
+    check_cycle();
+    reg_write(ADDR_MAP + 12'h018, 32'h0000_008A);
+    reg_read(ADDR_MAP + 12'h018, data);
+    if (data !== 32'h0000_008A) fail($sformatf("MAP read %h after the resets, expected 0000008a", data));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1470,16 +1564,7 @@ module sac_tb;
                                   12'h048, 12'h04C, 12'h080, 12'h0FC, 12'h114, 12'h118, 12'h11C, 12'h134,
                                   12'h158, 12'h17C, 12'h180, 12'h200, 12'h3FC, 12'h600, 12'h800, 12'hFFC};
     startup();
-    check_cycle();
-    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after reset");
-    reg_expect(ADDR_TRIGGER, 32'h0, "TRIGGER after reset");
-    reg_expect(ADDR_LOG_INDEX, 32'h0, "LOG_INDEX after reset");
-    check_status_idle();
-    check_all_counters();
-    for (int g = 0; g < 64; g++) begin
-      reg_expect(ADDR_MAP + 12'(8 * g), 32'h0, "MAP after reset");
-      reg_expect(ADDR_MAP + 12'(8 * g + 4), 32'h0, "MAP after reset");
-    end
+    check_reset_values();
 
     // map entries hold eight bits each
     program_maps(0);
@@ -1613,11 +1698,11 @@ module sac_tb;
   endfunction
 
   // cycles from the start of the setup cycle to the completing pclk edge
-  task automatic slot_transfer_cycles(bit write, output int cycles);
+  task automatic slot_transfer_cycles(bit write, output int cycles, input logic [31:0] entry = CASE_ENTRY);
     logic [31:0] data;
     logic error;
     bit   completed;
-    apb_transfer(write, ADDR_CASE_SLOT, CASE_ENTRY, 4'hF, data, error, completed);
+    apb_transfer(write, ADDR_CASE_SLOT, entry, 4'hF, data, error, completed);
     cycles = int'($ceil((apb_ready_time + pclk_period - apb_setup_begin) / pclk_period - 0.01));
   endtask
 
@@ -1750,6 +1835,88 @@ module sac_tb;
     for (int i = 0; i < 8; i++) check_entry(i);
     check_entry(log_count - 1);
     $display("slowest transfer: %0d pclk cycles", apb_most_cycles);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset: both resets in each clk period of a MAP read and of a MAP write
+  // --------------------------------------------------------------------------
+  // The entry has its valid bit clear, so the traffic gives the same results
+  // whichever value the slot holds.
+  localparam logic [31:0] SPARE_ENTRY = 32'h0000_005A;
+
+  // Both pins fall together a whole number of clk periods after the pclk edge
+  // before the setup phase, in background traffic that jumps to the post-reset
+  // segment when ready falls, and rise together 40 ns later.
+  task automatic slot_across_both_resets(bit write, int step);
+    logic [31:0] data;
+    logic [31:0] slot;
+    logic        error;
+    bit          completed;
+    bit          held_back;
+    bit          done_first;
+    real         fall_time;
+    reg_write(ADDR_CASE_SLOT, write ? 32'h0 : SPARE_ENTRY);
+    start(2, 4'hF, 1);
+    idle_cycles(4);
+    @(posedge pclk);
+    fork
+      apb_transfer(write, ADDR_CASE_SLOT, SPARE_ENTRY, 4'hF, data, error, completed);
+      begin
+        #(step * clk_period);
+        fall_time = $realtime;
+        rst_n = 0;
+        presetn = 0;
+        #40.0;
+        rst_n = 1;
+        presetn = 1;
+      end
+    join
+
+    // A transfer that the APB reset held back runs after both resets. One
+    // that completed before the pulse was performed before the check reset.
+    held_back = apb_setup_time > fall_time + 40.0;
+    done_first = completed && apb_ready_time < fall_time;
+    reg_expect(ADDR_ID, ID_VALUE, $sformatf("ID after both resets at step %0d", step));
+    if (held_back && !completed) fail($sformatf("both resets at step %0d: the transfer after them was abandoned", step));
+    if (!write && completed && data !== (held_back ? 32'h0 : SPARE_ENTRY))
+      fail($sformatf("both resets at step %0d: slot read %h, expected %h", step, data, held_back ? 32'h0 : SPARE_ENTRY));
+    if (write) begin
+      reg_read(ADDR_CASE_SLOT, slot);
+      if (held_back && slot !== SPARE_ENTRY)
+        fail($sformatf("both resets at step %0d: slot written after them reads %h", step, slot));
+      if (done_first && slot !== 32'h0)
+        fail($sformatf("both resets at step %0d: slot written before them reads %h, expected 0", step, slot));
+      if (!held_back && !done_first && slot !== SPARE_ENTRY && slot !== 32'h0)
+        fail($sformatf("both resets at step %0d: slot written across them reads %h, expected %h or 0", step, slot, SPARE_ENTRY));
+    end
+    if (trace) $display("both resets at step %0d: %s %s", step, write ? "write" : "read",
+                        held_back ? "after" : done_first ? "before" : completed ? "completed" : "abandoned");
+
+    // the post-reset segment against the model
+    wait_streams();
+    wait_quiet();
+    for (int k = 0; k < PORTS; k++) if (!stream_jumped[k]) fail($sformatf("port %0d traffic ended before both resets", k));
+    check_counters(step % PORTS);
+    check_status_idle();
+    if (log_count > 0) check_entry(step % log_count);
+    check_cycle();
+  endtask
+
+  task automatic both_resets_across_slot();
+    int read_cycles;
+    int write_cycles;
+    int steps;
+    slot_transfer_cycles(0, read_cycles, SPARE_ENTRY);
+    slot_transfer_cycles(1, write_cycles, SPARE_ENTRY);
+    $display("slot read takes %0d pclk cycles, write %0d", read_cycles, write_cycles);
+    steps = int'($ceil((read_cycles + 2) * pclk_period / clk_period));
+    for (int step = 0; step <= steps; step++) slot_across_both_resets(0, step);
+    steps = int'($ceil((write_cycles + 2) * pclk_period / clk_period));
+    for (int step = 0; step <= steps; step++) slot_across_both_resets(1, step);
+    wait_streams();
+    wait_quiet();
+    check_all_counters();
+    check_log();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1930,7 +2097,7 @@ module sac_tb;
   real clear_delay_high;
 
   function automatic longint first_edge_after(real moment);
-    return longint'($floor(moment / clk_period + 0.5)) + 1;
+    return longint'($floor((moment - clk_origin) / clk_period + 0.5)) + 1;
   endfunction
 
   task automatic wait_ready_level(int port, logic level, int limit, output longint seen);
@@ -2061,6 +2228,14 @@ module sac_tb;
     wait_streams(4'h1);
     wait_quiet();
     for (int distance = 100; distance <= 140; distance++) clear_after_reset(distance);
+  endtask
+
+  // The bench holds its limit of twelve runs, so the port run goes on to the
+  // sweep case, from a fresh reset.
+  task automatic sweep_after_port();
+    trigger_free = 0;
+    load_case("sweep");
+    test_sweep();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2449,7 +2624,8 @@ module sac_tb;
     forget_maps();
     apb_idle();
 
-    load_case(test_name);
+    // run reset_start replays the stimulus of run reset
+    load_case(test_name == "reset_start" ? "reset" : test_name);
     case (test_name)
       "workload":  test_workload();
       "order":     test_order();
@@ -2457,6 +2633,7 @@ module sac_tb;
       "map":       test_map();
       "clear":     test_clear();
       "reset":     test_reset();
+      "reset_start": test_reset_start();
       "trigger":   test_trigger();
       "registers": test_registers();
       "review":    begin
@@ -2464,7 +2641,10 @@ module sac_tb;
         second_review();
       end
       "apb":       test_apb();
-      "port":      test_port();
+      "port":      begin
+        test_port();
+        sweep_after_port();
+      end
       "sweep":     test_sweep();
       "logwait":   test_logwait();
       "retrigger": test_retrigger();
