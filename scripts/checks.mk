@@ -150,23 +150,29 @@ check-flat-views:
 flat_spef = $(FLAT_BUILD)/sac_top_$(1).spef $(foreach instance,$(FLAT_INSTANCES),$(instance)=$(FLAT_BUILD)/sac_slice_$(1).spef)
 
 # The near pair under the top's M7 (Specification, section 8.4): the routed
-# slice extracted with the M7 cover of check-m7-cover, which writes its
-# SPEF before it times the slice. The file is taken once that timing line
-# is in the log, whatever the slice's own verdict; the kit has one set of
-# extraction rules, so one file serves every corner.
-FLAT_NEAR  := u_slice0 u_slice1
-FLAT_FAR   := u_slice2 u_slice3
-FLAT_COVER := $(FLAT_BUILD)/sac_slice_cover.spef
+# slice extracted once for each near instance with the top's routed M7 over
+# that instance drawn in (scripts/m7_over_slice.py). The file is taken once
+# the timing line is in the log, whatever the slice's own verdict; the kit
+# has one set of extraction rules, so one file serves every corner.
+FLAT_NEAR      := u_slice0 u_slice1
+FLAT_FAR       := u_slice2 u_slice3
+FLAT_TOP_DEF   ?= build/sac_top/6_final.def
+FLAT_SLICE_LEF ?= build/sac_slice/sac_slice.lef
 
-$(FLAT_COVER): build/sac_slice/6_final.odb constraints/sac_slice.sdc scripts/m7_cover.tcl
+$(FLAT_BUILD)/m7_wires_%.txt: $(FLAT_TOP_DEF) $(FLAT_SLICE_LEF) scripts/m7_over_slice.py
 	@mkdir -p $(FLAT_BUILD)
-	SAC_MODE=func CHECK_DB=build/sac_slice/6_final.odb CHECK_SDC=constraints/sac_slice.sdc \
-	  CHECK_SPEF=$(FLAT_BUILD)/m7_cover.spef CHECK_DENSITY=$(M7_DENSITY) \
-	  $(M7_COVER) > $(FLAT_BUILD)/m7_cover.log 2>&1 || true
-	@grep -q '^setup at SS under the cover:' $(FLAT_BUILD)/m7_cover.log || { tail -n 5 $(FLAT_BUILD)/m7_cover.log; echo "the covered slice was not extracted"; exit 1; }
-	$(BUS_PORTS) $(FLAT_BUILD)/m7_cover.spef $@
+	python3 scripts/m7_over_slice.py $(FLAT_TOP_DEF) $* $(FLAT_SLICE_LEF) $@
 
-flat_spef_cover = $(FLAT_BUILD)/sac_top_$(1).spef $(foreach instance,$(FLAT_NEAR),$(instance)=$(FLAT_COVER)) \
+$(FLAT_BUILD)/sac_slice_cover_%.spef: build/sac_slice/6_final.odb constraints/sac_slice.sdc scripts/m7_cover.tcl $(FLAT_BUILD)/m7_wires_%.txt
+	SAC_MODE=func CHECK_DB=build/sac_slice/6_final.odb CHECK_SDC=constraints/sac_slice.sdc \
+	  CHECK_SPEF=$(FLAT_BUILD)/m7_cover_$*.spef CHECK_WIRES=$(FLAT_BUILD)/m7_wires_$*.txt \
+	  $(M7_COVER) > $(FLAT_BUILD)/m7_cover_$*.log 2>&1 || true
+	@grep -q '^setup at SS under the cover:' $(FLAT_BUILD)/m7_cover_$*.log || { tail -n 5 $(FLAT_BUILD)/m7_cover_$*.log; echo "the covered slice was not extracted"; exit 1; }
+	$(BUS_PORTS) $(FLAT_BUILD)/m7_cover_$*.spef $@
+
+FLAT_COVER := $(foreach instance,$(FLAT_NEAR),$(FLAT_BUILD)/sac_slice_cover_$(instance).spef)
+
+flat_spef_cover = $(FLAT_BUILD)/sac_top_$(1).spef $(foreach instance,$(FLAT_NEAR),$(instance)=$(FLAT_BUILD)/sac_slice_cover_$(instance).spef) \
   $(foreach instance,$(FLAT_FAR),$(instance)=$(FLAT_BUILD)/sac_slice_$(1).spef)
 
 # flat_env MODE
@@ -253,17 +259,22 @@ check-flat-reference-bad:
 # Slice setup under the top's M7
 # ----------------------------------------------------------------------------
 # The routed slice is extracted under M7 wires at the density that the top
-# routes over the near pair (Specification, section 8.4).
+# routes over the near pair (Specification, section 8.4), and under the
+# top's own M7 over each near instance.
 M7_COVER := $(CHECK_OPENROAD) scripts/m7_cover.tcl
 M7_DENSITY ?= 0.64
 
 .PHONY: check-m7-cover check-m7-cover-bad
-check-m7-cover: check-m7-cover-bad
+# Both the planned cover and the top's routed M7 over each near instance
+# must leave setup.
+check-m7-cover: check-m7-cover-bad $(FLAT_COVER)
 	@mkdir -p $(CHECK_BUILD)/sac_slice
 	SAC_MODE=func CHECK_DB=build/sac_slice/6_final.odb CHECK_SDC=constraints/sac_slice.sdc \
 	  CHECK_SPEF=$(CHECK_BUILD)/sac_slice/m7_cover.spef CHECK_DENSITY=$(M7_DENSITY) \
 	  $(M7_COVER) > $(CHECK_BUILD)/sac_slice/m7_cover.log 2>&1 || { grep -E '^(FAIL|PASS|cover|setup)' $(CHECK_BUILD)/sac_slice/m7_cover.log; tail -n 5 $(CHECK_BUILD)/sac_slice/m7_cover.log; exit 1; }
 	@grep -E '^(PASS|cover|setup)' $(CHECK_BUILD)/sac_slice/m7_cover.log
+	@for instance in $(FLAT_NEAR); do grep -E '^(PASS|FAIL|cover)' $(FLAT_BUILD)/m7_cover_$$instance.log; done
+	@! grep -q '^FAIL' $(foreach instance,$(FLAT_NEAR),$(FLAT_BUILD)/m7_cover_$(instance).log)
 
 m7_cover_REASON := ^FAIL  m7_cover  setup slack -
 check-m7-cover-bad:

@@ -3,13 +3,15 @@
 # Slice setup slack under the top's M7 wires
 # ----------------------------------------------------------------------------
 # Run with: CHECK_DB=6_final.odb CHECK_SDC=sac_slice.sdc CHECK_SPEF=out.spef
-# [CHECK_DENSITY=0.64] openroad -no_init -exit scripts/m7_cover.tcl
+# [CHECK_DENSITY=0.64 | CHECK_WIRES=wires.txt] openroad -no_init -exit
+# scripts/m7_cover.tcl
 #
 # The near slices lie under the slice nets that the top routes on M7. The
 # slice is extracted with M7 wires drawn over its whole area at the planned
-# track density, tied to VSS so that the extractor counts them as ground,
-# and setup at SS is timed with those parasitics. Hold is not judged here,
-# since the cover only adds load.
+# track density, or with the top's routed M7 over one instance
+# (scripts/m7_over_slice.py), tied to VSS so that the extractor counts them
+# as ground, and setup at SS is timed with those parasitics. Hold is not
+# judged here, since the cover only adds load.
 source [file dirname [info script]]/../flow/common/session.tcl
 source [file dirname [info script]]/../flow/common/m7_cover.tcl
 
@@ -36,6 +38,13 @@ set database [setting CHECK_DB]
 set sdc      [setting CHECK_SDC]
 set spef     [setting CHECK_SPEF]
 set density  [setting CHECK_DENSITY 0.64]
+set wires    ""
+if {[info exists ::env(CHECK_WIRES)] && $::env(CHECK_WIRES) ne ""} {
+  set wires $::env(CHECK_WIRES)
+  if {![file exists $wires]} {
+    fail "no file $wires"
+  }
+}
 foreach file [list $database $sdc] {
   if {![file exists $file]} {
     fail "no file $file"
@@ -50,14 +59,26 @@ if {$density <= 0.0 || $density > 1.0} {
 # ============================================================================
 read_libraries $macros
 read_db $database
-if {[catch {draw_m7_cover $density} result]} {
-  fail $result
+if {$wires ne ""} {
+  if {[catch {draw_m7_rectangles $wires} count]} {
+    fail $count
+  }
+  if {$count == 0} {
+    fail "no M7 wire in $wires"
+  }
+  set cover_name "the top's routed M7 ($count wires from $wires)"
+  puts "cover: $cover_name"
+} else {
+  if {[catch {draw_m7_cover $density} result]} {
+    fail $result
+  }
+  lassign $result filled tracks
+  if {$filled == 0} {
+    fail "no M7 track was filled"
+  }
+  set cover_name [format "an M7 cover of %.0f%%" [expr {100.0 * $density}]]
+  puts [format "cover: %d of %d M7 tracks, %.1f%%" $filled $tracks [expr {100.0 * $filled / $tracks}]]
 }
-lassign $result filled tracks
-if {$filled == 0} {
-  fail "no M7 track was filled"
-}
-puts [format "cover: %d of %d M7 tracks, %.1f%%" $filled $tracks [expr {100.0 * $filled / $tracks}]]
 
 # ============================================================================
 # Extraction and timing
@@ -79,7 +100,7 @@ if {![string is double -strict $slack_ps] || ![string is double -strict $tns_ps]
 }
 puts [format "setup at SS under the cover: worst %.1f ps, total %.1f ps" $slack_ps $tns_ps]
 if {$slack_ps < 0.0} {
-  puts [format "FAIL  %s  setup slack %.1f ps under an M7 cover of %.0f%%" $check_name $slack_ps [expr {100.0 * $density}]]
+  puts [format "FAIL  %s  setup slack %.1f ps under %s" $check_name $slack_ps $cover_name]
   exit 1
 }
-puts [format "PASS  %s  setup slack %.1f ps under an M7 cover of %.0f%%" $check_name $slack_ps [expr {100.0 * $density}]]
+puts [format "PASS  %s  setup slack %.1f ps under %s" $check_name $slack_ps $cover_name]
