@@ -134,10 +134,13 @@ $(eval $(call slice_stamp,5_1_global_route,$(SLICE_BUILD)/4_cts.odb $(SLICE_SDC)
 $(SLICE_BUILD)/5_1_global_route.odb: $(SLICE_BUILD)/stamps/5_1_global_route.sha256
 	$(call SLICE_OPENROAD,5_1_global_route)
 
-$(eval $(call slice_stamp,5_2_detail_route,$(SLICE_BUILD)/5_1_global_route.odb $(SLICE_TCL) $(SLICE_FLOW)/5_2_detail_route.tcl,openroad -version))
+$(eval $(call slice_stamp,5_2_detail_route,$(SLICE_BUILD)/5_1_global_route.odb $(SLICE_TCL) $(SLICE_FLOW)/5_2_detail_route.tcl $(SLICE_FLOW)/5_2_mend.tcl flow/common/reroute.tcl,openroad -version))
 
+# A route that ends on markers saves 5_2_route.failed.odb, and the mend
+# stage routes the nets at them again.
 $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/stamps/5_2_detail_route.sha256
-	$(call SLICE_OPENROAD,5_2_detail_route)
+	rm -f $(SLICE_BUILD)/5_2_route.failed.odb
+	$(call SLICE_OPENROAD,5_2_detail_route) || { test -f $(SLICE_BUILD)/5_2_route.failed.odb && $(call SLICE_OPENROAD,5_2_mend); }
 
 .PHONY: route-slice
 route-slice: $(SLICE_BUILD)/5_2_route.odb

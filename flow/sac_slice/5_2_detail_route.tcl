@@ -16,11 +16,14 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
+# Run 028's route stood at one marker from its eleventh iteration on, which
+# the later iterations did not move. The route stops after 20, and the
+# mend stage routes the nets at the last markers again (5_2_mend.tcl).
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
   -output_drc $report_dir/5_2_route_drc.rpt \
   -output_maze $build_dir/logs/5_2_maze.log \
-  -droute_end_iter $route_iterations \
+  -droute_end_iter 20 \
   -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing unless
@@ -33,6 +36,7 @@ check_antennas -report_file $report_dir/5_2_antennas.rpt
 set markers [detailed_route_num_drvs]
 puts "detailed route violations: $markers"
 if {$markers > 0} {
+  save_stage $build_dir/5_2_route.failed.odb
   error "detailed route ends with $markers violations, see $report_dir/5_2_route_drc.rpt"
 }
 if {![design_is_routed]} {

@@ -3,7 +3,7 @@
 # Second detailed route of the nets at the last markers
 # ----------------------------------------------------------------------------
 source flow/sac_top/top_stage.tcl
-source flow/sac_top/reroute.tcl
+source flow/common/reroute.tcl
 
 read_libraries [list $log_macro]
 read_liberty -corner SS $::env(SLICE_LIB_SS)

@@ -17,7 +17,7 @@
 # (top.mk): its route has not yet ended without markers (runs 027a to 027e,
 # runs/027-top-buffer-eco.rst).
 source flow/sac_top/top_stage.tcl
-source flow/sac_top/reroute.tcl
+source flow/common/reroute.tcl
 source flow/sac_top/slew_repair.tcl
 source flow/common/eco.tcl
 

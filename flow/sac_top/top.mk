@@ -197,7 +197,7 @@ $(TOP_BUILD)/5_2_route.done: $(TOP_BUILD)/stamps/5_2_detail_route.sha256
 # Where the route ended on a few markers that its last iterations no longer
 # moved (4 in run 008), the nets at them are routed once more, on the same
 # cores. A clean route is taken as it is.
-$(eval $(call top_stamp,5_2_mend,$(TOP_BUILD)/5_2_route.done $(TOP_FLOW)/5_2_mend.tcl $(TOP_FLOW)/reroute.tcl $(TOP_TIMING)))
+$(eval $(call top_stamp,5_2_mend,$(TOP_BUILD)/5_2_route.done $(TOP_FLOW)/5_2_mend.tcl flow/common/reroute.tcl $(TOP_TIMING)))
 
 $(TOP_BUILD)/5_2_mended.odb: private override TOP_CPUS := $(TOP_ROUTE_CPUS)
 $(TOP_BUILD)/5_2_mended.odb: private override TOP_THREADS := 6
@@ -227,7 +227,7 @@ $(TOP_BUILD)/stamps/5_3_buffer.setting: top-force
 	@echo "TOP_BUFFER_ECO=$(TOP_BUFFER_ECO)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call top_stamp,5_3_buffer,$(TOP_BUILD)/5_3_ports.odb $(TOP_BUILD)/stamps/5_3_buffer.setting $(TOP_FLOW)/5_4_extract.tcl $(TOP_FLOW)/5_3_buffer.tcl $(TOP_FLOW)/reroute.tcl $(TOP_FLOW)/route_twin.tcl $(TOP_FLOW)/slew_repair.tcl flow/common/eco.tcl $(TOP_TIMING)))
+$(eval $(call top_stamp,5_3_buffer,$(TOP_BUILD)/5_3_ports.odb $(TOP_BUILD)/stamps/5_3_buffer.setting $(TOP_FLOW)/5_4_extract.tcl $(TOP_FLOW)/5_3_buffer.tcl flow/common/reroute.tcl $(TOP_FLOW)/route_twin.tcl $(TOP_FLOW)/slew_repair.tcl flow/common/eco.tcl $(TOP_TIMING)))
 
 $(TOP_BUILD)/5_3_buffer.odb: private override TOP_CPUS := $(TOP_ROUTE_CPUS)
 $(TOP_BUILD)/5_3_buffer.odb: private override TOP_THREADS := 6

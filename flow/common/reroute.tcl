@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
 # reroute.tcl
-# Detailed route of nets whose wires were destroyed on a routed top
+# Detailed route of nets whose wires were destroyed
 # ----------------------------------------------------------------------------
-# Shared by the second route of the nets at the last markers (5_2_mend.tcl)
-# and the buffer ECO on the routed top (5_3_buffer.tcl).
+# Shared by the second route of the nets at the last markers (5_2_mend.tcl
+# of both levels) and the buffer ECO on the routed top (5_3_buffer.tcl).
 
 proc destroy_net_wires {net} {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
