@@ -17,13 +17,15 @@ if {![grt::have_routes]} {
 # Route
 # ----------------------------------------------------------------------------
 # Run 028's route stood at one marker from its eleventh iteration on, which
-# the later iterations did not move. The route stops after 20, and the
-# mend stage routes the nets at the last markers again (5_2_mend.tcl).
+# the next six did not move, so the route stops after twelve and the mend
+# stage routes the nets at the last markers again (5_2_mend.tcl). The route
+# takes fourteen threads, since it is most of the slice's run time.
+set_thread_count 14
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
   -output_drc $report_dir/5_2_route_drc.rpt \
   -output_maze $build_dir/logs/5_2_maze.log \
-  -droute_end_iter 20 \
+  -droute_end_iter 12 \
   -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing unless

@@ -20,6 +20,7 @@ set local_span   12.0
 set round_margin {0.0 0.5 1.0}
 set round_iters  12
 
+set_thread_count 14
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report $report_dir/5_2_route_drc.rpt
 set markers -1
