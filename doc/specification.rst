@@ -473,11 +473,26 @@ The near pair carries the slice nets on M7 at about 64% of its tracks
 alone with nothing above M6, and the top sees only its abstract, so the
 coupling between slice M6 and top M7 lies in neither SPEF, and joining the
 two files for flat timing does not add it. Flat timing of the near slices
-must therefore use slice parasitics extracted under an M7 cover, and the
-slice's own setup closure must hold with that cover. The cover is drawn on
-the routed slice as M7 wires at the planned density over its whole area,
-and the slice is timed with it for setup and without it for hold, because
-the extra load only slows the near slices.
+must therefore use slice parasitics extracted under the top's M7, and the
+slice's own setup closure must hold under it. Two covers are used, both
+drawn on the routed slice as M7 wires tied to ground:
+
+- the planned cover, M7 wires at 64% of the tracks over the whole slice,
+  under which the slice's routed ECO mends setup and ``make
+  check-m7-cover`` times it;
+- the top's own routed M7 over each near instance, taken from the top's
+  final DEF into the slice's frame (``scripts/m7_over_slice.py``), with
+  which the flat checks time ``u_slice0`` and ``u_slice1``.
+
+The slice is timed with a cover for setup and without it for hold, because
+the extra load only slows the near slices. The top's M7 over the far pair
+is read the same way and covers 0.7% of their area, which the flat checks
+leave out. Coupling between the slice's own nets and the top's M7 nets is
+extracted as ground capacitance, so a switching aggressor on M7 is not
+modelled. On runs 006c and 025d3 the cover cost the worst slice path up to
+2.2 ps of setup, and the top's routed M7 read 0.3 ps more over
+``u_slice1`` than the planned cover. The slice's routed ECO therefore keeps
+5 ps of setup under the planned cover.
 
 9. Power and IR Drop
 ====================
