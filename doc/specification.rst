@@ -594,18 +594,26 @@ off the macros.
 10.1 Sizes
 ----------
 
-The sizes below are planning estimates. Cells are counted at the first
-synthesis with LINES = 8, and LINES is then set, within 4 to 8, to come
-nearest the estimate. The measured figures replace these from the run records
-of the first slice placement and of the top's first global route.
+The sizes below were measured with LINES = 8 on the last signed-off runs of
+each level (slice run 006c, top run 025d3). Cells at synthesis are the
+sign-off command's count of the synthesised netlist, and routed cells count
+every standard cell of the routed database but fillers and tap cells
+(``runs/028-cell-counts.py``).
 
-=====================  ========  =======  ======  ===============
-Level                  Cells     Flops    Macros  Outline
-=====================  ========  =======  ======  ===============
-``sac_slice``          22,000    3,100    8       132 x 68 um
-``sac_top`` own cells  14,000    4,300    2       280 x 200 um
-Total                  102,000   16,700   34
-=====================  ========  =======  ======  ===============
+=====================  ==========  =========  ========  ======  ====================
+Level                  Synthesis   Registers  Routed    Macros  Outline
+=====================  ==========  =========  ========  ======  ====================
+``sac_slice``          14,017      3,298      22,229    8       131.760 x 67.500 um
+``sac_top`` own cells  12,556      4,610      23,477    2       279.882 x 199.800 um
+Total                  68,624      17,802     112,393   34
+=====================  ==========  =========  ========  ======  ====================
+
+The plan had put 22,000 cells in a slice, 14,000 at the top and 102,000 in
+all, counted at synthesis. The estimate was high for synthesis because it
+assumed a mean cell of 0.073 um² for the logic, where the netlist's mean
+is 0.1 um² in fewer and larger cells, and it lies close to the routed
+counts, which add the clock trees, hold and repair buffers and the scan
+hops: 59% more cells in the slice and 87% more at the top.
 
 10.2 Targets
 ------------
