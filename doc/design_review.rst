@@ -104,18 +104,21 @@ M3    Minor     The top counts stores to unmapped     The slice has a registered
                 fields, but only the slice holds the  ``unmapped`` output.                review (passing, runs 006c
                 map.                                                                      and 025d3).
 
-M4    Minor     The first boundary budget has no      The slice constraint set bounds     Flat timing script per port
-                term for clock skew or derate. A      the top's clock to within 50 ps of  group at SS, TT and FF, in
-                slice clocked up to 100 ps after the  the slice's mean, and its minimum   the record in runs/ of the
-                top's registers fails hold on its     input delay subtracts that and the  budget revision. With every
-                inputs while both levels pass alone.  5% derate (Specification, section   level annotated (``make
-                                                      8.2).                               checks``, run 025d3): top to
-                                                                                          slice hold +27.9 ps, slice
-                                                                                          to top hold +41.4 ps, top to
-                                                                                          slice setup +134.6 ps with
-                                                                                          the near pair under the M7
-                                                                                          cover (passing). The
-                                                                                          revision is not made.
+M4    Minor     The first boundary budget has no      The slice constraint set bounds     Flat timing per port group
+                term for clock skew or derate. A      the top's clock to a window about   and slice position
+                slice clocked up to 100 ps after the  the slice's mean, and its minimum   (``make budget-table``).
+                top's registers fails hold on its     delays subtract that and the 5%     Before the revision (run
+                inputs while both levels pass alone.  derate. The window was revised      025d3 with slice run 006c):
+                                                      once from flat timing to 45 ps      worst setup +134.6 ps, worst
+                                                      before and 25 ps after the mean at  hold +27.9 ps over all
+                                                      FF (Specification, sections 8.2     groups and positions, the
+                                                      and 8.3).                           top's port registers 34.7 ps
+                                                                                          before to 19.9 ps after the
+                                                                                          slice mean at FF
+                                                                                          (``runs/028-slice-budget.rst``).
+                                                                                          After: not yet run, since
+                                                                                          neither level has been
+                                                                                          rebuilt on the revision.
 
 M5    Minor     The 12 um middle channel cannot       The untangling is done in the       Record in runs/ of the top's
                 carry the untangling of the pin       south strip on M2, M4 and M6, with  first global route, with the
