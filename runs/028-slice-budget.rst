@@ -110,7 +110,38 @@ after the slice mean at FF, 10 ps and 5 ps beyond the measured window:
 carry 30 fF. One set serves all four positions: the figures are the worst
 of the four, so the near slices, whose figures are lower, close to it too.
 
-3. After
+3. Slice Rebuild (Run 028s)
+===========================
+
+The slice was built again from synthesis on the revised set (commit
+``0fbb9d4``, route stages from ``4552ea2``), with the record's value
+registers clocked through a buffer of their own (4_1_cts.tcl, 64 registers
+on 6 leaf nets) and the routed ECO mending setup under the planned M7
+cover. Its stages read as follows against run 006c.
+
+==================================  ===============  ===============
+Figure                              Run 006c         Run 028s
+==================================  ===============  ===============
+Setup / hold, tree stage estimate   +5.1 / +6.0 ps   +2.6 / +6.5 ps
+Setup / hold, final global route    -6.1 / -6.1 ps   +11.6 / +6.6 ps
+Detailed route, markers             0 (iteration 9)  1 (from iteration 11)
+==================================  ===============  ===============
+
+The tree stage's worst path still ran from a matrix macro to
+``u_record.p2_value_low[9]``: hold repair had put a ``BUFx2`` on a segment
+that the macro path shares with a short path from ``u_merge.p1_data``,
+which took 41 ps of the 39 ps that the late clock gave. The global route's
+repair recovered it. The detailed route read the same counts at eight
+threads and at fourteen, and stood at one M4 spacing marker between VDD and
+``clknet_0`` of an own-table store gate, a root with the tree's double
+spacing rule, from its eleventh iteration to its sixteenth, when the first
+attempt was stopped. The route now stops after twelve iterations and a mend
+stage routes the nets at the markers again; its first round began at 470
+markers, most of them M1 and M2 spacing across the whole slice, and stood
+at 30 after six iterations.
+
+4. After
 ========
 
-To be filled from the rebuild.
+Not yet run. The flat tables after the revision need the slice closed to
+it and the top rebuilt on its views.
