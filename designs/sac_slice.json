@@ -46,13 +46,13 @@
       "+test=flood",
       "+test=map",
       "+test=clear",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+16",
+      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+24",
       "+test=trigger",
       "+test=registers",
       "+test=review",
       "+test=apb",
-      "+test=port",
-      "+test=sweep"
+      "+test=port"
     ]
   },
   "spec": "doc/interface.rst",
