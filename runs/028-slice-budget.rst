@@ -136,9 +136,12 @@ threads and at fourteen, and stood at one M4 spacing marker between VDD and
 ``clknet_0`` of an own-table store gate, a root with the tree's double
 spacing rule, from its eleventh iteration to its sixteenth, when the first
 attempt was stopped. The route now stops after twelve iterations and a mend
-stage routes the nets at the markers again; its first round began at 470
-markers, most of them M1 and M2 spacing across the whole slice, and stood
-at 30 after six iterations.
+stage routes the nets at the markers again. Its first round destroyed the
+wires of the ten nets named at the marker and began at 470 markers, most of
+them M1 and M2 spacing across the whole slice, which the router finds again
+on a routed database that it has read back. It came down to one marker in
+ten iterations (470, 418, 415, 40, 30, 30, 3, 3, 2, 1, 1); the session
+stopped before the round ended, so the slice has no finished route yet.
 
 4. After
 ========
