@@ -422,9 +422,10 @@ top's global route used 58.4% of the free M7 track length over the near
 pair (run 025d, whose route run 025d3 carries). The slice must close setup
 under an M7 cover of 64% of the tracks (1,317 of 2,059) over its whole area,
 tied to ground, and hold without it (Specification, section 8.4). Under that
-cover the slice misses setup by 0.9 ps (run 006c, checks on run 025d3).
-No signal is planned over the far pair (Specification, section 8.4), and
-the routed M7 use over it was not measured.
+cover the slice keeps +10.1 ps of setup, and +10.1 ps and +10.0 ps under
+the routed M7 of run 025d3 over ``u_slice0`` and ``u_slice1`` (run 028s).
+No signal is planned over the far pair (Specification, section 8.4); the
+routed M7 of run 025d3 covers 0.7% of a far slice.
 
 7. Power
 ========
@@ -482,8 +483,9 @@ The following items are not yet done or not yet settled:
 - The bump pitch and positions are the block's own choice for its static IR
   drop. The package's bump map must place bumps of each rail over those
   positions or closer.
-- The slice misses setup by 0.9 ps under the M7 cover of section 6.4 (run
-  006c).
+- The top has not been rebuilt on the slice of run 028s, which is closed
+  to the revised budget of section 6.3. The views of the top that the
+  flow builds at this revision are therefore not yet signed off.
 - The block is not signed off. The views are built by ``make final-top``,
   and the top's sign-off run gave SIGNOFF OPEN with 28 checks passed and the
   slew limit open at SS, 11 pins over 320 ps with the worst at 345.4 ps

@@ -139,12 +139,37 @@ attempt was stopped. The route now stops after twelve iterations and a mend
 stage routes the nets at the markers again. Its first round destroyed the
 wires of the ten nets named at the marker and began at 470 markers, most of
 them M1 and M2 spacing across the whole slice, which the router finds again
-on a routed database that it has read back. It came down to one marker in
-ten iterations (470, 418, 415, 40, 30, 30, 3, 3, 2, 1, 1); the session
-stopped before the round ended, so the slice has no finished route yet.
+on a routed database that it has read back. It came down to 0 markers in
+its twelve iterations (470, 418, 415, 40, 30, 30, 3, 3, 2, 1, 1, 0).
+
+The routed ECO read -6.5 ps of setup under the planned cover and mended it
+to +10.1 ps with 28 flavour swaps. Sign-off on the final database gave
+SIGNOFF PASS, 29 checks, among them the outline goal.
+
+==================================  ===============  ===============
+Figure (sign-off)                   Run 006c         Run 028s
+==================================  ===============  ===============
+Setup, func SS                      +1.0 ps          +10.8 ps
+Hold, FF                            +5.7 ps          +5.4 ps
+Setup under the planned M7 cover    -0.9 ps          +10.1 ps
+Setup under run 025d3's M7,         -0.9 / -1.2 ps   +10.1 / +10.0 ps
+u_slice0 / u_slice1
+Port registers from their mean      23.0 ps          32.8 ps
+Static IR drop                      0.88%            0.88%
+Cells (routed)                      22,229           22,116
+Power                               79.5 mW          79.5 mW
+==================================  ===============  ===============
+
+The cover figures come from ``scripts/m7_cover.tcl`` on run 028s's final
+database, planned cover and the routed M7 of run 025d3's top over each near
+instance (the top has not been rebuilt on this slice). The setup margin
+that the slice keeps under the cover, 10 ps, is the ECO's 5 ps margin on
+the planned cover plus what the late clock left beyond it; the cover cost
+at most 2.2 ps on run 006c, and the top's routed M7 read within 0.1 ps of
+the planned cover here.
 
 4. After
 ========
 
-Not yet run. The flat tables after the revision need the slice closed to
-it and the top rebuilt on its views.
+Not yet run. The flat tables after the revision need the top rebuilt on
+run 028s's views.

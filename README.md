@@ -18,36 +18,32 @@ macros at its west end.
 
 ## Status
 
-The design is **not signed off**. The last sign-off records of the two
-levels are these:
+The design is **not signed off**. The sign-off records of the two levels
+are these:
 
-- `sac_slice`, run 006c (commit `21d7734`, RTL `7d05ca5`): **SIGNOFF PASS**,
-  28 checks, on the first boundary budget. Under the top's M7 it misses
-  setup by 0.9 ps (`make check-m7-cover`).
+- `sac_slice`, run 028s (flow at `4552ea2`, RTL `7d05ca5`): **SIGNOFF PASS**,
+  29 checks, closed to the revised budget (Specification, section 8.3,
+  `runs/028-slice-budget.rst`). It keeps +10.1 ps of setup under the planned
+  M7 cover and +10.0 ps under run 025d3's routed M7.
 - `sac_top`, run 025d3 (flow at `7151f8d` to `f3f8fdc`, rebuilt byte for
-  byte as run 027r at `b54b603`): **SIGNOFF OPEN**, 28 checks passed, the
-  slew limit at SS open.
+  byte as run 027r at `b54b603`), on the slice of run 006c and the first
+  budget: **SIGNOFF OPEN**, 28 checks passed, the slew limit at SS open.
 
-At this commit the slice budget has been revised once from flat timing of
-runs 025d3 and 006c (Specification, section 8.3, `runs/028-slice-budget.rst`),
-the record's value registers are clocked late and the slice's routed ECO
-mends setup under the top's M7 (run 028s). The slice is being closed again
-to the revised budget: its detailed route ended on one M4 spacing marker
-after 13 iterations and the mend stage routes the nets at it again. Neither
-level has been signed off at this commit, and the top has not been rebuilt
-on the new slice. The figures below are those of runs 006c and 025d3.
+The top has not been rebuilt on run 028s's views yet, so no flat timing
+after the revision exists. The top's figures below are those of run 025d3,
+the flat ones those of runs 025d3 and 006c.
 
 | Target (the specification's)            | Limit             | Measured                                   | Run                     |
 |-----------------------------------------|-------------------|--------------------------------------------|-------------------------|
-| Sign-off verdict, slice                 | SIGNOFF PASS      | SIGNOFF PASS, 28 checks                    | 006c                    |
+| Sign-off verdict, slice                 | SIGNOFF PASS      | SIGNOFF PASS, 29 checks                    | 028s                    |
 | Sign-off verdict, top                   | SIGNOFF PASS      | SIGNOFF OPEN, 28 passed, slew open         | 025d3                   |
-| Setup / hold, slice, both modes, SS-FF  | >= 0              | +1.0 ps / +5.7 ps                          | 006c                    |
+| Setup / hold, slice, both modes, SS-FF  | >= 0              | +10.8 ps / +5.4 ps                         | 028s                    |
 | Setup / hold, top, both modes, SS-FF    | >= 0              | +6.7 ps / +6.6 ps                          | 025d3                   |
-| Slice setup under the top's M7          | >= 0              | -0.9 ps planned cover, -0.9 and -1.2 ps under the top's routed M7 | 006c under 025d3 |
+| Slice setup under the top's M7          | >= 0              | +10.1 ps planned cover, +10.1 and +10.0 ps under run 025d3's routed M7 | 028s       |
 | Slew limit (Liberty, 320 ps)            | none over         | top: 11 pins at SS, worst 345.4 ps         | 025d3                   |
-| Port registers from their mean          | <= 44.4 ps        | slice 23.0 ps, top 42.6 ps                 | 006c, 025d3             |
-| Static IR drop                          | 1.0% slice, 2.0% top | slice 0.88%, top 1.72% VDD and 1.80% VSS | 006c, 025d3           |
-| DRC, LVS, routing                       | clean             | clean at both levels                       | 006c, 025d3             |
+| Port registers from their mean          | <= 44.4 ps        | slice 32.8 ps, top 42.6 ps                 | 028s, 025d3             |
+| Static IR drop                          | 1.0% slice, 2.0% top | slice 0.88%, top 1.72% VDD and 1.80% VSS | 028s, 025d3           |
+| DRC, LVS, routing                       | clean             | clean at both levels                       | 028s, 025d3             |
 | Flat setup / hold across levels         | >= 0              | func +5.4 ps / +27.9 ps, shift hold +9.2 ps | checks on 025d3        |
 | Skew at slice port registers, flat      | <= 100 ps         | 89.0 ps SS, 71.5 ps TT, 62.2 ps FF         | checks on 025d3         |
 | Sustained throughput                    | >= 2,300 Gb/s     | 2,302.3 Gb/s                               | testbench run workload  |
@@ -56,15 +52,16 @@ on the new slice. The figures below are those of runs 006c and 025d3.
 | Scan chains                             | <= 500 flops, every chain shifts | slice 8 of 412 to 413, top 43 of 66 to 455, all shift | checks on 025d3 |
 | Coverage, lines and branches            | >= 90%            | 100% at both levels                        | sign-off function checks |
 | Mutants, all / control                  | 85% / 70%         | top 90% / 85%                              | 025d3                   |
-| Die area                                | 8,894 um2 slice, 55,921 um2 top | 8,893.8 um2, 55,920.4 um2     | 006c, 025d3             |
+| Die area                                | 8,894 um2 slice, 55,921 um2 top | 8,893.8 um2, 55,920.4 um2     | 028s, 025d3             |
 
 ## Closed and open
 
 Closed: the function checks at both levels (bench, coverage, mutants,
 equivalence), every reset test of the test plan on the RTL (Specification,
-section 11.2), DRC, LVS, routing, IR drop, port skew and every slack item
-of run 025d3, flat timing and flat skew on runs 006c and 025d3, and the one
-revision of the slice budget.
+section 11.2), the one revision of the slice budget, the slice's closure to
+it with setup under the top's M7 (run 028s), DRC, LVS, routing, IR drop,
+port skew and every slack item of run 025d3, and flat timing and flat skew
+on runs 006c and 025d3.
 
 Open, each with its row in `signoff/pending` where the sign-off command
 reports it:
@@ -77,8 +74,8 @@ reports it:
   028c). Each added cells to the full port register rows below the near
   slices and made the route worse (`runs/027-top-buffer-eco.rst`,
   `runs/028-top-launch-cells.rst`).
-- The slice's closure to the revised budget (run 028s) and the top's
-  rebuild on it, with the flat timing after the revision.
+- The top's rebuild on run 028s's views, and the flat timing after the
+  revision.
 - Thin margins on run 025d3: top port skew 1.8 ps, VSS IR drop 0.2%, flat
   setup 5.4 ps, flat skew 11 ps.
 - The two resets' new testbench runs have run on the RTL only, not on the
