@@ -91,3 +91,4 @@ run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 028c,sac_top,539042b,groute,2.6,0,12.2,0,,,launch cells for the near slices' 1050 inputs only; the INVx4 nets left the full port register rows downward and detoured up to 3.9 times their span; 61 pins over 320 ps on the global route's parasitics (11 on run 025d3); launch cells taken out again; stopped at global route
 028s,sac_slice,4552ea2,droute,11.6,0,6.6,0,1,,revised budget and the record value registers clocked late (0fbb9d4); global route +11.6 ps setup and +6.6 ps hold against -6.1 and -6.1 on run 006c; the route read the same counts at 8 and 14 threads and stood at one M4 spacing marker (VDD against clknet_0 of an own-table store gate) from iteration 11; mend round 1 began at 470 and stood at one marker from iteration 9 when the session stopped
 028s,sac_slice,4552ea2,signoff,10.8,0,5.4,0,0,,the mend's first round ended at 0 markers after 12 iterations; SIGNOFF PASS with 29 checks (goals too): setup +10.8 ps (func SS) hold +5.4 ps (FF) IR drop 0.88% port skew 32.8 ps 22116 cells 79.5 mW; setup under the planned M7 cover +10.1 ps and under run 025d3's routed M7 +10.1 ps over u_slice0 and +10.0 ps over u_slice1
+029,sac_top,79e784e,groute,-75.5,-199.0,-16.0,0,,,the top on run 028s's views at the flow of 4552ea2 (launch cells out); final global route overflow 0 with setup -75.5 ps (u_apb_target.wdata to u_regfile.cfg_map_wdata) and hold -16.0 ps on the route's parasitics against -13.0 and +10.0 on run 025d3; detailed route started and cut off by the end of the session
