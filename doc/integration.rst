@@ -93,7 +93,14 @@ set without a driving cell on the clock port. Otherwise the model writer adds
 that cell's delay, about 25 ps on ASAP7, to every arc. The Liberty model
 leaves out the paths inside the slices. To time the block flat, read the top's
 netlist together with the slice's, link the top, and read the top's SPEF and
-the slice's SPEF once for each instance (``read_spef -path``).
+the slice's SPEF once for each instance (``read_spef -path``). In mode shift,
+remove the case analysis on ``scan_en`` and set its paths false: OpenSTA
+passes no clock through a clock gate whose SE is held at 1, so every register
+behind one (2,048 port data registers in the top alone) is left untimed
+without a warning. Read the first SPEF of a corner with ``-corner`` and every
+further one into the same parasitics with ``-name``, as the project's flat
+check (scripts/flat_timing.tcl) does both, since a second ``read_spef
+-corner`` replaces the parasitics read before it.
 
 Both memory macros have typical timing views only, so every timing view of
 the block rests on derated typical models and its figures are estimates.
@@ -222,7 +229,9 @@ Signal         Requirement
 ``scan_en``    0 in mode func, 1 in mode shift
 =============  ===================================================================
 
-Either reset can be applied alone while the other domain keeps running. Each
+At power-up, ``rst_n`` must not rise until ``presetn`` has been low for 40 ns
+(Interface, section 7). After that, either reset can be applied alone while
+the other domain keeps running. Each
 enters a two-flop synchroniser in its own domain, so either edge may come at
 any time. The 40 ns minimum is four ``pclk`` periods, and a shorter pulse must
 not be applied. After the check reset each port holds ready low while it
@@ -296,7 +305,7 @@ Every flop is a scan flop, and every chain holds at most 500 flops of one
 clock. The block has two modes. In mode func ``scan_en`` must be held at 0.
 In mode shift both clocks run at 10 ns, ``scan_en`` is 1, the clock gates are
 held open by ``scan_en``, and every port has 4.0 ns outside the block (section
-4.2). Chain c of slice k is on bit 8k + c of ``scan_in`` and ``scan_out``
+4.2). Section 2 says how to time the block flat in mode shift. Chain c of slice k is on bit 8k + c of ``scan_in`` and ``scan_out``
 (Interface, section 2.3). The chains are grouped as listed below, with the
 lengths that the chain check and the scan shift simulation counted on the
 routed databases (checks on run 025d3).

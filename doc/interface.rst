@@ -201,7 +201,8 @@ A store checked with the new map and matching it sets S[a][s] to its value.
 - From the edge after a CLEAR write for port k reaches the ``clk`` domain until
   the clear has ended (section 4.5). A clear requested while the sweep after
   reset still runs is sent when that sweep ends, so ready stays low until both
-  sweeps have ended.
+  sweeps have ended: ready stays low for 132 cycles more than that sweep
+  alone.
 
 4.5 Clear
 ---------
@@ -214,6 +215,7 @@ leaves the map unchanged. The sequence is as follows.
 2. Five cycles later the rows and last stores are cleared, and the slice
    spends 128 cycles zeroing its rows.
 3. Ready rises. Every observation taken after that sees the cleared state.
+   Ready is low for 137 cycles.
 
 CONTROL.CLEAR[k] reads 1 from the write until ready rises. A CLEAR write to a
 port already clearing restarts nothing and is harmless.
@@ -229,7 +231,8 @@ record per cycle from the queues into the log. At each ``clk`` edge the writer
 picks the first non-empty queue in the cyclic order that starts at its
 pointer, removes its head, and sets the pointer to the next port. The pointer
 is 0 after reset. A record arriving from a port at that edge enters its queue
-if the queue then holds fewer than two records, and is otherwise dropped.
+if the queue, after the writer's removal at that edge, holds fewer than two
+records, and is otherwise dropped.
 
 5.2 Filling
 -----------
@@ -300,7 +303,8 @@ Offset   Name             Access  Content
 
 Counters are 32 bits wide and wrap. CYCLE is 48 bits wide, zero while the
 check reset acts and after the third ``clk`` edge that samples ``rst_n`` high,
-and increments at every ``clk`` edge after that. After the check reset,
+and increments at every ``clk`` edge after that. The two halves are read by
+separate transfers, and nothing is latched between them. After the check reset,
 LOG_INDEX is 0 and every MAP slot reads 0. A counter
 value that is read while traffic flows may lag the pins by up to 17 cycles,
 because a record discarded at a full log is counted when the writer removes
@@ -325,13 +329,19 @@ aligned, or that falls in a gap of the map (0x114, for example), gives
 7. Resets
 =========
 
+At power-up, ``rst_n`` must not rise until ``presetn`` has been low for 40 ns.
+Until the APB reset acts, the ``pclk`` side's request, its address, data and
+direction, and ``apb_pready`` hold random values, and the ``clk`` side performs
+any request that it sees once its own reset has ended.
+
 7.1 Check reset
 ---------------
 
 ``rst_n`` low resets the ``clk`` domain only. It passes a two-flop synchroniser
 and a reset register, so the logic sees it three ``clk`` edges after the pin
 changes, in both directions. Its minimum length is 40 ns, four ``pclk``
-periods. A shorter pulse must not be applied.
+periods. A shorter pulse must not be applied. ``trigger`` is cleared at the
+fourth ``clk`` edge that samples ``rst_n`` low, one edge after ready falls.
 
 After the check reset, every row and last store is zero, every map slot is
 invalid, the counters, CYCLE, LOG_COUNT and the trigger are zero, and the
@@ -350,11 +360,13 @@ check reset holds either its reset value or the written value.
 -------------
 
 ``presetn`` low resets the ``pclk`` domain only. Its minimum length is 40 ns,
-four ``pclk`` periods. While it acts, ``apb_pready`` is low and ``apb_prdata``
+four ``pclk`` periods. It acts at every ``pclk`` edge from the third that
+samples ``presetn`` low to the second that samples it high. While it acts, ``apb_pready`` is low and ``apb_prdata``
 and ``apb_pslverr`` are 0. A transfer under way when it is applied is
 abandoned, although its access may still be performed in the ``clk`` domain.
 The first transfer after the APB reset ends can wait until the ``clk`` side has
-finished the abandoned handshake. The checking logic keeps running throughout.
+finished the abandoned handshake, and still completes within the bound of
+section 2.4. The checking logic keeps running throughout.
 
 7.3 Registers without reset
 ---------------------------

@@ -205,4 +205,11 @@ extraction rules, so the three SPEF files of a level hold the same extraction.
 The SDC files are the mode-driven constraints resolved for func and shift by
 scripts/mode_sdc.tcl on the routed database. The design is signed off only
 where reports/signoff/LEVEL/summary.txt gives SIGNOFF PASS.
+
+To time the block flat in mode shift, remove the case analysis on scan_en
+and set its paths false: OpenSTA passes no clock through a clock gate whose
+SE is held at 1, so every register behind one is left untimed without a
+warning. Read the first SPEF of a corner with -corner and every further one
+into the same parasitics with -name, since a second read_spef -corner
+replaces the parasitics read before it.
 endef
