@@ -231,10 +231,9 @@ Signal         Requirement
 
 At power-up, ``rst_n`` must not rise until ``presetn`` has been low for 40 ns
 (Interface, section 7). After that, either reset can be applied alone while
-the other domain keeps running. Each
-enters a two-flop synchroniser in its own domain, so either edge may come at
-any time. The 40 ns minimum is four ``pclk`` periods, and a shorter pulse must
-not be applied. After the check reset each port holds ready low while it
+the other domain keeps running. Each enters a two-flop synchroniser in its
+own domain, so either edge may come at any time. The 40 ns minimum is four
+``pclk`` periods, and a shorter pulse must not be applied. After the check reset each port holds ready low while it
 clears its rows. The effect of each reset at the ports is given in Interface,
 section 7.
 

@@ -201,8 +201,7 @@ A store checked with the new map and matching it sets S[a][s] to its value.
 - From the edge after a CLEAR write for port k reaches the ``clk`` domain until
   the clear has ended (section 4.5). A clear requested while the sweep after
   reset still runs is sent when that sweep ends, so ready stays low until both
-  sweeps have ended: ready stays low for 132 cycles more than that sweep
-  alone.
+  sweeps have ended, 132 cycles more than that sweep alone.
 
 4.5 Clear
 ---------
@@ -361,10 +360,10 @@ check reset holds either its reset value or the written value.
 
 ``presetn`` low resets the ``pclk`` domain only. Its minimum length is 40 ns,
 four ``pclk`` periods. It acts at every ``pclk`` edge from the third that
-samples ``presetn`` low to the second that samples it high. While it acts, ``apb_pready`` is low and ``apb_prdata``
-and ``apb_pslverr`` are 0. A transfer under way when it is applied is
-abandoned, although its access may still be performed in the ``clk`` domain.
-The first transfer after the APB reset ends can wait until the ``clk`` side has
+samples ``presetn`` low to the second that samples it high. While it acts,
+``apb_pready`` is low and ``apb_prdata`` and ``apb_pslverr`` are 0. A
+transfer under way when it is applied is abandoned, although its access may
+still be performed in the ``clk`` domain. The first transfer after the APB reset ends can wait until the ``clk`` side has
 finished the abandoned handshake, and still completes within the bound of
 section 2.4. The checking logic keeps running throughout.
 
